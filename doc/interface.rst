@@ -297,8 +297,9 @@ Primitives are resolved in groups of ``WINDOW`` (8 in this build) survivors, in
 submission order from the pass's first primitive. The block first scans the pass's
 64 blocks of tags (survivor scan), then scans them once for each group (match
 scan). A pass with 1 to ``WINDOW`` survivors therefore takes two scans of 64 cycles.
-Its last wave is ready to send at most 136 cycles after the pass ends and the
-previous pass has finished, when the wave output does not stall.
+Its last wave is ready to send at most 152 cycles (two scans and 24 cycles) after
+the pass ends and the previous pass has finished, when the wave output does not
+stall.
 
 Credits
 -------
@@ -369,6 +370,11 @@ states. An access completes within 16 cycles of ``hclk`` while the core runs.
      - RW
      - 0
      - tiles ended
+   * - 0x020
+     - ``SCANS``
+     - RW
+     - 0
+     - 64-cycle tag scans started, survivor and match scans together
 
 The counters are 32 bits wide and wrap. A write sets a counter to the written
 value. A write in the same core cycle as a count event wins, and that event is
