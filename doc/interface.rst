@@ -296,7 +296,8 @@ order between waves of different primitives within a pass is free.
 Primitives are resolved in groups of ``WINDOW`` (8 in this build) survivors, in
 submission order from the pass's first primitive. The block first scans the pass's
 64 blocks of tags (survivor scan), then scans them once for each group (match
-scan). A pass with 1 to ``WINDOW`` survivors therefore takes two scans of 64 cycles.
+scan). Every pass runs its survivor scan, so a pass with no survivors takes one scan
+and a pass with 1 to ``WINDOW`` survivors takes two scans of 64 cycles.
 Its last wave is ready to send at most 152 cycles (two scans and 24 cycles) after
 the pass ends and the previous pass has finished, when the wave output does not
 stall.
@@ -389,7 +390,10 @@ valid state, the descriptor queue, the passes in flight, the wave queue and the
 credit count back to their reset state. Waves that were queued are lost, and the
 descriptor numbering restarts at tag 0. While the core is in reset, ``rast_ready``,
 ``desc_ready`` and ``wave_valid`` are low, and every AHB access gets an ERROR
-response. ``rast_ready`` and ``desc_ready`` first rise at the end of the first core
+response. The fabric side learns the core's reset state through a two-flop
+synchronizer, so an access that starts within three ``hclk`` cycles of the first core
+cycle may still get an ERROR response, and an access that starts within three
+``hclk`` cycles of ``rst_n`` falling may still complete normally. ``rast_ready`` and ``desc_ready`` first rise at the end of the first core
 cycle. The shader cluster shares the core reset.
 
 A fabric reset (``hresetn`` low) resets only the AHB-Lite slave and its side of the

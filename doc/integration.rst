@@ -1,0 +1,266 @@
+Silvereye-HSR integration notes
+===============================
+
+The GPU top holds four copies of Silvereye-HSR, one in each front-end pipe. Each is a
+hard block with its rasterizer to the west, its shader cluster to the east and the
+fabric to the north. The block is one flat level with one supply. These notes give
+what the top needs to place, connect, time and test it. The behaviour at the ports and
+registers is in the interface specification, and the floorplan and budgets behind the
+figures below are in the plan.
+
+The notes were written with the plan, before any view was built. The outline (about
+194.0 x 129.3 um), chain lengths and insertion delays are the plan's estimates, and
+the views of the ECO level give the final figures.
+
+Views
+-----
+
+The block is delivered twice, as the frozen design and after the kit-update ECO. Both
+have the same outline, macro placement and pin positions. The top is signed off with
+the ECO views, which carry the banned-cell swap and the raised wire capacitance, and
+the frozen views serve only for comparison.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Contents
+     - Use at the top
+   * - GDS
+     - the full layout, with the 18 macros
+     - merge into the top's GDS, DRC and LVS
+   * - LEF
+     - outline, pins, M1 to M8 blocked over the whole block, VDD and VSS as the M9
+       straps
+     - placement and routing
+   * - Liberty, one for each of SS, TT and FF
+     - timing model of the ports with the clock insertion delay, and the power
+       figures
+     - timing and power of the top
+   * - netlist
+     - routed Verilog netlist with the scan chains stitched
+     - gate-level simulation, LVS, equivalence, flat timing if wanted
+   * - SPEF
+     - parasitics of the routed block, from the kit's one set of extraction rules
+     - flat timing with the netlist, for every corner
+   * - SDC
+     - the block's constraints for ``func`` and ``shift``
+     - the budgets and modes of the block's sign-off
+
+Each Liberty view is written in a session that has only its own corner loaded, from
+constraints without the input driving cell, so no arc includes the driver of a port.
+The top counts its own drivers once.
+
+Clocks
+------
+
+``clk`` (1.0 GHz) and ``hclk`` (400 MHz) are asynchronous to each other, and the top
+may give them any phase. In ``shift`` both run at 100 MHz. Each clock enters near the
+middle of its edge, ``clk`` on the south and ``hclk`` on the north. The Liberty views
+give the insertion delay from each clock pin to the block's registers, and the top
+balances its tree to it. The port budgets count from the mean clock arrival at the
+block's port registers, so a top register that talks to the block must see its clock
+at that same arrival.
+
+Resets and first transfers
+--------------------------
+
+``rst_n`` (core) and ``hresetn`` (fabric) are active low and asynchronous at the pins.
+Each passes a two-flop synchronizer inside the block, and must be held low for at
+least three cycles of its own clock. When a reset rises before rising edge *k* of its
+clock, the block is out of reset from the cycle that starts at edge *k+1*, the first
+core or fabric cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - During reset
+     - First transfer
+   * - ``rast_*``, ``desc_*``
+     - ``rast_ready`` and ``desc_ready`` low
+     - both readies rise at the end of the first core cycle, and a source may hold
+       ``valid`` high before that
+   * - ``wave_credit``
+     - pulses are ignored
+     - the first pulse counted is in the first core cycle
+   * - ``wave_valid``, ``wave_data``
+     - ``wave_valid`` low, and ``wave_data`` zero once the reset has acted
+     - no wave before a credit has been counted
+   * - ``ahb_*`` while the core is in reset
+     - every access gets ERROR
+     - normal responses once the fabric side has seen the core leave reset through its
+       synchronizer, a few ``hclk`` cycles after the first core cycle
+   * - ``ahb_*`` while the fabric side is in reset
+     - ``ahb_hreadyout`` high, ``ahb_hresp`` low
+     - the master starts its first transfer no earlier than the first fabric cycle
+
+A core reset empties the block. Waves that were queued are lost, and the descriptor
+numbering starts again at tag 0, so the top resets the rasterizer's tag numbering and
+the shader cluster's wave input with the same ``rst_n``. A fabric reset resets only
+the AHB slave. The core keeps running with its registers, and a write that the fabric
+reset interrupts is either done whole or not done.
+
+Credits
+-------
+
+The credit count is zero after a core reset. The shader cluster grants its buffer
+slots after reset as one-cycle pulses on ``wave_credit``, one credit a pulse, and must
+never let the count exceed 32. The block sends a wave only while the count is above
+zero, and at most one wave every two cycles. A pulse and a send in the same cycle leave
+the count unchanged. The count can be read in the ``CREDITS`` register.
+
+AHB-Lite
+--------
+
+The slave decodes a 12-bit address, so the top's decoder gives each copy a 4 KB window
+and drives ``ahb_hsel``. ``ahb_hready`` is the bus's HREADY. Accesses are 32-bit and
+word-aligned:
+
+- an access with ``ahb_hsize`` other than 2, or ``ahb_haddr[1:0]`` other than 0, gets
+  a two-cycle ERROR response and has no effect;
+- an unmapped address reads as zero and ignores writes, with OKAY;
+- every access crosses to the core clock and takes wait states, and completes within
+  16 ``hclk`` cycles while the core runs;
+- every access gets ERROR while the core is in reset.
+
+Port budgets
+------------
+
+The block's sign-off uses the budgets below. The top's own part of each path,
+from its launching register or to its capturing register, wires included, must fit
+in the outside share, counted from the mean clock arrival at the block's port
+registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside, maximum
+     - Outside, minimum
+   * - ``rast_*``, ``desc_*``, both directions
+     - ``clk``
+     - 450 ps
+     - 0 ps
+   * - ``wave_credit`` and ``wave_valid``, ``wave_data``
+     - ``clk``
+     - 650 ps
+     - 0 ps
+   * - ``ahb_*``, both directions
+     - ``hclk``
+     - 1,250 ps
+     - 0 ps
+   * - ``scan_*``, in ``shift``
+     - both
+     - 5 ns (half the period)
+     - 0 ps
+
+The shader port has the larger outside share because the cluster's arbitration across
+the core takes 65% of the period, and the block keeps only 350 ps for itself. Every
+input is timed with a BUFx4_ASAP7_75t_R driving it and every output with a 10 fF
+load. The top drives each input at least as strongly, and keeps the load on each
+output at or below 10 fF (about 58 um of wire at the kit's average capacitance), or
+buffers it next to the pin. The block meets hold with zero delay outside, and the top
+checks hold on its side against the minimum arcs of the Liberty views.
+
+Pins and placement
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Faces
+   * - west
+     - ``rast_*``, ``desc_*`` (611 pins, M4 and M6)
+     - the rasterizer
+   * - east
+     - ``wave_*`` (186 pins, M4 and M6)
+     - the shader cluster
+   * - north
+     - ``ahb_*``, ``hclk``, ``hresetn`` (88 pins, M5 and M7)
+     - the fabric
+   * - south
+     - ``scan_*``, ``clk``, ``rst_n`` (19 pins, M5 and M7)
+     - the test controller and the core clock and reset
+
+The exact positions are in the LEF. The block is placed R0, or MX for a pipe whose
+fabric and test controller lie on the other sides, since MX swaps the north and south
+edges. MY and R180 would swap the west and east edges, and the block is never turned
+by 90 degrees, since its rows and macros are not.
+
+Power
+-----
+
+VDD and VSS are the block's M9 straps, 1.6 um wide every 21.6 um, running the full
+height of the block. The top lands its grid on them, on M9 or from the layer above, and
+draws no other shape on M9 over the block. There is one supply, always on.
+
+The requirements limit the static IR drop to 3% of the supply per rail, from the
+bumps to the cells. The drops of the two levels add, so the limit is shared:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Path
+     - Share
+     - At 0.7 V
+   * - block
+     - from its M9 pins to its cells
+     - 1.0%
+     - 7 mV
+   * - GPU top
+     - from the bumps to each block's M9 pins
+     - 2.0%
+     - 14 mV
+
+The block's share is measured at the power of its workload run, with 60 mW of macro
+power (3 mW for each 64x64 and 32x46 macro, 6 mW for each 256x64) on top of the
+cells'. The top analyses its own share with each copy of the block drawing that
+power.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - In, out
+     - Clock
+     - Flops
+   * - 0 to 6
+     - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``clk``
+     - about 1,300 each, balanced within 10%
+   * - 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - ``hclk``
+     - about 100
+
+Shift runs at 100 MHz on both clocks with ``scan_en`` high. The scan flops have only
+an inverted output, so the data are inverted at every stage. The exact length of each
+chain, and with it the polarity at ``scan_out``, comes with the netlist. ``scan_en``
+also opens every clock gate through its test enable, and has its own buffer tree inside
+the block. Capture runs with ``scan_en`` low, on the functional paths.
+
+The top drives ``scan_en`` from the test controller, holds it low in functional
+operation (the functional timing assumes it), and meets the 5 ns budget to it
+against both clocks in ``shift``.
+
+What the top must not do
+------------------------
+
+- Route any signal over the block, or place a cell or fill inside its outline.
+- Turn the block by 90 degrees, or mirror it west to east.
+- Drive ``scan_en`` high in functional operation.
+- Start an AHB transfer before the first fabric cycle.
+- Reset the shader cluster's wave input or the rasterizer's tag numbering apart from
+  the block's ``rst_n``.
+- Let the cluster hold more than 32 credits outstanding.
+- Load an output beyond 10 fF, or drive an input more weakly than a BUFx4, without a
+  buffer next to the pin.
+- Sign off the top with the frozen views.

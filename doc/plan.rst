@@ -1,0 +1,996 @@
+Silvereye-HSR plan
+==================
+
+Silvereye-HSR is the hidden-surface-removal and wave-builder block of one front-end
+pipe of the application processor's GPU. The GPU has four such pipes, and a tile
+arbiter hands each of them one 32x32-pixel tile at a time. The pipe's rasterizer sends
+the block the tile as 4x4-sample blocks, each with 16 FP32 depths, a coverage mask and
+a primitive tag, and sends the primitive descriptors on a second port. The block tests
+16 depths a cycle against an on-chip depth buffer, keeps the tag of the front-most
+primitive of every sample, and sends only the visible samples to the shader cluster,
+as waves of up to eight quads. A translucent primitive has to be blended over what is
+already visible, so the samples gathered before it are sent first. This is the
+deferred scheme of the reference article on tile-based deferred rendering (its
+sections on hidden surface removal and on transparency).
+
+The core clock is 1.0 GHz, because four pipes at 16 samples a cycle must match the
+GPU's depth rate of 64 Gsample/s. The block is built on ASAP7 as one flat level of
+about 50,000 placed instances and 18 SRAM macros. The fabric configures it over
+AHB-Lite at 400 MHz. Everything seen at the ports and registers is given in the
+interface specification, and this plan does not repeat it.
+
+The block's neighbours in the GPU:
+
+- west, the pipe's rasterizer, which drives the block and descriptor ports;
+- east, the shader cluster, which takes the waves and returns credits, and shares
+  the core reset;
+- north, the fabric, with the AHB-Lite master and ``hclk``;
+- south, the test controller, with the scan ports, and the core clock and reset.
+
+Names
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - What
+     - Name
+   * - level (top module)
+     - ``silvereye_hsr``
+   * - ECO configuration
+     - ``silvereye_hsr_eco``
+   * - core clock and reset
+     - ``clk`` (1.0 GHz), ``rst_n`` (active low, asynchronous at the pin)
+   * - fabric clock and reset
+     - ``hclk`` (400 MHz), ``hresetn`` (active low, asynchronous at the pin)
+   * - modes
+     - ``func``, and ``shift`` (both clocks at 100 MHz, ``scan_en`` high)
+   * - port prefixes
+     - ``rast_``, ``desc_``, ``wave_``, ``ahb_``, ``scan_``
+   * - sizing parameter
+     - ``WINDOW``, the number of match-window entries, 4 to 16, planned 8
+
+Units and pipeline
+------------------
+
+Data flows from west to east, and the units are placed in that order. Each unit is
+one module in its own file, with its submodules beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Contents
+   * - input
+     - ``hsr_input``
+     - skid buffer of the block port (its main register is D0), descriptor queue,
+       descriptor numbering
+   * - depth unit
+     - ``hsr_depth``
+     - stages D0 to D4 in eight slices, one depth macro each
+   * - descriptor control
+     - ``hsr_prim``
+     - flush decisions, buffer swap, the two primitive tables
+   * - tag buffer
+     - ``hsr_tagbuf``
+     - two buffers of tags, sample-valid bits and a visible flag
+   * - wave builder
+     - ``hsr_wave``
+     - survivor and match scans, window, quad queues
+   * - wave output
+     - ``hsr_wave_out``
+     - wave FIFO, credit counter, output register
+   * - control
+     - ``hsr_ahb``, ``hsr_regs``
+     - AHB-Lite slave on ``hclk``, registers and counters on ``clk``
+
+Input
+~~~~~
+
+The block port enters a two-entry skid buffer whose main register is D0. The pins
+drive the D0 and skid registers directly, and ``rast_ready`` comes from a flop, so
+the port has no combinational path in either direction. The descriptor port has a
+four-entry queue with ``desc_ready`` from a flop. The input also numbers the
+descriptors from reset, so the first descriptor after a core reset has tag 0.
+
+Depth unit
+~~~~~~~~~~
+
+The depth unit has eight slices. Slice k owns depth macro k, which holds samples 2k
+and 2k+1 of every block at the word address given by the block address. A beat that
+is taken at the port in cycle 0 moves through the stages below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycle
+     - Work
+   * - port
+     - 0
+     - the beat is taken at the edge that ends the cycle
+   * - D0
+     - 1
+     - block register, where flush causes are decided
+   * - D1
+     - 2
+     - read address to the eight depth macros, registered 4:1 select
+   * - D2
+     - 3
+     - 4:1 mux of the old depths, FP32 compare by the primitive's function, select of
+       the new or old depth
+   * - D3
+     - 4
+     - write of the whole 64-bit word of each depth macro, word-valid flag, tag write
+       with a bit mask, sample-valid bits
+   * - D4
+     - 5
+     - copy of the last write data, for the bypass
+
+The beat is written at the edge that ends cycle 4. That uses all five cycles that the
+requirements allow from the port to the depth and tag writes, so no stage can be added
+between the pins and the write. Bubbles enter at D0 only, and the stages after D0
+never stall.
+
+A failing sample writes its old depth back. The first write to a word in a tile
+therefore also stores the clear value of the other sample, and the word-valid flag
+then holds for both samples of the word.
+
+Every stage carries a tile-parity bit and a buffer bit. The parity picks one of two
+sets of 64 word-valid flags, and the buffer bit picks the tag buffer. Bypass hits and
+flags match only within one parity, so the first beat of a tile follows the last beat
+of the previous tile with no gap. The flags of parity p are cleared at the edge that
+ends the cycle in which the last beat of a parity-p tile is in D3. A first beat of a
+new tile waits in D0 while D1 to D4 still hold a beat of the tile before the previous
+one, which can only happen after a tile of three beats or fewer.
+
+Bypass select
+~~~~~~~~~~~~~
+
+A beat must see the result of every earlier beat of its tile, including the beat one
+cycle ahead at the same address, without a stall. The macro read of a beat is taken at
+the edge where the beat two ahead is written, and a read during a write to the same
+address is undefined, so neither of the two beats ahead can be read from the macro.
+D1 therefore registers a 4:1 select for each slice, in this order of priority:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Priority
+     - Condition, for the beat in D1
+     - Old depth used in D2
+   * - 1
+     - the beat now in D2 has the same address and parity
+     - its result, in D3 in the next cycle
+   * - 2
+     - the beat now in D3 has the same address and parity
+     - its write data, in D4 in the next cycle
+   * - 3
+     - the word-valid flag of the address is set for this parity
+     - the macro's read word
+   * - 4
+     - none of the above
+     - the value of ``DEPTH_CLEAR``
+
+A bypass hit always wins over the flag, because the flag of the beat two ahead is set
+at the same edge as its write. The clear value is folded into the select, so D2 sees
+one 4:1 mux whose control is a register.
+
+The D2 loop runs from the macro outputs and the D3 and D4 registers, through the mux,
+the compare and the select, back to D3. It must close in one cycle, and its budget is
+given under Budgets. Should the compare not fit, D2 compares the new depth with all
+four candidates in parallel and picks the outcome with the registered select, so that
+only the macro read stays ahead of a compare.
+
+Flush and swap
+~~~~~~~~~~~~~~
+
+A pass ends at a tile end, at a translucent flush, or at a table flush, with the rules
+of the interface specification. The two flush causes are decided on the beat held in
+D0, before it moves to D1:
+
+- the first beat of the 257th primitive of the pass;
+- the first non-empty beat of a translucent primitive.
+
+A flush then goes in this order:
+
+1. The beat stays in D0, and D1 to D3 drain.
+2. For a translucent flush, the filling buffer's visible flag is read after the drain.
+   If no sample of the pass has passed its test, there is no flush, and the beat
+   moves on.
+3. The flush waits until the other buffer is free. The buffers swap, and the finished
+   pass goes to the wave builder.
+4. The held beat's descriptor is written into the new buffer's table.
+5. The beat moves to D1.
+
+A flush costs about four cycles when the other buffer is free. The flag is read only
+after the drain, because an opaque beat at the same address one cycle ahead of the
+translucent beat is still in D1 when the translucent beat reaches D0.
+
+Outside a flush, a beat whose tag differs from the current primitive's starts the next
+primitive. It takes the head of the descriptor queue, waiting in D0 while the queue is
+empty, and writes it into the filling buffer's table at the address given by the tag.
+A tag that is not the next sequence number still takes the descriptor, and sets the
+tag-error status. A beat with an empty mask and ``rast_last`` carries no primitive and
+takes no descriptor.
+
+Tag buffers
+~~~~~~~~~~~
+
+Each of the two buffers has two tag macros (samples 0 to 7 and 8 to 15, eight 8-bit
+tags per word, word address = block address), a 64 x 16 array of sample-valid flops,
+and a visible flag. A buffer is free, filling or resolving. D3 writes the tags of the
+passing samples with a bit mask, sets their valid bits, and sets the visible flag when
+any sample passes.
+
+At a tile end the beats of the next tile go to the other buffer without a drain, as
+long as that buffer is free, and otherwise wait in D0. A pass is handed over once its
+last beat has left D3 and the wave builder is idle. When the wave builder releases a
+buffer, its valid bits and visible flag clear in one cycle, and it is free from the
+next cycle on.
+
+Wave builder
+~~~~~~~~~~~~
+
+The wave builder works on the resolving buffer in scans of 64 cycles, reading one
+block's 16 tags and valid bits a cycle.
+
+- The survivor scan marks a 256-bit survivor map, one bit per tag that holds a
+  sample.
+- Each match scan takes the next ``WINDOW`` survivors in submission order, starting
+  from the pass's first tag (tags are modulo 256). A pipelined find-first on the map
+  finds them while the scan's first reads are under way, and their descriptors are
+  read from the resolving buffer's table during the scan's first ``WINDOW`` cycles.
+- Each cycle the 16 tags of a block are compared with every window entry, which takes
+  16 x ``WINDOW`` 8-bit comparators, qualified by the valid bits. The read tags are
+  registered before the comparators, since each tag drives ``WINDOW`` of them.
+- Matching quads and their masks go to one queue per window entry, at up to four quads
+  a cycle. A queue with eight quads writes a full wave into the wave FIFO, one write a
+  cycle at most, and its first wave waits for its descriptor. At the end of a match
+  scan the partial queues leave as short waves.
+- The pass's last wave carries ``end_of_pass``, and ``end_of_tile`` where the pass
+  ends a tile. Where no short wave is left, a wave with no quads carries the flags.
+- The scan stalls while the FIFO cannot take the waves that it could produce, so the
+  queues never overflow.
+
+When the last wave is in the FIFO, the wave builder releases the buffer. A pass with
+S survivors takes the survivor scan and one match scan for each group of ``WINDOW``,
+as below. The fixed latency on top of the scans is bounded by the interface
+specification at 24 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivors S
+     - Scans
+     - Cycles from the hand-over to the last wave
+   * - 0
+     - 1
+     - 64 and the latency
+   * - 1 to ``WINDOW``
+     - 2
+     - at most 152
+   * - more
+     - 1 + ceil(S / ``WINDOW``)
+     - 64 for each scan and the latency
+
+The depth unit takes a beat every cycle as long as each pass lasts at least as long
+as the previous pass takes to resolve. A tile of three full layers (192 beats) with no
+more than ``WINDOW`` survivors gives 192 cycles of beats against at most 152 cycles of
+resolve, so its input never waits. Shorter tiles, and passes with more survivors, make
+the input wait for the free buffer. At one wave every two cycles, the wave output
+carries up to 32 samples per two cycles, which equals the depth rate.
+
+Wave output
+~~~~~~~~~~~
+
+The wave FIFO holds 32 waves in four 32x46 macros (46 bits of each 184-bit wave per
+macro), which matches the 32 credits that can be outstanding. The credit counter
+resets to zero and counts 0 to 32. A wave is sent from an output register next to the
+east pins when the count is above zero and no wave was sent in the previous cycle.
+The wave builder sees the FIFO's free space with the writes in flight counted, so it
+never overfills it.
+
+Control
+~~~~~~~
+
+The AHB-Lite slave runs on ``hclk``. Every access crosses to ``clk`` by a four-phase
+request and acknowledge handshake, with the address, write data and write flag held
+in registers that have no reset and load only when an access starts. A reset of
+either side clears only the request, so a write caught by a fabric reset is either
+done whole or not done. Read data come back held in the same way. The registers and
+counters are on ``clk``. The fabric side learns the core's reset state through a
+synchronizer, and answers every access with ERROR while the core is in reset. Each side
+recovers from a reset of the other side alone.
+
+Resets, clock gates and wrappers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each pin reset passes a two-flop synchronizer (``hsr_reset_sync``) in its own domain,
+and the logic behind it resets synchronously, because no ASAP7 scan flop has an
+asynchronous reset. Clock gates cover the depth stage registers, the wave-builder
+queues and window, the counters and the AHB holding registers. Every gate's enable
+includes its domain's synchronized reset, so gated registers also see their reset.
+The test enable of every gate is ``scan_en``. The macros' clock pins get ``clk``
+ungated.
+
+Macros, clock gates and synchronizers are used only through wrappers:
+``hsr_rf2p_64x64``, ``hsr_rf2p_32x46``, ``hsr_ram1p_256x64``, ``hsr_clock_gate`` (the
+kit's ICG) and ``hsr_sync``.
+
+Unit interfaces
+~~~~~~~~~~~~~~~
+
+The front half (input, depth unit, descriptor control, tag buffer) hands passes to the
+back half (wave builder, wave output, control) over the signals below. All are on
+``clk``, active high, and reset by the core's synchronized reset. The front swaps
+buffers only when the other buffer is free, so the wave builder is always idle when it
+gets a new pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - Meaning
+   * - ``pass_start``
+     - front
+     - one-cycle pulse, the pass in ``pass_buffer`` is complete and all its tag writes
+       are done
+   * - ``pass_buffer``
+     - front
+     - buffer of the pass, with ``pass_start``
+   * - ``pass_first_tag[7:0]``
+     - front
+     - tag of the pass's first primitive, with ``pass_start``
+   * - ``pass_count[8:0]``
+     - front
+     - primitives in the pass, 0 to 256 (0 only for a pass with no primitive), with
+       ``pass_start``
+   * - ``pass_end_of_tile``
+     - front
+     - the pass ends a tile, with ``pass_start``
+   * - ``pass_release``
+     - back
+     - one-cycle pulse, every wave of the buffer is in the wave FIFO
+   * - ``tag_read_enable``, ``tag_read_address[5:0]``
+     - back
+     - tag read of one block of the resolving buffer
+   * - ``tag_read_tags[127:0]``, ``tag_read_valid[15:0]``
+     - front
+     - tags (sample i in bits 8i+7..8i) and valid bits, in the cycle after the read
+   * - ``table_read_enable``, ``table_read_address[7:0]``
+     - back
+     - read of the resolving buffer's primitive table at a tag
+   * - ``table_read_data[63:0]``
+     - front
+     - descriptor, in the cycle after the read
+   * - ``cfg_depth_clear[31:0]``
+     - control
+     - the ``DEPTH_CLEAR`` register
+   * - ``event_block``, ``event_pass``, ``event_tile``, ``event_tag_error``
+     - front
+     - one-cycle count pulses for the counters and ``STATUS``
+   * - ``event_wave``, ``credit_count[5:0]``
+     - wave output
+     - a wave sent, and the current credit count
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Kit macro
+     - Count
+     - Size (um)
+     - Area (um2)
+     - Organisation
+     - Driven inputs each
+   * - depth
+     - fakeregfile_64x64
+     - 8
+     - 8.36 x 28.0
+     - 1,873
+     - macro k holds samples 2k and 2k+1, word address = block address
+     - 78 (write mask tied high)
+   * - tags
+     - fakeregfile_64x64
+     - 4
+     - 8.36 x 28.0
+     - 936
+     - two per buffer, samples 0 to 7 and 8 to 15, 8 bits each
+     - 142
+   * - primitive tables
+     - fakeram_256x64
+     - 2
+     - 16.72 x 42.0
+     - 1,404
+     - one per buffer, address = tag
+     - 74
+   * - wave FIFO
+     - fakeregfile_32x46
+     - 4
+     - 6.08 x 16.8
+     - 409
+     - one 184-bit wave per address
+     - 58 (write mask tied high)
+   * - total
+     -
+     - 18
+     -
+     - 4,622
+     -
+     - 1,572
+
+The depth macros and the FIFO always write whole words, so their write masks are tied
+high, and only the tag macros use a bit mask. The macros have 34 clock pins in all.
+
+The kit ships no usable simulation model for the two-port macros, so the project keeps
+its own models with the pins of the LEF. A read during a write to the same address is
+undefined in those models, and the design never depends on it (the D4 copy covers the
+one case). Every macro view is typical only, so sign-off derates the macros by 10%
+where the cells get 5%.
+
+Every macro has all its signal pins on M4 along one vertical edge (the west edge in
+its kit orientation), and its supply pins are horizontal M4 stripes across it. A macro is placed in its kit orientation or a
+mirror of it (R0, MY, MX, R180), never turned by 90 degrees. The reasons are under
+Floorplan.
+
+Clocks, modes and scan
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period in ``func``
+     - Period in ``shift``
+     - Domain
+   * - ``clk``
+     - ``clk``
+     - 1.0 ns
+     - 10 ns
+     - everything but the AHB slave
+   * - ``hclk``
+     - ``hclk``
+     - 2.5 ns
+     - 10 ns
+     - AHB slave and its side of the crossing
+
+``clk`` and ``hclk`` are asynchronous. The only crossings are the AHB handshake, the
+core's reset state taken into the fabric domain, and the two reset synchronizers.
+Every crossing bit passes a two-flop synchronizer, and the held address, data and
+read data are stable while the request or acknowledge that qualifies them crosses.
+The constraints bound each crossing by one core period, measured without clock
+latency, and check no hold on it.
+
+The modes are ``func``, with ``scan_en`` held low, and ``shift``, with ``scan_en``
+held high and both clocks at 100 MHz. Capture uses the functional paths.
+
+The flops are synthesized as plain DFFHQN and swapped for the scan flop SDFH after the
+floorplan. SDFH has only an inverted output, so every chain inverts along its length.
+The chains are stitched by location after a first global placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops each
+   * - 0 to 6
+     - ``clk``
+     - about 1,300, balanced within 10%
+   * - 7
+     - ``hclk``
+     - about 100
+
+With about 9,200 flops, eight equal chains would hold 1,150 each, which the ``hclk``
+domain cannot fill without mixing clocks in one chain. We therefore give ``hclk`` its
+own short chain and share the ``clk`` flops over seven. A pattern load then takes
+about 1,300 shift cycles, 13 us at 100 MHz. No chain ends on the first stage of a
+synchronizer, and ``scan_en`` gets a buffer tree of its own.
+
+Floorplan
+---------
+
+Core size
+~~~~~~~~~
+
+Utilization is the area of the placed cells, taps and macros over the core area. We
+size the core from the cell area after the scan swap, because SDFH is 25% larger than
+DFFHQN (1.35 um against 1.08 um wide) and about 9,200 flops then add about 670 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - flops, 9,200 SDFH at 0.365 um2
+     - 3,350
+   * - other cells, including hold and tree buffers
+     - 4,550
+   * - cells after the scan swap (estimate)
+     - 7,900
+   * - macros (table under Memories)
+     - 4,622
+   * - taps, two end caps and one every 25 um in each of about 470 rows
+     - 130
+   * - total
+     - 12,652
+   * - core at 52%, 12,652 / 0.52
+     - 24,330
+
+The outline is 3:2, and the core sits 1.08 um (four rows, twenty sites) inside it on
+every side. A 3:2 die around a core of 24,330 um2 is about 194.0 x 129.3 um, and the
+core is then 191.8 um by 471 rows of 0.27 um (127.2 um), 24,390 um2 at 51.9%. The
+floorplan script computes the same from the synthesized netlist, with the scan flops
+counted, and reports the utilization. The 52% start leaves routing room for the wide
+banked datapath (512 depth bits into eight macros, 128 tag bits out of each buffer),
+and room for the ECO's hold buffers (see Budgets).
+
+Layers and regions
+~~~~~~~~~~~~~~~~~~
+
+Signals use M1 to M7, and M8 and M9 carry power. The macros block M1 to M4. M5 and M7
+run north and south, so M6 is the only layer that carries a signal east or west over
+a macro. We therefore keep macros out of the path from the west pins to the registers
+that take them.
+
+The regions follow the data flow from west to east. Their widths come from the
+instance estimate under Budgets, at an average of 0.184 um2 a logic cell (the 7,900
+um2 less the buffers, over 37,500 cells) and 0.08 um2 a hold buffer. They are
+estimates, and the final coordinates come from the first placement and its congestion
+map.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Width (um)
+     - Units
+     - Macros
+     - Cells and macros (um2)
+     - Density
+   * - west
+     - about 77
+     - input, descriptor queue, depth slices
+     - 8 depth
+     - 4,420
+     - 45%
+   * - middle
+     - about 74
+     - tag buffer with its sample-valid arrays, and the wave builder's scans,
+       survivor map, find-first, window and matcher (about 8,000 of its instances)
+     - 4 tag, 2 tables
+     - 5,390
+     - 57%
+   * - east
+     - about 41
+     - quad queues and wave assembly (about 6,000), wave output, and in its north
+       part the AHB slave, handshake, registers and counters
+     - 4 FIFO
+     - 2,340
+     - 45%
+
+The scan-path hold buffers and the clock tree, about 360 um2, spread over all regions.
+The region lines are set by the macros more than by density. The tag column stands
+14 um east of the depth rows, at about 40% of the core width, and the tables' east
+faces stand at least 14 um west of the FIFO column, which puts their pin faces at
+about 70%. Narrower gaps would leave short rows without taps (see Channels and
+halos). The middle region is then the densest, at about 57%. The split of the wave
+builder between the middle and east regions is the least certain figure here, and
+the congestion map of the first placement shows whether the middle region needs more
+room.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Place
+     - Orientation
+     - Pin face
+   * - 8 depth
+     - two rows of four in the west region, flush with the north and south core
+       edges, the first macro of each row flush with the west edge
+     - MY and R0 in turn in the south row, R180 and MX in the north row
+     - the pin faces of each pair face each other across a shared channel
+   * - 4 tag
+     - one column at the west end of the middle region, the spare height shared
+       between the three gaps
+     - MY
+     - east, to the sample-valid arrays and matcher
+   * - 2 primitive tables
+     - at the east end of the middle region, flush with the north and south edges
+     - R0 in the north, MX in the south
+     - west, to the window and matcher
+   * - 4 FIFO
+     - one column with its pin faces 20 um from the east edge, the spare height shared
+       between the gaps above, between and below
+     - MY
+     - east, to the output registers
+
+The reasons:
+
+- Depth. The west region's middle band, about 71 um tall between the rows, is kept
+  free of macros for the input staging and the descriptor queue. All 611 west pins lie
+  along that band, so their wires reach the D0 registers without crossing a macro.
+  The D2 loop runs from each macro's read data to its own slice, so a slice sits at
+  its macro's pin face. In each row the macros face each other in pairs, and the two
+  slices of a pair share the channel between the pin faces. The two middle macros of a
+  row stand back to back with no gap, and each row spans 4 x 8.36 + 2 x 14 = 61.4 um.
+  The north row is mirrored north to south so that the address and clock end of every
+  pin edge is the end nearest the middle band, where D1 and the clock trunk are.
+- Tags. The tag writes from D3 need about 32 nets (tag, pass bits, address, enable,
+  buffer select), but the reads need 128 tag bits and the valid bits, so the pins face
+  the wave builder. The column is 112 um of the 127.2 um height, and the writes cross
+  it through the gaps or over it on M6.
+- Tables. The tables keep their kit orientation, or its mirror, so their pins face
+  west to the window, which reads them, and the descriptor writes come from the same
+  side. Flush with the edges they leave 43 um between them, which carries the matches
+  east to the quad queues.
+- FIFO. The read side feeds the output register, which must be within about 20 um of
+  the east pins for the shader port's budget, so the pins face east and the output
+  stage takes the 20 um beyond them. The writes, about 52 nets a macro, come from the
+  queues in the west and reach the pin faces through the gaps or over the macros on
+  M6.
+
+Channels and halos
+~~~~~~~~~~~~~~~~~~
+
+A channel at a pin face has to carry the face's nets north and south to the logic
+that they serve. Each pin takes one vertical track, and we leave half of the M3, M5
+and M7 tracks (27.8, 20.8 and 15.6 a um) to the pins, the rest going to the straps and
+the slices' own wiring. That is 32.1 tracks a um, so a 64x64 face with 208 signal pins
+needs 6.5 um, and the shared channel of a depth pair needs 13.0 um. We make it 14 um,
+because a row shorter than 14 um beside a macro gets no tap, and a cell must lie within
+30 um of a tap along both its wells.
+
+The channel must also hold its macros' hold buffers. At five buffers a driven pin,
+0.08 um2 a buffer and a local density of 60%, the strip that they need at each face is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Signal pins on the face
+     - Driven inputs
+     - Hold buffers
+     - Strip at the face
+   * - depth (64x64)
+     - 208
+     - 78
+     - 390
+     - 2.0 um
+   * - tag (64x64)
+     - 208
+     - 142
+     - 710
+     - 3.5 um
+   * - primitive table (256x64)
+     - 139
+     - 74
+     - 370
+     - 1.5 um
+   * - wave FIFO (32x46)
+     - 152
+     - 58
+     - 290
+     - 2.5 um
+
+The depth channel holds its two strips with 10 um to spare for the slices, and the
+slices also spread into the middle band. The pins of a 64x64 face are 0.135 um apart on
+average, one in three M4 tracks, so every face escapes on M4. Every macro has a halo of
+1.08 um. Where a macro shares rows with another macro or meets the core edge, it
+stands flush with it or at least 14 um from it, so that no row segment shorter than
+14 um is left without taps.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layers
+     - Span
+   * - west
+     - ``rast_*``, ``desc_*``
+     - 611
+     - M4 and M6
+     - the 71 um between the depth rows, 24% of the M4 and M6 tracks there
+   * - east
+     - ``wave_*``
+     - 186
+     - M4 and M6
+     - beside the output registers
+   * - north
+     - ``ahb_*``, ``hclk``, ``hresetn``
+     - 88
+     - M5 and M7
+     - ``ahb_*`` over the AHB logic in the north of the east region, ``hclk`` and
+       ``hresetn`` within 10 um of the middle of the edge
+   * - south
+     - ``scan_*``, ``clk``, ``rst_n``
+     - 19
+     - M5 and M7
+     - ``clk`` and ``rst_n`` within 10 um of the middle of the edge
+
+West and east pins use the horizontal layers, and north and south pins the vertical
+ones, so that every pin is reached in its layer's direction.
+
+No macro turned by 90 degrees
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every macro keeps its signal pins on a vertical edge and its M4 supply stripes
+horizontal. Turned by 90 degrees, a macro would have its M4 pins on a horizontal edge,
+where M4 cannot leave in its own direction, and its M4 supply stripes would run north
+and south, parallel to the M5 straps that must cross them. The grid could then not
+reach the macro. A mirror changes neither, so R0, MY, MX and R180 are the only
+orientations.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width and pitch (um)
+   * - M1, M2
+     - standard-cell rails
+     - along every row
+   * - M5
+     - north-south straps, reaching the macros' M4 supply stripes
+     - 0.12 every 10.8, and every 2.7 over the macros
+   * - M6
+     - east-west straps
+     - 0.288 every 10.8
+   * - M7
+     - signals only
+     -
+   * - M8
+     - east-west mesh
+     - 1.6 every 21.6
+   * - M9
+     - north-south mesh, the block's VDD and VSS pins
+     - 1.6 every 21.6
+
+The M5 and M6 straps take about 3% and 6% of their layers' tracks. They are kept
+sparse because M6 is the only layer that carries signals east and west over a macro.
+Over the macros the M5 straps are closer, so that at least two pairs cross the 6.08 um
+of the narrowest macro. M7 has no straps, and the M6 straps reach M8 by via stacks.
+The M9 straps run the full height of the block and are its supply pins.
+
+For the static IR drop, every 64x64 and 32x46 macro draws 3 mW and every 256x64 draws
+6 mW, which is 60 mW of macro power. The cells' power comes from the workload run on
+the final netlist. The requirements allow 3% per rail, and that limit covers the whole
+path from the GPU's bumps to the cells, so the block and the GPU top share it. The
+block takes 1.0% (7 mV of the 0.7 V typical supply) from its M9 pins to its cells, and
+leaves 2.0% (14 mV) to the top, from the bumps to the block's pins. We give the block
+the smaller share because its mesh is short and fed along every M9 strap, while the
+top's path from the bumps is longer.
+
+Budgets
+-------
+
+Every figure in this section is an estimate made before the first synthesis. The run
+records replace them with measured figures.
+
+D2 cycle
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - clock period
+     - 1,000
+   * - macro clock-to-output, 218 ps in the Liberty with the 10% derate
+     - 240
+   * - setup uncertainty
+     - 30
+   * - clock OCV between the macros' clock pins and the D3 flops
+     - 30
+   * - ECO reserve
+     - 30
+   * - wire from the macro and the 4:1 mux
+     - 60
+   * - left for compare, new-or-old select and D3 setup
+     - 610
+   * - planned for those in LVT
+     - 450
+   * - 5% derate on the 450 ps
+     - 23
+   * - left for the wire to the D3 flops and margin
+     - 137
+
+The depth macros are clocked from the same tree branch as their D3 flops, which keeps
+the OCV between them near the 30 ps allowed. This closure is an estimate, because it
+rests on a typical-only macro view with a flat derate.
+
+Port budgets
+~~~~~~~~~~~~
+
+Port budgets count from the mean clock arrival at the port registers, and the minimum
+delay outside is zero on every port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside
+     - Inside, after 30 ps of uncertainty
+     - Path inside
+   * - ``rast_*``, ``desc_*`` inputs
+     - ``clk``
+     - 450 ps
+     - 520 ps
+     - port buffer and wire to the D0, skid and descriptor-queue flops
+   * - ``rast_ready``, ``desc_ready``
+     - ``clk``
+     - 450 ps
+     - 520 ps
+     - flop, port buffer and wire
+   * - ``wave_credit``
+     - ``clk``
+     - 650 ps
+     - 320 ps
+     - port buffer and wire to a flop or the credit counter within 20 um of the east
+       edge
+   * - ``wave_valid``, ``wave_data``
+     - ``clk``
+     - 650 ps
+     - 320 ps
+     - output register, port buffer and at most 20 um of wire
+   * - ``ahb_*``
+     - ``hclk``
+     - 1,250 ps
+     - 1,220 ps
+     - AHB slave
+   * - ``scan_*``
+     - both, in ``shift``
+     - 5 ns
+     - 4.97 ns
+     - scan flops and the ``scan_en`` tree
+
+A path straight from an input to an output of the same group would have 70 ps on the
+block ports, and nothing on the AHB and shader ports, so every output comes from a
+flop. The shader port leaves 350 ps inside the block, 320 ps after the
+uncertainty. The output path fits with room, from the kit's SS Liberty at light load:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - output register clock-to-output (SDFH, LVT)
+     - 60
+   * - port buffer (BUFx4) into 10 fF and 3.5 fF of wire
+     - 50
+   * - RC of 20 um of wire
+     - 8
+   * - 5% derate
+     - 6
+   * - clock arrival of a port register after the mean, as allowed
+     - 30
+   * - total
+     - 154
+   * - margin in 320 ps
+     - 166
+
+Cells and Vt
+~~~~~~~~~~~~
+
+SLVT cells stay at or below 35% of all cells, and LVT is free. The D2 budget above is
+for LVT, which keeps SLVT as a reserve for the paths that need it.
+
+Instances and WINDOW
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Instances
+   * - depth unit
+     - 9,000
+   * - input and descriptor control
+     - 3,500
+   * - tag buffer
+     - 7,000
+   * - wave builder at ``WINDOW`` = 8
+     - 14,000
+   * - wave output
+     - 1,000
+   * - control
+     - 3,000
+   * - hold buffers on the macro inputs, 1,572 pins at five each
+     - 7,860
+   * - hold buffers on the scan shift paths
+     - 2,900
+   * - clock tree
+     - 500
+   * - total
+     - 48,760
+
+Taps and fill are not counted. Each window entry beyond 8 adds about 1,000 instances
+(16 comparators, a queue of eight quads, a descriptor register and its share of the
+find-first). ``WINDOW`` sets how many survivors resolve in two scans, and the
+requirements aim the block at about 50,000 placed instances, so we choose it from the
+first placed count N, taken at ``WINDOW`` = 8:
+
+    ``WINDOW`` = 8 + round((50,000 - N) / 1,000), within 4 to 16.
+
+The estimate alone gives N = 48,760 and ``WINDOW`` = 9. The estimate is not good to
+1,000 instances, since the hold buffers alone are uncertain by more, so the first
+synthesis and placement run at 8 and the count decides. A change of ``WINDOW`` also
+changes the interface specification, which states the value of this build.
+
+Hold buffers
+~~~~~~~~~~~~
+
+The macros' inputs need 50 ps of hold in their Liberty. With 8 ps of uncertainty and
+a flop's clock-to-output of about 30 ps at FF, a path into a macro needs about 30 to
+50 ps of added delay at FF, once the skew between the macro's clock pin and the flop
+is counted. The smallest hold buffer gives about 13 ps at FF, so we allow five a pin.
+On the scan shift paths, where neighbouring flops sit on different branches of the
+tree, we allow a little under one buffer for every three flops, about 2,900. Three
+choices keep the count down:
+
+- the macros' clock pins hang on the register tree, not on a tree of their own;
+- hold delay goes on the shared address and data nets before they fan out to several
+  macros;
+- the rows at each macro's pin face are kept for it (see Floorplan).
+
+ECO margin
+~~~~~~~~~~
+
+- Setup. The frozen design keeps 30 ps (3% of the period) of setup slack at SS for the
+  kit update. About a third of a placed path's delay comes from wire capacitance, and
+  the update raises it by 8 to 12%, which costs about 3%.
+- Hold. Every hold buffer in the kit is below x2 and is banned, so the ECO removes
+  them all and repairs hold again by insertion of BUFx2 and larger. A BUFx2 gives 17
+  to 19 ps at FF against up to 38 ps for the largest hold buffer, so the repair may
+  need up to twice as many cells, about 21,500.
+- Area. Those buffers add about 700 um2 over the frozen hold buffers, and the
+  utilization rises from 52% to about 55%. The 52% start and the strips at the macros'
+  pin faces leave that room. The instance count rises to about 59,500. The 50,000 of
+  the requirements is a figure for the frozen design.
+
+One flat level
+~~~~~~~~~~~~~~
+
+The block is one flat level with no hardened partition, so its sign-off timing is
+already flat, and no flat-timing analysis across levels is needed. The GPU top times
+the block through its Liberty views (see the integration notes).
+
+Kit update
+----------
+
+The kit update lands after the frozen design signs off, and is applied by script at
+build time. It bans two groups of cells, and we read the second conservatively:
+
+- inverters and buffers below x2 in every Vt, which includes every hold buffer;
+- AOI and OAI cells with a three-input AND or OR group, taken as every AOI or OAI with
+  a 3 in its name, and also AOI211, AOI221, AOI222 and the OAI versions, whose OR or
+  AND stage has three inputs.
+
+It also raises the wire capacitance by 12% on M1 to M3 and by 8% on M4 to M7, in the
+placement RC and in extraction. The frozen design's RTL and scripts stay as they are,
+and the ECO is a script on the frozen database. It replaces the banned cells, marks
+them don't-use, and repairs hold by insertion at SS and FF on the new RC. It is done
+when no banned instance remains, every target holds on the new RC, and the outline,
+macro placement and pins are unchanged. The ECO has its own sign-off configuration,
+``silvereye_hsr_eco``, with the same limits.
