@@ -1,0 +1,26 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt $cell_vts {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro $macro_masters {
+  read_lef $platform_dir/lef/$macro.lef
+}
+read_def $::env(IMAGE_DEF)
+
+# Display controls need the GUI, which runs off screen here
+proc draw {placement congestion} {
+  gui::fit
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Shape Types/Routing/*" visible false
+  gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Misc/Instances/Pins" visible true
+  save_image -width 1600 $placement
+
+  set_routing_layers -signal $::signal_layers
+  global_route -allow_congestion
+  gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+  save_image -width 1600 $congestion
+}
+gui::show [list draw [file normalize $::env(IMAGE_FILE)] [file normalize [file rootname $::env(IMAGE_FILE)]_congestion.png]] false

@@ -1,0 +1,7 @@
+source [file join [file dirname [info script]] setup.tcl]
+load_stage 2_5_pdn
+
+# A plain first placement gives the flop positions that the scan chains are stitched by
+global_placement -density $place_density
+
+save_stage 3_1_place_initial
