@@ -1,0 +1,257 @@
+// Survivor map, find-first and the match window with its descriptors.
+module hsr_wave_window #(
+  parameter int WINDOW = 8
+) (
+  input  logic                 clk,
+  input  logic                 reset,
+  input  logic                 scan_en,
+
+  // PASS
+  input  logic                 pass_clear,          // pass_start: empty the map
+  input  logic [7:0]           first_tag,
+
+  // SURVIVOR MARKING
+  input  logic                 mark,
+  input  logic [127:0]         mark_rel,            // sample tags relative to first_tag
+  input  logic [15:0]          mark_valid,
+
+  // WINDOW LOAD
+  input  logic                 window_start,        // clears the window, finder runs from the next cycle
+  input  logic                 preload_start,       // the pass's primitives fill the window directly
+  input  logic [8:0]           preload_count,
+  output logic                 survivors_left,      // survivors not yet taken into a window
+
+  // PRIMITIVE TABLE READ PORT
+  output logic                 table_read_enable,
+  output logic [7:0]           table_read_address,
+  input  logic [63:0]          table_read_data,
+
+  // WINDOW ENTRIES
+  output logic [8*WINDOW-1:0]  entry_rel,
+  output logic [WINDOW-1:0]    entry_valid,
+  output logic [8*WINDOW-1:0]  entry_tag,
+  output logic [64*WINDOW-1:0] entry_descriptor,
+  output logic [WINDOW-1:0]    entry_descriptor_valid
+);
+
+  localparam int SLOT_BITS = $clog2(WINDOW + 1);
+
+  // SURVIVOR MAP
+  // Indexed by tag minus first_tag, so bit order is submission order
+  logic [255:0] survivor_map;
+  logic [15:0]  group_left;              // groups with survivors not yet fetched
+  logic [255:0] map_set;
+  logic [15:0]  group_set;
+
+  always_comb begin
+    map_set = '0;
+    group_set = '0;
+    for (int i = 0; i < 16; i++) begin
+      if (mark && mark_valid[i]) begin
+        map_set[mark_rel[8*i +: 8]] = 1'b1;
+        group_set[mark_rel[8*i + 4 +: 4]] = 1'b1;
+      end
+    end
+  end
+
+  // FIND-FIRST
+  // Two levels: the lowest group with survivors is fetched as a 16-bit word, and one
+  // survivor a cycle is taken from the word.  The next word is fetched in the cycle that
+  // takes the last bit of the current one.
+  logic                 find_running;
+  logic [SLOT_BITS-1:0] find_slot;
+  logic [3:0]           fetch_group;
+  logic [15:0]          fetch_word;
+
+  logic [15:0]          next_group_onehot;
+  logic [3:0]           next_group;
+  logic [15:0]          next_word;
+  logic [15:0]          bit_onehot;
+  logic [3:0]           bit_index;
+  logic [15:0]          word_rest;
+  logic                 word_empty;
+  logic                 find_take;
+  logic                 fetch;
+  logic                 take;           // a window entry is written, found or preloaded
+  logic [SLOT_BITS-1:0] take_slot;
+  logic [7:0]           found_rel;
+
+  always_comb begin
+    next_group_onehot = group_left & (~group_left + 16'd1);
+    next_group = 4'd0;
+    next_word = 16'd0;
+    for (int g = 0; g < 16; g++) begin
+      if (next_group_onehot[g]) begin
+        next_group = next_group | 4'(g);
+        next_word = next_word | survivor_map[16*g +: 16];
+      end
+    end
+
+    bit_onehot = fetch_word & (~fetch_word + 16'd1);
+    bit_index = 4'd0;
+    for (int b = 0; b < 16; b++) begin
+      if (bit_onehot[b]) begin
+        bit_index = bit_index | 4'(b);
+      end
+    end
+    word_rest = fetch_word & ~bit_onehot;
+    word_empty = fetch_word == 16'd0;
+  end
+
+  assign find_take = find_running && !word_empty;
+  assign fetch = find_running && word_rest == 16'd0 && group_left != 16'd0;
+
+  // PRELOAD
+  // A pass of at most WINDOW primitives is one window in tag order.  Primitives that did
+  // not survive never match, so the window and its descriptors can be loaded during the
+  // survivor scan.
+  logic                 preload_running;
+  logic [SLOT_BITS-1:0] preload_slot;
+  logic [SLOT_BITS-1:0] preload_last;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      preload_running <= 1'b0;
+      preload_slot <= '0;
+    end else if (preload_start) begin
+      preload_running <= preload_count != 9'd0;
+      preload_slot <= '0;
+      preload_last <= SLOT_BITS'(preload_count - 9'd1);
+    end else if (preload_running) begin
+      preload_slot <= preload_slot + 1'b1;
+      if (preload_slot == preload_last) begin
+        preload_running <= 1'b0;
+      end
+    end
+  end
+
+  assign take = find_take || preload_running;
+  assign take_slot = preload_running ? preload_slot : find_slot;
+  assign found_rel = preload_running ? 8'(preload_slot) : {fetch_group, bit_index};
+  assign survivors_left = !word_empty || group_left != 16'd0;
+
+  always_ff @(posedge clk) begin
+    if (reset || pass_clear) begin
+      survivor_map <= '0;
+      group_left <= '0;
+      fetch_group <= 4'd0;
+      fetch_word <= 16'd0;
+    end else begin
+      survivor_map <= survivor_map | map_set;
+      if (fetch) begin
+        group_left <= (group_left | group_set) & ~next_group_onehot;
+        fetch_group <= next_group;
+        fetch_word <= next_word;
+      end else begin
+        group_left <= group_left | group_set;
+        if (find_take) begin
+          fetch_word <= word_rest;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      find_running <= 1'b0;
+      find_slot <= '0;
+    end else if (window_start) begin
+      find_running <= 1'b1;
+      find_slot <= '0;
+    end else if (find_running) begin
+      if (find_take) begin
+        find_slot <= find_slot + 1'b1;
+      end
+      if ((find_take && find_slot == SLOT_BITS'(WINDOW - 1)) || !survivors_left) begin
+        find_running <= 1'b0;
+      end
+    end
+  end
+
+  // DESCRIPTOR LOOKUP
+  logic                 lookup_pending;
+  logic [7:0]           lookup_rel;
+  logic [SLOT_BITS-1:0] lookup_slot;
+  logic [SLOT_BITS-1:0] table_slot;
+  logic [SLOT_BITS-1:0] read_slot;
+  logic [7:0]           read_tag;
+  logic                 read_pending;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lookup_pending <= 1'b0;
+      table_read_enable <= 1'b0;
+      read_pending <= 1'b0;
+    end else begin
+      lookup_pending <= take;
+      table_read_enable <= lookup_pending;
+      read_pending <= table_read_enable;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lookup_rel <= found_rel;
+    lookup_slot <= take_slot;
+    table_read_address <= first_tag + lookup_rel;
+    table_slot <= lookup_slot;
+    read_tag <= table_read_address;
+    read_slot <= table_slot;
+  end
+
+  // WINDOW ENTRIES
+  always_ff @(posedge clk) begin
+    if (reset || window_start || preload_start) begin
+      entry_valid <= '0;
+      entry_descriptor_valid <= '0;
+    end else begin
+      for (int e = 0; e < WINDOW; e++) begin
+        if (take && take_slot == SLOT_BITS'(e)) begin
+          entry_valid[e] <= 1'b1;
+        end
+        if (read_pending && read_slot == SLOT_BITS'(e)) begin
+          entry_descriptor_valid[e] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  for (genvar e = 0; e < WINDOW; e++) begin : g_entry
+    logic        entry_clock;
+    logic        take_here;
+    logic        read_here;
+    logic [7:0]  rel;
+    logic [7:0]  tag;
+    logic [63:0] descriptor;
+
+    assign take_here = take && take_slot == SLOT_BITS'(e);
+    assign read_here = read_pending && read_slot == SLOT_BITS'(e);
+
+    hsr_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (take_here | read_here | reset),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      if (take_here) begin
+        rel <= found_rel;
+      end
+      if (read_here) begin
+        tag <= read_tag;
+        descriptor <= table_read_data;
+      end
+    end
+
+    assign entry_rel[8*e +: 8] = rel;
+    assign entry_tag[8*e +: 8] = tag;
+    assign entry_descriptor[64*e +: 64] = descriptor;
+  end
+
+  // CHECKS
+  assert property (@(posedge clk) disable iff (reset) take |-> take_slot < SLOT_BITS'(WINDOW));
+  assert property (@(posedge clk) disable iff (reset) mark |-> !find_running);
+  assert property (@(posedge clk) disable iff (reset) !(find_running && preload_running));
+  assert property (@(posedge clk) disable iff (reset) preload_start |-> preload_count <= 9'(WINDOW));
+
+endmodule
