@@ -215,11 +215,11 @@ module hsr_depth (
 
   // ASSERTIONS
   // A beat that leaves D0 reaches the write stage three cycles later
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
     $past(beat_advance, 3) |-> d3_valid && (d3_address == $past(beat_address, 3)) && (d3_tag == $past(beat_tag, 3)));
 
   // The macro word is never chosen while D3 writes that word
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
     d1_valid && d3_write && (d3_address == d1_address) |-> !d1_select[2]);
 
 endmodule

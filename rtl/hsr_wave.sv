@@ -457,11 +457,11 @@ module hsr_wave #(
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (reset) pass_start |-> state == IDLE);
-  assert property (@(posedge clk) disable iff (reset) $onehot0(grant));
-  assert property (@(posedge clk) disable iff (reset) stall |-> state == MATCH);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) pass_start |-> state == IDLE);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) $onehot0(grant));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) stall |-> state == MATCH);
   for (genvar i = 0; i < 16; i++) begin : g_range_check
-    assert property (@(posedge clk) disable iff (reset)
+    assert property (@(posedge clk) disable iff (reset !== 1'b0)
                      s1_valid && !s1_match && s1_sample_valid[i] |->
                      {1'b0, s1_rel[8*i +: 8]} < primitive_count);
   end

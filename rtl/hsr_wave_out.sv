@@ -108,9 +108,9 @@ module hsr_wave_out (
   assign event_wave = send_valid;
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (reset) send_valid |=> !send_valid);
-  assert property (@(posedge clk) disable iff (reset) send_valid |-> credit_count != 6'd0);
-  assert property (@(posedge clk) disable iff (reset) fifo_write |-> fill != 6'd32);
-  assert property (@(posedge clk) disable iff (reset) credit_count <= 6'd32);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) send_valid |=> !send_valid);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) send_valid |-> credit_count != 6'd0);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) fifo_write |-> fill != 6'd32);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) credit_count <= 6'd32);
 
 endmodule

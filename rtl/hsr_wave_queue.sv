@@ -160,9 +160,9 @@ module hsr_wave_queue (
   assign room = count <= 5'd12;
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (reset) insert && has_quads |-> room);
-  assert property (@(posedge clk) disable iff (reset) emit_full |-> full_ready);
-  assert property (@(posedge clk) disable iff (reset) emit_short |-> short_ready && !insert);
-  assert property (@(posedge clk) disable iff (reset) count <= 5'd16);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) insert && has_quads |-> room);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) emit_full |-> full_ready);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) emit_short |-> short_ready && !insert);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) count <= 5'd16);
 
 endmodule

@@ -249,9 +249,9 @@ module hsr_wave_window #(
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (reset) take |-> take_slot < SLOT_BITS'(WINDOW));
-  assert property (@(posedge clk) disable iff (reset) mark |-> !find_running);
-  assert property (@(posedge clk) disable iff (reset) !(find_running && preload_running));
-  assert property (@(posedge clk) disable iff (reset) preload_start |-> preload_count <= 9'(WINDOW));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) take |-> take_slot < SLOT_BITS'(WINDOW));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) mark |-> !find_running);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(find_running && preload_running));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) preload_start |-> preload_count <= 9'(WINDOW));
 
 endmodule
