@@ -184,7 +184,8 @@ A beat whose tag differs from the tag of the current primitive starts the next
 primitive. It retires the current descriptor and takes the oldest queued one. If
 its tag is not the next sequence number, the block still takes the queued
 descriptor and sets ``STATUS.TAG_ERROR``. Such a beat waits at the input while no
-descriptor is queued. The first beat after a core reset always starts a primitive.
+descriptor is queued. After a core reset, the first beat that carries a primitive
+starts one.
 
 Up to four descriptors can be queued ahead of their primitives, so ``desc_ready`` is
 low only while four are waiting.
@@ -193,7 +194,9 @@ Depth test
 ----------
 
 The depth buffer holds one tile. A sample that has not been written since its tile
-began reads the value of ``DEPTH_CLEAR`` at the time of the test. For each beat, a
+began reads the value of ``DEPTH_CLEAR``. Software changes ``DEPTH_CLEAR`` only
+between tiles, because a block's samples take the clear value at the first write
+to that block in the tile. For each beat, a
 sample passes when its mask bit is set and the compare function of the beat's
 primitive holds between the new depth and the stored one. A passing sample writes
 its depth and its tag. Beats are tested in arrival order, so a beat always sees
@@ -293,7 +296,7 @@ of eight quads, or the pass had no survivors, or the tile was empty), a wave wit
 Passes are sent in order, and the waves of one primitive are sent in order. The
 order between waves of different primitives within a pass is free.
 
-Primitives are resolved in groups of ``WINDOW`` (8 in this build) survivors, in
+Primitives are resolved in groups of ``WINDOW`` (9 in this build) survivors, in
 submission order from the pass's first primitive. The block first scans the pass's
 64 blocks of tags (survivor scan), then scans them once for each group (match
 scan). Every pass runs its survivor scan, so a pass with no survivors takes one scan

@@ -48,7 +48,7 @@ Names
    * - port prefixes
      - ``rast_``, ``desc_``, ``wave_``, ``ahb_``, ``scan_``
    * - sizing parameter
-     - ``WINDOW``, the number of match-window entries, 4 to 16, planned 8
+     - ``WINDOW``, the number of match-window entries, 4 to 16, planned 8, built 9
 
 Units and pipeline
 ------------------
@@ -937,6 +937,12 @@ The estimate alone gives N = 48,760 and ``WINDOW`` = 9. The estimate is not good
 1,000 instances, since the hold buffers alone are uncertain by more, so the first
 synthesis and placement run at 8 and the count decides. A change of ``WINDOW`` also
 changes the interface specification, which states the value of this build.
+
+The first full run at ``WINDOW`` = 8 routed with 48,819 instances, macros included.
+Synthesis at 8 and at 12 gave 41,437 and 47,954 cells, so an entry costs about 1,630
+synthesized cells, or about 1,920 placed ones at the 1.18 ratio of routed to
+synthesized cells of that run. The rule with that cost gives
+8 + round((50,000 - 48,819) / 1,920) = 9, and this build uses ``WINDOW`` = 9.
 
 Hold buffers
 ~~~~~~~~~~~~
