@@ -251,6 +251,8 @@ module hsr_wave #(
     end
   end
 
+  logic         held_valid;
+
   assign grant_full = |(grant & full_request);
   assign grant_short = |grant && !grant_full;
   assign grant_last = grant_short && final_window && one_busy && !held_valid;
@@ -284,7 +286,6 @@ module hsr_wave #(
   // HELD SHORT WAVE
   // One short wave is kept back until the pass's next short wave or its end, so that the
   // flags land on a short wave whenever the pass has one, also across windows.
-  logic         held_valid;
   logic [171:0] held_wave;
   logic         held_load;
   logic         held_clock;
