@@ -12,5 +12,34 @@ layout = $(LAYOUT_TOOL) -exit -no_splash flow/$(1).tcl > $(LOGS)/$(1)$(2).log 2>
 # PICTURES
 # The layout tool draws none, so OpenROAD reads the DEF for them
 PICTURE_TOOL := openroad
-picture = IMAGE_DEF=$(1) IMAGE_FILE=$(2) QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -exit -no_splash flow/image.tcl \
-	> $(LOGS)/image.log 2>&1 || { tail -20 $(LOGS)/image.log; exit 1; }
+picture = IMAGE_DEF=$(1) IMAGE_FILE=$(2) IMAGE_KIND=$(3) QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -exit -no_splash flow/image.tcl \
+	> $(LOGS)/image_$(3).log 2>&1 || { tail -20 $(LOGS)/image_$(3).log; exit 1; }
+
+# GDS
+# KLayout merges the kit's cell layouts into the routed DEF, with the open flow's own scripts: the first
+# writes a technology file whose LEF paths count from the DEF's folder, the second streams the merge.
+GDS_TOOL := klayout
+merge_gds = python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	--output $(2:.gds=.lyt) --lef-files $(KIT_LEFS) --reference-dir $(dir $(1)) \
+	&& GDS_ALLOW_EMPTY='$(GDS_EMPTY_CELLS)' $(GDS_TOOL) -zz -rd design_name=$(DESIGN) -rd in_def=$(1) \
+	-rd in_files="$(KIT_GDS)" -rd seal_file="" -rd out_file=$(2) -rd tech_file=$(2:.gds=.lyt) -rd layer_map="" \
+	-r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
+
+# OWN CHECKS
+# Netlist of a layout database, taps and fill left out
+write_netlist = NETLIST_DB=$(1) NETLIST_FILE=$(2) $(LAYOUT_TOOL) -exit -no_splash tools/write_netlist.tcl \
+	> $(2:.v=.log) 2>&1 || { tail -20 $(2:.v=.log); exit 1; }
+
+# Clock arrival at the port registers of a database and its parasitics, for one corner
+port_clocks = CLOCK_DB=$(1) CLOCK_SPEF=$(4) CLOCK_CORNER=$(2) CLOCK_REPORT=$(3) $(LAYOUT_TOOL) -exit -no_splash tools/port_clocks.tcl \
+	> $(3:.rpt=.log) 2>&1 || { tail -20 $(3:.rpt=.log); exit 1; }
+
+# Poppy runs in four states. A run passes when it exits 0 and its testbench ends on BENCH PASS.
+SIM_TOOL := poppy
+simulate = $(SIM_TOOL) sim --timescale 1ns/1ps --threads 4 $(1) > $(2) 2>&1; status=$$?; tail -12 $(2); \
+	[ $$status -eq 0 ] && grep -q '^BENCH PASS' $(2)
+
+simulate_four_state = $(call simulate,$(1),$(2))
+
+# gatesyn writes the RTL as the reference, and eqcheck proves the netlist against it
+equivalence = tools/equivalence.sh $(1) $(DESIGN) $(2) $(SYNTH_DIR)/stages "$(EQUIVALENCE_LIBERTY)" $(RTL)
