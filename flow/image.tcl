@@ -23,4 +23,19 @@ proc draw {placement congestion} {
   gui::set_display_controls "Heat Maps/Routing Congestion" visible true
   save_image -width 1600 $congestion
 }
-gui::show [list draw [file normalize $::env(IMAGE_FILE)] [file normalize [file rootname $::env(IMAGE_FILE)]_congestion.png]] false
+
+# The routed picture shows the signal and clock wires over the cells, with fillers and taps left out
+proc draw_routed {picture} {
+  gui::fit
+  gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+  save_image -width 1600 $picture
+}
+
+set picture [file normalize $::env(IMAGE_FILE)]
+if {[info exists ::env(IMAGE_KIND)] && $::env(IMAGE_KIND) eq "routed"} {
+  gui::show [list draw_routed $picture] false
+} else {
+  gui::show [list draw $picture [file rootname $picture]_congestion.png] false
+}

@@ -5,6 +5,10 @@ load_stage 3_2_scan_stitch
 # Going on from the first placement keeps the flops near the places that the chains were stitched by
 global_placement -timing_driven -incremental -density $place_density
 
+# PORT BUFFERS
+# Every port that switches gets a buffer of its own, so the outside driver and load never meet the logic
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
 # DESIGN RULES
 # This also builds the buffer trees of scan_en and the synchronized resets, which reach every flop
 estimate_parasitics -placement

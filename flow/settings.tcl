@@ -71,7 +71,23 @@ set macro_strap_m5 {width 0.12 spacing 0.072 pitch 2.5 offset 0.4}
 set signal_layers M2-M7
 set clock_layers M4-M7
 set top_signal_layer M7
+set route_threads 8
+set route_setup_floor -10.0         ;# ps, worst setup slack on the global routes
+set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+set extraction_rules rcx_patterns.rules
+set eco_setup_target 10             ;# ps, on extracted wires
 
 # PLACEMENT
 set place_threads 8
 set place_density 0.62
+set port_buffer BUFx4_ASAP7_75t_L
+
+# CLOCK TREE
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_max_skew 30               ;# ps
+set macro_leaf_buffer BUFx12f_ASAP7_75t_L
+set macro_clock_advance 20          ;# ps
+set setup_margin 20                 ;# ps
+set hold_margin 5                   ;# ps
+set hold_buffers {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}

@@ -1,0 +1,167 @@
+source [file join [file dirname [info script]] setup.tcl]
+load_stage 3_3_place
+
+set block [ord::get_db_block]
+
+# MACRO CLOCK PINS
+# The tree builder would put the macros on a tree of their own, clocked well apart from the registers
+# that they exchange data with, so their clock pins leave the clock net now and join the register tree below.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal]} continue
+    if {[lsearch -exact [lmap bterm [$net getBTerms] { $bterm getName }] clk] < 0} continue
+    lappend macro_clock_pins $iterm
+    $iterm disconnect
+  }
+}
+puts "CTS [llength $macro_clock_pins] macro clock pins taken off the clock net"
+
+# CLOCK TREE
+# Clock wires are estimated on M5, where the tree runs, and not at the platform's average layer
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
+
+# Driver of a net, and whether clk reaches the net through buffers alone
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
+proc ungated_from_clk {net} {
+  while {$net ne "NULL"} {
+    if {[lsearch -exact [lmap bterm [$net getBTerms] { $bterm getName }] clk] >= 0} { return 1 }
+    set driver [clock_driver $net]
+    if {$driver eq ""} { return 0 }
+    set master [[$driver getMaster] getName]
+    if {![string match BUF* $master] && ![string match INV* $master]} { return 0 }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+# Leaf buffers of the ungated tree: they drive scan flop clock pins and come from clk through buffers alone
+set leaves {}
+foreach net [$block getNets] {
+  set flops 0
+  foreach iterm [$net getITerms] {
+    if {[string match SDFH* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} { incr flops }
+  }
+  if {!$flops} continue
+  set driver [clock_driver $net]
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+  if {![ungated_from_clk $net]} continue
+  lassign [$driver getLocation] x y
+  lappend leaves [list $driver $x $y]
+}
+puts "CTS [llength $leaves] ungated leaf buffers"
+
+# Each macro gets a leaf buffer of its own at its clock pins. It hangs on the branch of the nearest
+# ungated leaf buffer, at the level of that branch whose arrival comes nearest to the registers' mean
+# latency less the macro clock advance; the advance gives the read paths from the macros some time.
+proc clock_arrival {pin} {
+  get_property [get_pins $pin] arrival_max_rise
+}
+
+estimate_parasitics -placement
+set latencies {}
+foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+  if {![string match SDFH* [get_property [get_property $pin instance] ref_name]]} continue
+  lappend latencies [get_property $pin arrival_max_rise]
+}
+set target [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies] - $macro_clock_advance}]
+puts [format "CTS mean clk register latency %.1f ps, macro target %.1f ps" [expr {$target + $macro_clock_advance}] $target]
+
+set macro_leaf_master [[ord::get_db] findMaster $macro_leaf_buffer]
+set pins_of {}
+foreach iterm $macro_clock_pins {
+  dict lappend pins_of [[$iterm getInst] getName] $iterm
+}
+set macro_leaf_count 0
+dict for {name iterms} $pins_of {
+  set inst [$block findInst $name]
+  set box [$inst getBBox]
+  set pin_x 0
+  set pin_y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    incr pin_x $x
+    incr pin_y $y
+  }
+  set pin_x [expr {$pin_x / [llength $iterms]}]
+  set pin_y [expr {$pin_y / [llength $iterms]}]
+
+  set sibling ""
+  set best_distance 1e18
+  foreach leaf $leaves {
+    lassign $leaf driver x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set sibling $driver
+      set best_distance $distance
+    }
+  }
+
+  # The buffer stands just outside the halo on the pin edge, and legalization moves it to a free site
+  set clear [ord::microns_to_dbu [expr {$macro_halo + 0.5}]]
+  set x [expr {$pin_x - [$box xMin] < [$box xMax] - $pin_x ? [$box xMin] - $clear - [$macro_leaf_master getWidth] : [$box xMax] + $clear}]
+  set buffer [odb::dbInst_create $block $macro_leaf_master "clkbuf_macro_[incr macro_leaf_count]"]
+  set leaf_net [odb::dbNet_create $block "clknet_macro_$macro_leaf_count"]
+  $leaf_net setSigType CLOCK
+  [$buffer findITerm Y] connect $leaf_net
+  foreach iterm $iterms { $iterm connect $leaf_net }
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  set probe "$name/[[[lindex $iterms 0] getMTerm] getName]"
+
+  set best ""
+  set best_error 1e18
+  set branch [[$sibling findITerm A] getNet]
+  while {$branch ne "NULL"} {
+    [$buffer findITerm A] connect $branch
+    estimate_parasitics -placement
+    set arrival [clock_arrival $probe]
+    if {abs($arrival - $target) < $best_error} {
+      set best $branch
+      set best_error [expr {abs($arrival - $target)}]
+      set best_arrival $arrival
+    }
+    [$buffer findITerm A] disconnect
+    set driver [clock_driver $branch]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+    set branch [[$driver findITerm A] getNet]
+  }
+  [$buffer findITerm A] connect $best
+  puts [format "CTS %s clocked by %s from %s at %.1f ps, beside %s" $name [$buffer getName] [$best getName] $best_arrival [$sibling getName]]
+}
+global_connect
+detailed_placement
+
+# PORT BUDGETS AND REPAIR
+# The constraints are read again behind the tree, so that the port delays count from the mean clock arrival
+set ::clock_tree_built 1
+read_constraints
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+report_clock_skew -setup -digits 1
+report_clock_skew -hold -digits 1
+
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+# Hold repair may use the kit's hold buffers, which the platform otherwise bars
+unset_dont_use $hold_buffers
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_buffers
+
+detailed_placement
+check_placement
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+save_stage 4_1_cts
