@@ -1,6 +1,7 @@
 DESIGN := silvereye_hsr
 BUILD := build/$(DESIGN)
 SYNTH_DIR := $(BUILD)/synth
+FINAL := $(BUILD)/final
 REPORTS := $(BUILD)/reports
 LOGS := $(BUILD)/logs
 
@@ -15,7 +16,7 @@ FLOW_COMMON := flow/settings.tcl flow/setup.tcl $(SDC) tools/tools.mk
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place picture check-floorplan ci-flow early clean FORCE
+.PHONY: all synth floorplan place picture check-floorplan ci-flow early cts route final signoff signoff-timing own-checks clean FORCE
 .DELETE_ON_ERROR:
 all: place
 
@@ -68,11 +69,57 @@ $(REPORTS)/place_func_summary.rpt: $(BUILD)/place_report.sig
 
 place: $(REPORTS)/place_func_summary.rpt
 
-# PICTURE
-$(BUILD)/picture.sig: $(BUILD)/3_3_place.odb flow/image.tcl flow/settings.tcl FORCE ; $(sign)
-$(BUILD)/placed.png: $(BUILD)/picture.sig ; $(call picture,$(BUILD)/3_3_place.def,$@)
+# CLOCK TREE
+$(BUILD)/cts.sig: $(BUILD)/3_3_place.odb flow/cts.tcl $(FLOW_COMMON) FORCE ; $(sign)
+$(BUILD)/4_1_cts.odb: $(BUILD)/cts.sig ; $(call layout,cts)
 
-picture: $(BUILD)/placed.png
+cts: $(BUILD)/4_1_cts.odb
+
+# ROUTING
+$(BUILD)/global_route.sig: $(BUILD)/4_1_cts.odb flow/global_route.tcl $(FLOW_COMMON) FORCE ; $(sign)
+$(BUILD)/5_1_grt.odb: $(BUILD)/global_route.sig ; $(call layout,global_route)
+
+$(BUILD)/route.sig: $(BUILD)/5_1_grt.odb flow/route.tcl $(FLOW_COMMON) FORCE ; $(sign)
+$(BUILD)/5_2_route.odb: $(BUILD)/route.sig ; $(call layout,route)
+
+$(BUILD)/route_eco.sig: $(BUILD)/5_2_route.odb flow/route_eco.tcl $(FLOW_COMMON) FORCE ; $(sign)
+$(BUILD)/5_3_route_eco.odb: $(BUILD)/route_eco.sig ; $(call layout,route_eco)
+
+$(BUILD)/fill.sig: $(BUILD)/5_3_route_eco.odb flow/fill.tcl $(FLOW_COMMON) FORCE ; $(sign)
+$(BUILD)/5_4_fill.odb: $(BUILD)/fill.sig ; $(call layout,fill)
+
+route: $(BUILD)/5_4_fill.odb
+
+# FINAL VIEWS
+# The database, DEF, netlist and SPEF come from one stage; the GDS merges the cells' layouts into the DEF
+$(BUILD)/final.sig: $(BUILD)/5_4_fill.odb flow/final.tcl $(FLOW_COMMON) FORCE ; $(sign)
+$(FINAL)/final.def: $(BUILD)/final.sig ; $(call layout,final)
+
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,fakeregfile_64x64 fakeregfile_32x46 fakeram_256x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+KIT_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+# The kit's macros have no layout, so their cells stay empty in the GDS
+GDS_EMPTY_CELLS := fake.*
+
+$(BUILD)/gds.sig: $(FINAL)/final.def FORCE ; $(sign)
+$(FINAL)/final.gds: $(BUILD)/gds.sig ; $(call merge_gds,$(FINAL)/final.def,$@)
+
+$(BUILD)/final_report.sig: $(FINAL)/final.def flow/final_report.tcl $(FLOW_COMMON) FORCE ; $(sign)
+$(REPORTS)/final_func_summary.rpt: $(BUILD)/final_report.sig
+	MODE=func $(call layout,final_report,_func)
+	MODE=shift $(call layout,final_report,_shift)
+
+final: $(FINAL)/final.gds $(REPORTS)/final_func_summary.rpt $(BUILD)/routed.png
+
+# PICTURES
+$(BUILD)/picture.sig: $(BUILD)/3_3_place.odb flow/image.tcl flow/settings.tcl FORCE ; $(sign)
+$(BUILD)/placed.png: $(BUILD)/picture.sig ; $(call picture,$(BUILD)/3_3_place.def,$@,placed)
+
+$(BUILD)/routed_picture.sig: $(FINAL)/final.def flow/image.tcl flow/settings.tcl FORCE ; $(sign)
+$(BUILD)/routed.png: $(BUILD)/routed_picture.sig ; $(call picture,$(FINAL)/final.def,$@,routed)
+
+picture: $(BUILD)/placed.png $(BUILD)/routed.png
 
 # CHECKS
 # ci-flow fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro
@@ -102,7 +149,152 @@ ci-flow: place $(REPORTS)/place_checks.rpt $(REPORTS)/check_floorplan.rpt
 
 # The sign-off command's early run holds the constraints to the specification's limits on the placed layout
 early: $(BUILD)/3_3_place.odb
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_3_place.def
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_3_place.def --out build/signoff/$(DESIGN).early
+
+# SIGN-OFF
+# The whole run judges the routed layout and GDS; the project's own checks run after it whatever its
+# verdict, and the target fails if either fails
+signoff: final
+	signoff run signoff/$(DESIGN).toml; echo $$? > $(BUILD)/signoff.status
+	$(MAKE) own-checks
+	@exit $$(cat $(BUILD)/signoff.status)
+
+# Setup, hold and the electrical limits alone, for a quick look at a new layout
+signoff-timing: final
+	signoff run signoff/$(DESIGN).toml --only slack,electrical --out build/signoff/$(DESIGN).timing
 
 clean:
 	rm -rf $(BUILD)
+
+# OWN CHECKS
+CHECKS := build/checks
+MACRO_MODELS := $(foreach macro,fakeregfile_64x64 fakeregfile_32x46 fakeram_256x64,models/$(macro).v)
+LIBERTY_DIR := $(PLATFORM_DIR)/lib/NLDM
+liberty = $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF SIMPLE AO OA, \
+	$(firstword $(sort $(wildcard $(LIBERTY_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*.lib.gz)))) \
+	$(LIBERTY_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+MODEL_LIBERTY := $(call liberty,TT)
+EQUIVALENCE_LIBERTY := $(call liberty,SS) $(foreach macro,fakeregfile_64x64 fakeregfile_32x46 fakeram_256x64,$(LIBERTY_DIR)/$(macro).lib)
+
+# A case passes when its check fails on the bad input
+expect_failure = if ( $(1) ); then echo "$@: the check passed a bad input"; exit 1; \
+	else echo "$@: the check failed on its bad input, as it must"; fi
+
+.PHONY: scan-shift scan-shift-final four-state four-state-synth equivalence targets targets-final ci-checks \
+	check-cases case-scan-shift case-four-state case-equivalence case-targets clean-checks
+
+.PRECIOUS: $(CHECKS)/%/netlist.v $(CHECKS)/%/cells.v $(CHECKS)/%/chains.f
+
+# Netlists
+$(CHECKS)/place/netlist.v: $(BUILD)/3_3_place.odb tools/write_netlist.tcl
+	@mkdir -p $(@D)
+	$(call write_netlist,$<,$@)
+
+$(CHECKS)/final/netlist.v: $(FINAL)/final.def
+	@mkdir -p $(@D)
+	cp $(FINAL)/final.v $@
+
+$(CHECKS)/synth/netlist.v: $(SYNTH_DIR)/synth.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Cell models from the kit's Liberty, for the cells that a netlist uses
+$(CHECKS)/%/cells.v: $(CHECKS)/%/netlist.v checks/cell_models.py
+	python3 checks/cell_models.py --liberty $(MODEL_LIBERTY) --skip $(basename $(notdir $(MACRO_MODELS))) \
+		--output $@ $<
+
+# SCAN SHIFT
+# Lengths and polarities come from tracing the netlist in shift mode, held to the stitch stage's record
+$(BUILD)/scan_chains.txt: $(BUILD)/3_2_scan_stitch.odb ;
+
+$(CHECKS)/%/chains.f: $(CHECKS)/%/netlist.v $(CHECKS)/%/cells.v checks/scan_chains.py $(BUILD)/scan_chains.txt
+	python3 checks/scan_chains.py --models $(CHECKS)/$*/cells.v $(MACRO_MODELS) \
+		--stitch-report $(BUILD)/scan_chains.txt --plusargs $@ $<
+
+$(CHECKS)/%/scan_shift.log: $(CHECKS)/%/chains.f tests/scan/scan_shift_tb.sv $(MACRO_MODELS)
+	$(call simulate,-f $< $(CHECKS)/$*/cells.v $(CHECKS)/$*/netlist.v $(MACRO_MODELS) tests/scan/scan_shift_tb.sv --top scan_shift_tb,$@.run) \
+		&& mv $@.run $@
+
+scan-shift: $(CHECKS)/place/scan_shift.log
+scan-shift-final: $(CHECKS)/final/scan_shift.log
+
+# FOUR-STATE
+$(CHECKS)/four_state/rtl.log: $(RTL) models/ICGx2_ASAP7_75t_R.v $(MACRO_MODELS) tests/four_state/four_state_tb.sv
+	@mkdir -p $(@D)
+	$(call simulate_four_state,$(RTL) models/ICGx2_ASAP7_75t_R.v $(MACRO_MODELS) tests/four_state/four_state_tb.sv --top four_state_tb,$@.run) \
+		&& mv $@.run $@
+
+$(CHECKS)/four_state/synth.log: $(CHECKS)/synth/netlist.v $(CHECKS)/synth/cells.v $(MACRO_MODELS) tests/four_state/four_state_tb.sv
+	@mkdir -p $(@D)
+	$(call simulate_four_state,$(CHECKS)/synth/cells.v $< $(MACRO_MODELS) tests/four_state/four_state_tb.sv --top four_state_tb,$@.run) \
+		&& mv $@.run $@
+
+four-state: $(CHECKS)/four_state/rtl.log
+four-state-synth: $(CHECKS)/four_state/synth.log
+
+# EQUIVALENCE
+# The placed netlist is the last of the flow in CI, with the chains stitched; scan_en is held low
+$(CHECKS)/equivalence/verdict.txt: $(CHECKS)/place/netlist.v $(SYNTH_DIR)/synth.v $(RTL) tools/equivalence.sh checks/netlist_edit.py
+	@mkdir -p $(@D)
+	$(call equivalence,$(CHECKS)/equivalence/run,$<) > $@.run; status=$$?; cat $@.run; [ $$status -eq 0 ] && mv $@.run $@
+
+equivalence: $(CHECKS)/equivalence/verdict.txt
+
+# TARGETS
+TARGET_INPUTS := --start-def $(BUILD)/2_5_pdn.def --lef $(KIT_LEFS)
+
+$(CHECKS)/final/port_clocks_%.rpt: $(FINAL)/final.def tools/port_clocks.tcl $(SDC)
+	@mkdir -p $(@D)
+	$(call port_clocks,$(FINAL)/final.odb,$*,$@,$(FINAL)/final.spef)
+
+targets: $(BUILD)/3_3_place.odb checks/targets.py
+	@mkdir -p $(CHECKS)
+	python3 checks/targets.py --stage place --def $(BUILD)/3_3_place.def $(TARGET_INPUTS) > $(CHECKS)/targets_place.txt; \
+		status=$$?; cat $(CHECKS)/targets_place.txt; exit $$status
+
+targets-final: $(FINAL)/final.def $(CHECKS)/final/port_clocks_ss.rpt $(CHECKS)/final/port_clocks_ff.rpt checks/targets.py
+	python3 checks/targets.py --stage final --def $(FINAL)/final.def $(TARGET_INPUTS) \
+		--clock-reports $(CHECKS)/final/port_clocks_ss.rpt $(CHECKS)/final/port_clocks_ff.rpt > $(CHECKS)/targets_final.txt; \
+		status=$$?; cat $(CHECKS)/targets_final.txt; exit $$status
+
+ci-checks: scan-shift four-state four-state-synth equivalence targets
+own-checks: scan-shift-final four-state four-state-synth equivalence targets-final
+
+# BAD INPUTS
+# Each check is run once on a case from tests/cases/ and must fail there
+case-scan-shift: $(CHECKS)/place/chains.f
+	@mkdir -p $(CHECKS)/cases
+	python3 checks/netlist_edit.py --models $(CHECKS)/place/cells.v $(MACRO_MODELS) --edits tests/cases/scan_open_link.edit \
+		$(CHECKS)/place/netlist.v $(CHECKS)/cases/scan_open_link.v
+	$(call expect_failure,python3 checks/scan_chains.py --models $(CHECKS)/place/cells.v $(MACRO_MODELS) \
+		--stitch-report $(BUILD)/scan_chains.txt --plusargs $(CHECKS)/cases/scan_open_link.f $(CHECKS)/cases/scan_open_link.v)
+	$(call expect_failure,$(call simulate,-f $< $(CHECKS)/place/cells.v $(CHECKS)/cases/scan_open_link.v $(MACRO_MODELS) \
+		tests/scan/scan_shift_tb.sv --top scan_shift_tb,$(CHECKS)/cases/scan_open_link.log))
+
+case-four-state:
+	@mkdir -p $(CHECKS)/cases
+	$(call expect_failure,$(call simulate_four_state,$(filter-out rtl/hsr_reset_sync.sv,$(RTL)) tests/cases/four_state_reset_lost.sv \
+		models/ICGx2_ASAP7_75t_R.v $(MACRO_MODELS) tests/four_state/four_state_tb.sv --top four_state_tb,$(CHECKS)/cases/four_state_reset_lost.log))
+
+case-equivalence: $(CHECKS)/place/netlist.v
+	@mkdir -p $(CHECKS)/cases
+	python3 checks/netlist_edit.py --edits tests/cases/equivalence_swapped_gate.edit $< $(CHECKS)/cases/equivalence_swapped_gate.v
+	$(call expect_failure,$(call equivalence,$(CHECKS)/cases/equivalence_run,$(CHECKS)/cases/equivalence_swapped_gate.v))
+
+case-targets:
+	@mkdir -p $(CHECKS)/cases
+	$(call expect_failure,python3 checks/targets.py --stage place --def tests/cases/targets_slvt_heavy.def $(TARGET_INPUTS) \
+		> $(CHECKS)/cases/targets_slvt_heavy.txt; status=$$?; cat $(CHECKS)/cases/targets_slvt_heavy.txt; exit $$status)
+	grep -q '^FAIL  slvt_share' $(CHECKS)/cases/targets_slvt_heavy.txt
+
+check-cases: case-scan-shift case-four-state case-equivalence case-targets
+
+clean-checks:
+	rm -rf $(CHECKS)
+
+# CONTINUOUS INTEGRATION
+# The sign-off command's function checks, the flow through global placement, equivalence, the early
+# sign-off run on the placed layout and the project's own checks; the last line counts the steps
+.PHONY: ci
+ci:
+	bash checks/ci.sh

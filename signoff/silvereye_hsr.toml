@@ -37,3 +37,30 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 
 [power]
 workload = "test=workload"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hresetn"]
+reason = "pin resets, asynchronous at the pins, each into its own domain's two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.access_request", "u_regs.access_acknowledge", "u_regs.core_active"]
+reason = "request and acknowledge of the four-phase register handshake, and the core's reset state seen from the fabric side"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.access_address", "u_ahb.access_write", "u_ahb.access_write_data"]
+reason = "held by the fabric side from the request's rise until the acknowledge; the core side uses them only once its request synchronizer shows the request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.access_read_data", "u_regs.access_error"]
+reason = "held by the core side from the acknowledge's rise until the request falls; the fabric side uses them only once its acknowledge synchronizer shows the acknowledge"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "AHB-Lite NONSEQ and SEQ transfers are served alike, so only htrans[1] decides whether a transfer starts"
