@@ -296,7 +296,7 @@ of eight quads, or the pass had no survivors, or the tile was empty), a wave wit
 Passes are sent in order, and the waves of one primitive are sent in order. The
 order between waves of different primitives within a pass is free.
 
-Primitives are resolved in groups of ``WINDOW`` (9 in this build) survivors, in
+Primitives are resolved in groups of ``WINDOW`` (8 in this build) survivors, in
 submission order from the pass's first primitive. The block first scans the pass's
 64 blocks of tags (survivor scan), then scans them once for each group (match
 scan). Every pass runs its survivor scan, so a pass with no survivors takes one scan

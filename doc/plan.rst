@@ -48,7 +48,7 @@ Names
    * - port prefixes
      - ``rast_``, ``desc_``, ``wave_``, ``ahb_``, ``scan_``
    * - sizing parameter
-     - ``WINDOW``, the number of match-window entries, 4 to 16, planned 8, built 9
+     - ``WINDOW``, the number of match-window entries, 4 to 16, planned 8, built 8
 
 Units and pipeline
 ------------------
@@ -941,8 +941,11 @@ changes the interface specification, which states the value of this build.
 The first full run at ``WINDOW`` = 8 routed with 48,819 instances, macros included.
 Synthesis at 8 and at 12 gave 41,437 and 47,954 cells, so an entry costs about 1,630
 synthesized cells, or about 1,920 placed ones at the 1.18 ratio of routed to
-synthesized cells of that run. The rule with that cost gives
-8 + round((50,000 - 48,819) / 1,920) = 9, and this build uses ``WINDOW`` = 9.
+synthesized cells of that run. The rule with that cost gave
+8 + round((50,000 - 48,819) / 1,920) = 9. The first sign-off run then asked for a
+buffer at every port, which added 901 cells, and the next layout at 9 routed with
+51,889 instances. Without one entry that is about 49,970, so ``WINDOW`` = 8 comes
+nearest 50,000 once the port buffers are counted, and this build uses 8.
 
 Hold buffers
 ~~~~~~~~~~~~

@@ -1,6 +1,6 @@
 // Wave builder: survivor scan, match scans and wave assembly for one pass.
 module hsr_wave #(
-  parameter int WINDOW = 9
+  parameter int WINDOW = 8
 ) (
   input  logic           clk,
   input  logic           reset,

@@ -1,6 +1,6 @@
 // Survivor map, find-first and the match window with its descriptors.
 module hsr_wave_window #(
-  parameter int WINDOW = 9
+  parameter int WINDOW = 8
 ) (
   input  logic                 clk,
   input  logic                 reset,

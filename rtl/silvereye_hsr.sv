@@ -1,6 +1,6 @@
 // Hidden-surface removal and wave builder of one GPU front-end pipe.
 module silvereye_hsr #(
-  parameter int WINDOW = 9
+  parameter int WINDOW = 8
 ) (
   // CLOCKS AND RESETS
   input  logic           clk,
