@@ -1,0 +1,100 @@
+Runs
+====
+
+One row for each run that reached a stage worth recording. Setup figures are the worst
+slack on ``clk`` at SS, hold the worst over SS and FF, in ps. Placement figures use ideal
+clocks; later ones are from the layout's own extraction unless the row says sign-off.
+Area is the standard-cell area without taps and fill. The records beside this table give
+the cause and the fix for each run that decided something.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Instances
+     - Area um2
+     - Record
+   * - place-1
+     - ``WINDOW`` = 8
+     - global placement
+     - -9.8
+     - -168
+     - -9.9 (before repair)
+     - 15 edges
+     - n/a
+     - 49,312 with taps
+     - 6,655
+     - :doc:`place-1`
+   * - cts-1
+     - 8
+     - clock tree
+     - -245.1
+     - -98,294
+     - +5.1
+     - n/a
+     - n/a
+     - n/a
+     - 7,623
+     - :doc:`cts`
+   * - cts-2
+     - 8
+     - clock tree
+     - +21.2
+     - 0
+     - +5.4
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`cts`
+   * - cts-3
+     - 8
+     - clock tree
+     - +32.6
+     - 0
+     - +5.0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`cts`
+   * - route-1
+     - 8
+     - GDS
+     - +36.9
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 48,819
+     - 7,309
+     - :doc:`signoff-1`
+   * - signoff-1
+     - 8
+     - whole sign-off on route-1
+     - +48.4
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 48,819
+     - 7,309
+     - :doc:`signoff-1`
+   * - route-3
+     - 9
+     - GDS
+     - +30.1
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 51,889
+     - 7,622
+     - :doc:`window`
