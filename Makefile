@@ -298,3 +298,9 @@ clean-checks:
 .PHONY: ci
 ci:
 	bash checks/ci.sh
+
+# README PICTURE
+# The small routed picture in doc/ is made by this target and committed with the layout it shows
+.PHONY: doc-picture
+doc-picture: $(BUILD)/routed_picture.sig
+	IMAGE_WIDTH=640 $(call picture,$(FINAL)/final.def,doc/layout.png,routed)

@@ -25,17 +25,21 @@ proc draw {placement congestion} {
 }
 
 # The routed picture shows the signal and clock wires over the cells, with fillers and taps left out
-proc draw_routed {picture} {
+proc draw_routed {picture width} {
   gui::fit
   gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
-  save_image -width 1600 $picture
+  save_image -width $width $picture
 }
 
 set picture [file normalize $::env(IMAGE_FILE)]
 if {[info exists ::env(IMAGE_KIND)] && $::env(IMAGE_KIND) eq "routed"} {
-  gui::show [list draw_routed $picture] false
+  set width 1600
+  if {[info exists ::env(IMAGE_WIDTH)]} {
+    set width $::env(IMAGE_WIDTH)
+  }
+  gui::show [list draw_routed $picture $width] false
 } else {
   gui::show [list draw $picture [file rootname $picture]_congestion.png] false
 }
