@@ -528,7 +528,9 @@ The outline is 3:2, and the core sits 1.08 um (four rows, twenty sites) inside i
 every side. A 3:2 die around a core of 24,330 um2 is about 194.0 x 129.3 um, and the
 core is then 191.8 um by 471 rows of 0.27 um (127.2 um), 24,390 um2 at 51.9%. The
 floorplan script computes the same from the synthesized netlist, with the scan flops
-counted, and reports the utilization. The 52% start leaves routing room for the wide
+counted, and reports the utilization. The first netlist had 6,655 um2 of cells after
+the scan swap, less than this estimate, so the built core is 182.1 x 120.7 um inside a
+184.3 x 122.9 um die, at 52.0% (place-1 in the run records). The 52% start leaves routing room for the wide
 banked datapath (512 depth bits into eight macros, 128 tag bits out of each buffer),
 and room for the ECO's hold buffers (see Budgets).
 
@@ -598,9 +600,10 @@ Macro placement
      - Pin face
    * - 8 depth
      - two rows of four in the west region, flush with the north and south core
-       edges, the first macro of each row flush with the west edge
-     - MY and R0 in turn in the south row, R180 and MX in the north row
-     - the pin faces of each pair face each other across a shared channel
+       edges, the first macro of each row flush with the west edge, a channel east of
+       each macro
+     - MY in the north row, R180 in the south row
+     - east, into the channel that holds the macro's own slice
    * - 4 tag
      - one column at the west end of the middle region, the spare height shared
        between the three gaps
@@ -621,12 +624,12 @@ The reasons:
 - Depth. The west region's middle band, about 71 um tall between the rows, is kept
   free of macros for the input staging and the descriptor queue. All 611 west pins lie
   along that band, so their wires reach the D0 registers without crossing a macro.
-  The D2 loop runs from each macro's read data to its own slice, so a slice sits at
-  its macro's pin face. In each row the macros face each other in pairs, and the two
-  slices of a pair share the channel between the pin faces. The two middle macros of a
-  row stand back to back with no gap, and each row spans 4 x 8.36 + 2 x 14 = 61.4 um.
-  The north row is mirrored north to south so that the address and clock end of every
-  pin edge is the end nearest the middle band, where D1 and the clock trunk are.
+  The D2 loop runs from each macro's read data to its own slice, so every macro faces
+  east into a channel of its own, and its slice fills that channel and spreads into
+  the middle band. The south row is the north row mirrored north to south, so the
+  address and clock end of every pin edge is the end nearest the middle band, where D1
+  and the clock trunk are. A row of four macros and channels spans
+  4 x (8.36 + 6.43) = 59.2 um of the western third.
 - Tags. The tag writes from D3 need about 32 nets (tag, pass bits, address, enable,
   buffer select), but the reads need 128 tag bits and the valid bits, so the pins face
   the wave builder. The column is 112 um of the 127.2 um height, and the writes cross
@@ -648,9 +651,10 @@ A channel at a pin face has to carry the face's nets north and south to the logi
 that they serve. Each pin takes one vertical track, and we leave half of the M3, M5
 and M7 tracks (27.8, 20.8 and 15.6 a um) to the pins, the rest going to the straps and
 the slices' own wiring. That is 32.1 tracks a um, so a 64x64 face with 208 signal pins
-needs 6.5 um, and the shared channel of a depth pair needs 13.0 um. We make it 14 um,
-because a row shorter than 14 um beside a macro gets no tap, and a cell must lie within
-30 um of a tap along both its wells.
+needs 6.5 um. The floorplan script computes this from the pin count and rounds it to
+the site grid, 6.43 um for a depth macro. A row that short between two macros gets
+its taps from the tap insertion's halo rule, and the sign-off placement check holds
+every cell within 30 um of a tap along both its wells.
 
 The channel must also hold its macros' hold buffers. At five buffers a driven pin,
 0.08 um2 a buffer and a local density of 60%, the strip that they need at each face is:
@@ -684,8 +688,8 @@ The channel must also hold its macros' hold buffers. At five buffers a driven pi
      - 290
      - 2.5 um
 
-The depth channel holds its two strips with 10 um to spare for the slices, and the
-slices also spread into the middle band. The pins of a 64x64 face are 0.135 um apart on
+The depth channel holds its strip with about 4 um to spare for the slice, which also
+spreads into the middle band. The pins of a 64x64 face are 0.135 um apart on
 average, one in three M4 tracks, so every face escapes on M4. Every macro has a halo of
 1.08 um. Where a macro shares rows with another macro or meets the core edge, it
 stands flush with it or at least 14 um from it, so that no row segment shorter than
