@@ -64,3 +64,9 @@ reason = "held by the core side from the acknowledge's rise until the request fa
 what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "AHB-Lite NONSEQ and SEQ transfers are served alike, so only htrans[1] decides whether a transfer starts"
+
+# GOALS
+# The block takes 1% of the requirements' 3% static drop; the GPU top keeps the rest for its own grid
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.0
