@@ -98,3 +98,14 @@ the cause and the fix for each run that decided something.
      - 51,889
      - 7,622
      - :doc:`window`
+   * - signoff-2
+     - 8
+     - whole sign-off, ``make signoff``
+     - +34.8
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 49,382
+     - 7,352
+     - :doc:`signoff-2`
