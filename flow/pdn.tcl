@@ -8,8 +8,8 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# Rails on M1 and M2, sparse M5 and M6 straps, and an M8/M9 mesh whose M9 straps are the block's supply pins.
-# M6 and M8 both run east-west, so sparse M7 straps join them.
+# Rails on M1 and M2, sparse M5 straps, M6 and M7 straps, and an M8/M9 mesh whose M9 straps are the
+# block's supply pins. M6 and M8 both run east-west, so the M7 straps join them.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins

@@ -60,12 +60,16 @@ set clock_pin_window 10.0           ;# um either side of the edge middle
 # POWER GRID
 set rail_width 0.018
 set rail_pitch 0.54
+# Straps are sized for the block's share of the static drop, 1% of the supply, with each macro drawing
+# up to 12 mA. A macro's current climbs its dense M5 straps to M6 straps at most 2.7 um away, and wide
+# M6 and M7 straps and M8 straps every 5.4 um carry it to the M9 pins. The sparse grid of the first
+# layouts dropped 12% at the macros.
 set strap_m5 {width 0.12 spacing 0.072 pitch 10.8 offset 2.7}
-set strap_m6 {width 0.288 spacing 0.096 pitch 10.8 offset 5.4}
-set strap_m7 {width 0.544 spacing 0.5 pitch 21.6 offset 10.8}
-set strap_m8 {width 1.6 spacing 1.0 pitch 21.6 offset 5.4}
-set strap_m9 {width 1.6 spacing 1.0 pitch 21.6 offset 5.4}
-set macro_strap_m5 {width 0.12 spacing 0.072 pitch 2.5 offset 0.4}
+set strap_m6 {width 0.576 spacing 0.096 pitch 5.4 offset 2.7}
+set strap_m7 {width 0.544 spacing 0.5 pitch 5.4 offset 2.7}
+set strap_m8 {width 1.6 spacing 1.0 pitch 5.4 offset 2.7}
+set strap_m9 {width 1.6 spacing 1.0 pitch 10.8 offset 5.4}
+set macro_strap_m5 {width 0.216 spacing 0.072 pitch 1.25 offset 0.4}
 
 # ROUTING
 set signal_layers M2-M7
