@@ -109,3 +109,14 @@ the cause and the fix for each run that decided something.
      - 49,382
      - 7,352
      - :doc:`signoff-2`
+   * - signoff-3
+     - 8
+     - whole sign-off, new grid, ``--record``
+     - +39.9
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 49,400
+     - 7,352
+     - :doc:`signoff-3`
