@@ -754,26 +754,28 @@ Power grid
      - standard-cell rails
      - along every row
    * - M5
-     - north-south straps, reaching the macros' M4 supply stripes
-     - 0.12 every 10.8, and every 2.7 over the macros
+     - north-south straps, and over each macro straps onto its M4 supply stripes
+     - 0.12 every 10.8; 0.216 every 1.25 over the macros
    * - M6
      - east-west straps
-     - 0.288 every 10.8
+     - 0.576 every 5.4
    * - M7
-     - signals only
-     -
+     - north-south straps joining M6 to M8
+     - 0.544 every 5.4
    * - M8
      - east-west mesh
-     - 1.6 every 21.6
+     - 1.6 every 5.4
    * - M9
      - north-south mesh, the block's VDD and VSS pins
-     - 1.6 every 21.6
+     - 1.6 every 10.8
 
-The M5 and M6 straps take about 3% and 6% of their layers' tracks. They are kept
-sparse because M6 is the only layer that carries signals east and west over a macro.
-Over the macros the M5 straps are closer, so that at least two pairs cross the 6.08 um
-of the narrowest macro. M7 has no straps, and the M6 straps reach M8 by via stacks.
-The M9 straps run the full height of the block and are its supply pins.
+The grid is sized for the macros. With the command's macro power, a 64x64 macro draws
+about 12 mA, which climbs the dense M5 straps over it to M6 straps at most 2.7 um away,
+and wide M6 and M7 straps carry it to the mesh. The first, sparser grid (M6 every 10.8
+um, M7 and M8 every 21.6 um, no M7 strap over the west macro column) dropped 12.4% at
+the north-west depth macro; the run records give the trials. The M6 and M7 straps take
+about 12% and 10% of their layers' tracks, which the routing absorbed with no
+overflow. The M9 straps run the full height of the block and are its supply pins.
 
 For the static IR drop, every 64x64 and 32x46 macro draws 3 mW and every 256x64 draws
 6 mW, which is 60 mW of macro power. The cells' power comes from the workload run on
