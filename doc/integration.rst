@@ -194,7 +194,7 @@ by 90 degrees, since its rows and macros are not.
 Power
 -----
 
-VDD and VSS are the block's M9 straps, 1.6 um wide every 21.6 um, running the full
+VDD and VSS are the block's M9 straps, 1.6 um wide every 10.8 um (17 straps), running the full
 height of the block. The top lands its grid on them, on M9 or from the layer above, and
 draws no other shape on M9 over the block. There is one supply, always on.
 
