@@ -117,6 +117,17 @@ the cause and the fix for each run that decided something.
      - +8.0
      - 0
      - 0
-     - 49,400
+     - 49,354
      - 7,352
      - :doc:`signoff-3`
+   * - signoff-4
+     - 8
+     - whole sign-off, SIGNOFF PASS
+     - +39.9
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 49,354
+     - 7,352
+     - :doc:`signoff-4`
