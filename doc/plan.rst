@@ -773,9 +773,9 @@ The grid is sized for the macros. With the command's macro power, a 64x64 macro 
 about 12 mA, which climbs the dense M5 straps over it to M6 straps at most 2.7 um away,
 and wide M6 and M7 straps carry it to the mesh. The first, sparser grid (M6 every 10.8
 um, M7 and M8 every 21.6 um, no M7 strap over the west macro column) dropped 12.4% at
-the north-west depth macro; the run records give the trials. The M6 and M7 straps take
-about 12% and 10% of their layers' tracks, which the routing absorbed with no
-overflow. The M9 straps run the full height of the block and are its supply pins.
+the north-west depth macro; the run records give the trials. The straps now take about
+23% of the M6 tracks, 29% of M7 and 46% of M5 over the macros, against the 3 to 6% first
+planned, and the routing still absorbed them with no overflow. The M9 straps run the full height of the block and are its supply pins.
 
 For the static IR drop, every 64x64 and 32x46 macro draws 3 mW and every 256x64 draws
 6 mW, which is 60 mW of macro power. The cells' power comes from the workload run on
