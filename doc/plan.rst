@@ -775,11 +775,14 @@ and wide M6 and M7 straps carry it to the mesh. The first, sparser grid (M6 ever
 um, M7 and M8 every 21.6 um, no M7 strap over the west macro column) dropped 12.4% at
 the north-west depth macro; the run records give the trials. The straps now take about
 23% of the M6 tracks, 29% of M7 and 46% of M5 over the macros, against the 3 to 6% first
-planned, and the routing still absorbed them with no overflow. The M9 straps run the full height of the block and are its supply pins.
+planned, and the routing still absorbed them with no overflow. The M9 straps run the
+full height of the block and are its supply pins.
 
 For the static IR drop, every 64x64 and 32x46 macro draws 3 mW and every 256x64 draws
-6 mW, which is 60 mW of macro power. The cells' power comes from the workload run on
-the final netlist. The requirements allow 3% per rail, and that limit covers the whole
+6 mW, which is 60 mW of macro power. The sign-off command adds these figures to each
+macro's own Liberty power (about 5.5 mW for a 64x64 at 1 GHz), so its analysis draws
+153.9 mW in the macros, a stricter case than the requirements state. The cells' power
+comes from the workload run on the final netlist. The requirements allow 3% per rail, and that limit covers the whole
 path from the GPU's bumps to the cells, so the block and the GPU top share it. The
 block takes 1.0% (7 mV of the 0.7 V typical supply) from its M9 pins to its cells, and
 leaves 2.0% (14 mV) to the top, from the bumps to the block's pins. We give the block
