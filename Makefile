@@ -152,12 +152,13 @@ early: $(BUILD)/3_3_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_3_place.def --out build/signoff/$(DESIGN).early
 
 # SIGN-OFF
-# The whole run judges the routed layout and GDS; the project's own checks run after it whatever its
-# verdict, and the target fails if either fails
-signoff: final
+# Whole runs of the frozen level and of the kit-update ECO, one after the other; the project's own
+# checks run after them whatever their verdicts, and the target fails if any of them fails
+signoff: final eco
 	signoff run signoff/$(DESIGN).toml; echo $$? > $(BUILD)/signoff.status
-	$(MAKE) own-checks
-	@exit $$(cat $(BUILD)/signoff.status)
+	signoff run signoff/$(DESIGN)_eco.toml --out build/signoff/$(DESIGN)_eco; echo $$? > $(ECO)/signoff.status
+	$(MAKE) own-checks eco-check
+	@exit $$(( $$(cat $(BUILD)/signoff.status) + $$(cat $(ECO)/signoff.status) ))
 
 # Setup, hold and the electrical limits alone, for a quick look at a new layout
 signoff-timing: final
@@ -304,3 +305,60 @@ ci:
 .PHONY: doc-picture
 doc-picture: $(BUILD)/routed_picture.sig
 	IMAGE_WIDTH=640 $(call picture,$(FINAL)/final.def,doc/layout.png,routed)
+
+# KIT-UPDATE ECO
+# The ECO starts from whatever routed database the frozen flow last wrote, and never rebuilds it. The
+# kit update writes a run-time copy of the platform with the scaled RC and the list of banned cells,
+# and the ECO stage reads the frozen database through that copy.
+ECO := build/$(DESIGN)_eco
+ECO_PLATFORM := $(ECO)/platform
+ECO_FINAL := $(ECO)/final
+ECO_START := $(FINAL)/final.odb
+KIT_UPDATE_INPUTS := $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules \
+	$(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+KIT_UPDATE := $(addprefix $(ECO_PLATFORM)/,banned_cells.txt setRC.tcl rcx_patterns.rules)
+
+.PHONY: eco eco-timing eco-signoff eco-check case-eco clean-eco
+
+$(ECO)/kit_update.sig: eco/kit_update.tcl $(KIT_UPDATE_INPUTS) FORCE ; $(sign)
+$(KIT_UPDATE) &: $(ECO)/kit_update.sig
+	tclsh eco/kit_update.tcl $(PLATFORM_DIR) $(ECO_PLATFORM)
+
+$(ECO)/eco.sig: $(ECO_START) $(KIT_UPDATE) flow/eco.tcl $(FLOW_COMMON) FORCE ; $(sign)
+$(ECO_FINAL)/final.def: private LOGS := $(ECO)/logs
+$(ECO_FINAL)/final.def: $(ECO)/eco.sig
+	@mkdir -p $(LOGS)
+	BUILD_DIR=$(ECO) PLATFORM_DIR=$(ECO_PLATFORM) ECO_START=$(ECO_START) $(call layout,eco)
+
+$(ECO)/gds.sig: $(ECO_FINAL)/final.def FORCE ; $(sign)
+$(ECO_FINAL)/final.gds: private LOGS := $(ECO)/logs
+$(ECO_FINAL)/final.gds: $(ECO)/gds.sig ; $(call merge_gds,$(ECO_FINAL)/final.def,$@)
+
+# No banned cell in the netlist, and the outline, macros and pins as the frozen layout has them
+ECO_CHECK = python3 checks/eco_check.py --start-def $(FINAL)/final.def --banned $(ECO_PLATFORM)/banned_cells.txt
+
+$(ECO)/reports/eco_check.rpt: $(ECO_FINAL)/final.def checks/eco_check.py
+	$(ECO_CHECK) --def $< --netlist $(ECO_FINAL)/final.v > $@.run; status=$$?; cat $@.run; \
+		[ $$status -eq 0 ] && mv $@.run $@
+
+eco: $(ECO_FINAL)/final.gds $(ECO)/reports/eco_check.rpt
+eco-check: $(ECO)/reports/eco_check.rpt
+
+eco-timing: eco
+	signoff run signoff/$(DESIGN)_eco.toml --only slack,electrical,frozen,equiv -j 4 --out build/signoff/eco_timing
+
+eco-signoff: eco
+	signoff run signoff/$(DESIGN)_eco.toml --out build/signoff/$(DESIGN)_eco
+
+case-eco: $(ECO_FINAL)/final.def
+	@mkdir -p $(CHECKS)/cases
+	awk -f tests/cases/eco_moved_macro.awk $(ECO_FINAL)/final.def > $(CHECKS)/cases/eco_moved_macro.def
+	python3 checks/netlist_edit.py --edits tests/cases/eco_banned_inverter.edit $(ECO_FINAL)/final.v $(CHECKS)/cases/eco_banned_inverter.v
+	$(call expect_failure,$(ECO_CHECK) --def $(CHECKS)/cases/eco_moved_macro.def --netlist $(CHECKS)/cases/eco_banned_inverter.v \
+		> $(CHECKS)/cases/eco_check.txt; status=$$?; cat $(CHECKS)/cases/eco_check.txt; exit $$status)
+	grep -q '^FAIL  banned_cells' $(CHECKS)/cases/eco_check.txt
+	grep -q '^FAIL  macros' $(CHECKS)/cases/eco_check.txt
+	grep -q '^FAIL  pins' $(CHECKS)/cases/eco_check.txt
+
+clean-eco:
+	rm -rf $(ECO)
