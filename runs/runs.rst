@@ -131,3 +131,14 @@ the cause and the fix for each run that decided something.
      - 49,354
      - 7,352
      - :doc:`signoff-4`
+   * - eco-4
+     - 8, kit update
+     - whole sign-off of the ECO level
+     - +44.8
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 49,167
+     - 7,532
+     - :doc:`eco`
