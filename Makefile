@@ -16,9 +16,9 @@ FLOW_COMMON := flow/settings.tcl flow/setup.tcl $(SDC) tools/tools.mk
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place picture check-floorplan ci-flow early cts route final signoff signoff-timing own-checks clean FORCE
+.PHONY: all synth floorplan place picture check-floorplan ci-flow early cts route final views signoff signoff-timing own-checks clean FORCE
 .DELETE_ON_ERROR:
-all: place
+all: place views
 
 # SIGNATURES
 # A stage's signature holds a hash of its inputs' contents and is rewritten only when that hash
@@ -111,6 +111,21 @@ $(REPORTS)/final_func_summary.rpt: $(BUILD)/final_report.sig
 	MODE=shift $(call layout,final_report,_shift)
 
 final: $(FINAL)/final.gds $(REPORTS)/final_func_summary.rpt $(BUILD)/routed.png
+
+# HAND-OFF VIEWS
+# The abstract and the copies of the final files come from one session, and each corner's timing
+# model from a session of its own with only that corner loaded
+VIEWS := $(BUILD)/views
+VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.lef _ss.lib _tt.lib _ff.lib)
+
+$(BUILD)/views.sig: $(FINAL)/final.def $(FINAL)/final.gds flow/views.tcl $(FLOW_COMMON) FORCE ; $(sign)
+$(VIEW_FILES) &: $(BUILD)/views.sig
+	VIEW=abstract $(call layout,views,_abstract)
+	VIEW=ss $(call layout,views,_ss)
+	VIEW=tt $(call layout,views,_tt)
+	VIEW=ff $(call layout,views,_ff)
+
+views: $(VIEW_FILES)
 
 # PICTURES
 $(BUILD)/picture.sig: $(BUILD)/3_3_place.odb flow/image.tcl flow/settings.tcl FORCE ; $(sign)

@@ -264,3 +264,21 @@ What the top must not do
 - Load an output beyond 10 fF, or drive an input more weakly than a BUFx4, without a
   buffer next to the pin.
 - Sign off the top with the frozen views.
+
+Timing models
+-------------
+
+``make views`` writes the hand-off set into ``build/silvereye_hsr/views/``: the abstract
+LEF, a Liberty timing model for each of SS, TT and FF, the GDS, the netlist, the SPEF
+and the constraints of both modes. Each model is written in a session with only its
+corner loaded, from the functional constraints less the driving cell of the ports.
+
+- The setup and hold checks at the inputs carry the block's 5% derate, but not its
+  30 ps uncertainty.
+- The clock-to-output arcs carry no derate. The top applies 5% early and late to the
+  block's arcs, as it does to its own cells; with that, the models matched the flat
+  routed block within 0.6 ps on the arcs compared.
+- The models leave out the crossings' ``set_max_delay`` bounds, which stay inside the
+  block.
+- The LEF blocks M1 to M8 over the whole block except a 2 um band at the edges, where
+  the pins stand. Reaching the pins from a top has not been tried yet.

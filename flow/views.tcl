@@ -1,0 +1,51 @@
+source [file join [file dirname [info script]] setup.tcl]
+set view_threads 4
+set_thread_count $view_threads
+set ::clock_tree_built 1
+set view $::env(VIEW)
+set final_dir $build_dir/final
+set views_dir $build_dir/views
+file mkdir $views_dir
+
+# ABSTRACT AND COPIES
+# Every layer in use is closed beyond a band along the edges, where the shapes stay as they are, so
+# the top sees the real wiring next to its pins and only the supply straps on M9
+set abstract_edge_band 2.0          ;# um
+if {$view eq "abstract"} {
+  read_db $final_dir/final.odb
+  write_abstract_lef -edge_detail $abstract_edge_band $views_dir/$design.lef
+
+  foreach suffix {gds v spef} {
+    file copy -force $final_dir/final.$suffix $views_dir/$design.$suffix
+  }
+  foreach sdc [glob sdc/$design.*.sdc] {
+    file copy -force $sdc $views_dir
+  }
+  exit
+}
+
+# CONSTRAINTS WITHOUT THE INPUT DRIVER
+# The timing model would count the driving cell into every input arc, and the top counts its own
+# drivers, so the model reads a run-time copy of the constraints with the set_driving_cell lines left out
+set view_sdc_dir $build_dir/views_sdc/$view
+file mkdir $view_sdc_dir
+foreach sdc [glob sdc/$design.*.sdc] {
+  set source_file [open $sdc]
+  set lines [split [read $source_file] \n]
+  close $source_file
+  set copy [open $view_sdc_dir/[file tail $sdc] w]
+  puts -nonewline $copy [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}] \n]
+  close $copy
+}
+
+# TIMING MODEL
+# One corner a session, or the fast model takes the slow corner's clock-to-output. The model's checks
+# carry the constraints' derates but its delay arcs do not, so the top must derate the block as its own cells.
+dict set corner_tags tt TT
+set corner_names [list $view]
+read_db $final_dir/final.odb
+read_timing_views
+read_spef $final_dir/final.spef
+read_sdc $view_sdc_dir/$design.func.sdc
+
+write_timing_model -corner $view -library_name ${design}_$view $views_dir/${design}_$view.lib
