@@ -46,6 +46,6 @@ caught 29 of 30 mutants over all modules (96.7%) and 19 of 20 in control logic (
 10 and 97 are the survivors. The eleven runs take 1.3 s of simulation in all.
 
 A reading of the flush test also found that its 256-primitive case gave a visible
-quad to only four primitives, because the quad index passed to the mask helper was
+quad to only four primitives, because the quad index passed to the mask function was
 not reduced modulo four. The case now gives every primitive its quad, so the pass
 before the 257th primitive has about 250 survivors as its comment says.
