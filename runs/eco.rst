@@ -94,3 +94,14 @@ ECO-4 ran on the frozen layout with the built grid. From the whole ECO run::
 ``record`` failed because ``runs/signoff.csv`` had no row for the ECO level. The
 macros' places are held by the project's own check, since ``[frozen]`` can keep the
 standard cells' placement only together with the macros'.
+
+A second whole run of the ECO level on the same build, with ``--record``, wrote the
+ECO level's 16 figures into ``runs/signoff.csv`` and passed every other check::
+
+    PASS  ir           2 of 2 items passed, 1493 s
+    PASS  sdc          21 of 21 items passed, 2039 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS silvereye_hsr_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its record was written in that run and not compared, so the next whole run of the ECO
+level is the first that holds its figures to the record.
