@@ -83,7 +83,9 @@ core or fabric cycle.
        ``valid`` high before that
    * - ``wave_credit``
      - pulses are ignored
-     - the first pulse counted is in the first core cycle
+     - the cluster sends its first pulse no earlier than the cycle that starts at the
+       third rising edge of ``clk`` after ``rst_n`` rises, and every pulse from then
+       on is counted
    * - ``wave_valid``, ``wave_data``
      - ``wave_valid`` low, and ``wave_data`` zero once the reset has acted
      - no wave before a credit has been counted
@@ -93,7 +95,9 @@ core or fabric cycle.
        synchronizer, a few ``hclk`` cycles after the first core cycle
    * - ``ahb_*`` while the fabric side is in reset
      - ``ahb_hreadyout`` high, ``ahb_hresp`` low
-     - the master starts its first transfer no earlier than the first fabric cycle
+     - the master may start in any cycle after ``hresetn`` rises; an address phase
+       that meets the block's synchronized reset waits in its data phase and is then
+       performed
 
 A core reset empties the block. Waves that were queued are lost, and the descriptor
 numbering starts again at tag 0, so the top resets the rasterizer's tag numbering and
@@ -109,6 +113,13 @@ slots after reset as one-cycle pulses on ``wave_credit``, one credit a pulse, an
 never let the count exceed 32. The block sends a wave only while the count is above
 zero, and at most one wave every two cycles. A pulse and a send in the same cycle leave
 the count unchanged. The count can be read in the ``CREDITS`` register.
+
+Both sides synchronize the shared core reset on their own and may leave it in
+different cycles. Pulses during the block's reset are ignored, and the block counts
+every pulse from the cycle that starts at the third rising edge of ``clk`` after
+``rst_n`` rises at the pin, which covers a reset synchronizer whose first stage
+resolves one cycle late. A cluster that starts earlier can lose part of its grant
+for good.
 
 AHB-Lite
 --------
@@ -257,7 +268,10 @@ What the top must not do
 - Route any signal over the block, or place a cell or fill inside its outline.
 - Turn the block by 90 degrees, or mirror it west to east.
 - Drive ``scan_en`` high in functional operation.
-- Start an AHB transfer before the first fabric cycle.
+- Start an AHB transfer while ``hresetn`` is low.
+- Send the first credit after a core reset before the third rising edge of ``clk``
+  after ``rst_n`` rises. The cluster synchronizes the reset on its own, and a credit
+  lost at reset is never returned.
 - Reset the shader cluster's wave input or the rasterizer's tag numbering apart from
   the block's ``rst_n``.
 - Let the cluster hold more than 32 credits outstanding.

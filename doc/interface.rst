@@ -176,8 +176,12 @@ and so on. The rules for the source are:
 - A descriptor is accepted before any beat that carries its tag.
 - Beats arrive in primitive order, and every primitive sends at least one beat that
   carries its tag, with an empty mask where it covers no sample.
-- A beat with an empty mask and ``rast_last`` set carries no primitive, and its tag
-  is ignored. An empty tile is a single such beat.
+- A beat with an empty mask and ``rast_last`` set carries no primitive, takes no
+  descriptor, and its tag is ignored, whatever its value. An empty tile is a single
+  such beat, also as the first tile after a core reset.
+- A primitive that covers no sample of a tile sends its empty beat without
+  ``rast_last``. A tile whose last primitive covers nothing therefore ends with a
+  closing beat of its own.
 - Every tile ends with a beat that has ``rast_last`` set.
 
 A beat whose tag differs from the tag of the current primitive starts the next
@@ -313,8 +317,13 @@ The block holds a credit count, which is zero after a core reset. Each
 when the count is above zero, and at most one wave is sent every two cycles. A
 pulse and a send in the same cycle leave the count unchanged. The cluster grants
 its buffer slots as pulses after reset and must never let the count exceed 32.
-Pulses while the core is in reset are ignored; the first one counted is in the
-first core cycle.
+Pulses while the core is in reset are ignored. The cluster synchronizes the
+shared core reset on its own, so the two sides may leave reset in different
+cycles, and a credit lost at reset never comes back. The cluster therefore sends
+its first pulse no earlier than the cycle that starts at the third rising edge of
+``clk`` after ``rst_n`` rises at the pin. The block counts every pulse from that
+cycle on, also when the first stage of its reset synchronizer resolves one cycle
+late. A pulse in the two cycles before may be lost.
 
 Registers
 ---------
@@ -402,8 +411,20 @@ cycle. The shader cluster shares the core reset.
 A fabric reset (``hresetn`` low) resets only the AHB-Lite slave and its side of the
 crossing. The core keeps running and keeps its registers. While the fabric side is
 in reset, ``ahb_hreadyout`` is high and ``ahb_hresp`` low. A write that a fabric reset
-interrupts is either done whole or not at all. A master must start its first
-transfer no earlier than the first fabric cycle.
+interrupts is either done whole, with the data that the master drove, or not at
+all. The held address, write flag and write data load only when an access starts,
+never while the fabric side is in reset. The master's bus is no longer valid once
+``hresetn`` falls, and the synchronizer shows the fall two cycles later, so a write
+is passed to the core only two cycles after its data phase. A fabric reset that
+falls in a write's address or data phase withdraws the write.
+
+A master may start a transfer in any cycle after ``hresetn`` rises at the pin. The
+synchronizer keeps the fabric side in reset for one more cycle (two when its
+first stage resolves late), so an address phase can meet the synchronized reset.
+Such an address phase is still taken. Its data phase holds ``ahb_hreadyout`` low
+until the first fabric cycle, and the access then goes on as any other, with
+OKAY or ERROR. No transfer gets a response before the fabric side is out of reset.
+A master issues no transfer while ``hresetn`` is low, as AHB-Lite requires.
 
 Each side of the crossing recovers from a reset of the other side alone, and the
 first access after either reset completes normally (or with ERROR while the core is

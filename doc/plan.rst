@@ -304,6 +304,24 @@ counters are on ``clk``. The fabric side learns the core's reset state through a
 synchronizer, and answers every access with ERROR while the core is in reset. Each side
 recovers from a reset of the other side alone.
 
+The holding registers' clock gates open in reset, as every gate does, but the
+registers' own load condition excludes the reset, so they keep their value through a
+fabric reset while the core side may still be sampling them. The fabric reset
+synchronizer releases one or two ``hclk`` cycles after the pin, and a master may
+start in that window. An address phase seen in it is kept in a small set of early
+registers (address, write flag, and whether the transfer is malformed), which load
+only in reset and only on a transfer. The slave holds ``ahb_hreadyout`` low in that
+transfer's data phase, and in the first cycle out of reset it takes the early
+registers as if the address phase were just then. The pin reset lasts at least
+three cycles, so by then no request raised before the reset can still be sampled by
+the core side.
+
+A master resets its bus at once when ``hresetn`` falls, while the slave sees the
+reset two cycles later. The slave therefore raises a write's request two cycles
+after the data phase, by the request hold-off counter. A reset that fell in the
+write's address or data phase has reached the slave by then and withdraws the
+write, so no write is performed with data that the master did not drive.
+
 Resets, clock gates and wrappers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

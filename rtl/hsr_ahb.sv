@@ -52,14 +52,6 @@ module hsr_ahb (
   // acknowledge has come and gone.
   logic [2:0] holdoff;
 
-  always_ff @(posedge hclk) begin
-    if (hreset) begin
-      holdoff <= 3'd4;
-    end else if (holdoff != 3'd0) begin
-      holdoff <= holdoff - 3'd1;
-    end
-  end
-
   // TRANSFER CONTROL
   typedef enum logic [2:0] {
     IDLE,
@@ -84,8 +76,60 @@ module hsr_ahb (
   assign accepting = state == IDLE || state == ERROR_LAST;
   assign malformed = ahb_hsize != 3'd2 || ahb_haddr[1:0] != 2'd0;
   assign may_request = !acknowledge_synced && holdoff == 3'd0;
-  assign load_address = !hreset && accepting && transfer && !malformed && core_active_synced;
+
+  // EARLY ADDRESS PHASE
+  // The master may leave reset one or two cycles before this side does.  An address
+  // phase that meets the synchronized reset is kept here, its data phase waits, and the
+  // first cycle out of reset takes it as if it were just then.  These registers load only
+  // in reset, so they never disturb the holding registers that the core side may read.
+  logic       early_valid;
+  logic       early_new;
+  logic [9:0] early_address;
+  logic       early_write;
+  logic       early_malformed;
+  logic       start_early;
+  logic       start_now;
+  logic       start_malformed;
+
+  // The reset can outlast a captured address phase by one cycle at most, when the first
+  // synchronizer stage resolves late, so an early address phase is held for one cycle at
+  // most.  That also clears both flags within two cycles of reset, whatever their state at
+  // power-up, so the slave never takes an address phase that it did not see.
+  always_ff @(posedge hclk) begin
+    early_new <= hreset && transfer;
+    early_valid <= hreset && (transfer || (early_valid && early_new));
+  end
+
+  always_ff @(posedge hclk) begin
+    if (hreset && transfer) begin
+      early_address <= ahb_haddr[11:2];
+      early_write <= ahb_hwrite;
+      early_malformed <= malformed;
+    end
+  end
+
+  assign start_early = accepting && early_valid;
+  assign start_now = accepting && (early_valid || transfer);
+  assign start_malformed = early_valid ? early_malformed : malformed;
+  assign load_address = !hreset && start_now && !start_malformed && core_active_synced;
   assign load_data = !hreset && state == START && access_write;
+
+  // A write also waits two cycles after its data phase before the request.  A fabric reset
+  // that fell in its address or data phase, while the master's bus was no longer valid, has
+  // then reached this side through the synchronizer and withdraws the write.
+  logic start_write;
+
+  assign start_write = load_address && (start_early ? early_write : ahb_hwrite);
+
+  always_ff @(posedge hclk) begin
+    if (hreset) begin
+      holdoff <= 3'd4;
+    end else if (start_write && holdoff < 3'd2) begin
+      holdoff <= 3'd2;
+    end else if (holdoff != 3'd0) begin
+      holdoff <= holdoff - 3'd1;
+    end
+  end
 
   always_ff @(posedge hclk) begin
     if (hreset) begin
@@ -100,9 +144,9 @@ module hsr_ahb (
           hreadyout_reg <= 1'b1;
           hresp_reg <= 1'b0;
           state <= IDLE;
-          if (transfer) begin
+          if (start_now) begin
             hreadyout_reg <= 1'b0;
-            if (malformed || !core_active_synced) begin
+            if (start_malformed || !core_active_synced) begin
               hresp_reg <= 1'b1;
               state <= ERROR_FIRST;
             end else begin
@@ -146,8 +190,9 @@ module hsr_ahb (
     end
   end
 
-  // The synchronized reset forces the idle response from its first cycle on
-  assign ahb_hreadyout = hreadyout_reg || hreset;
+  // The synchronized reset forces the idle response from its first cycle on, except in the
+  // data phase of an early address phase, which waits for the end of the reset
+  assign ahb_hreadyout = (hreadyout_reg || hreset) && !early_valid;
   assign ahb_hresp = hresp_reg && !hreset;
 
   // HOLDING REGISTERS
@@ -171,8 +216,8 @@ module hsr_ahb (
 
   always_ff @(posedge address_clock) begin
     if (load_address) begin
-      access_address <= ahb_haddr[11:2];
-      access_write <= ahb_hwrite;
+      access_address <= start_early ? early_address : ahb_haddr[11:2];
+      access_write <= start_early ? early_write : ahb_hwrite;
     end
   end
 
@@ -181,5 +226,15 @@ module hsr_ahb (
       access_write_data <= ahb_hwdata;
     end
   end
+
+  // CHECKS
+  // The holding registers change only where an access starts, in reset too
+  assert property (@(posedge hclk) !load_address && !$isunknown({access_address, access_write})
+                   |=> $stable({access_address, access_write}));
+  assert property (@(posedge hclk) !load_data && !$isunknown(access_write_data)
+                   |=> $stable(access_write_data));
+  // No response leaves while this side is in reset, and an early address phase waits
+  assert property (@(posedge hclk) hreset |-> !ahb_hresp);
+  assert property (@(posedge hclk) early_valid |-> !ahb_hreadyout);
 
 endmodule
