@@ -150,6 +150,87 @@ estimate_parasitics -placement
 report_clock_skew -setup -digits 1
 report_clock_skew -hold -digits 1
 
+# PORT REGISTERS
+# The port budgets count from the mean clock arrival at the port registers, and each of them must lie
+# within 30 ps of that mean. The tree builder balances all sinks together, not these, so a leaf buffer
+# whose port registers arrive late is hung again further up its own branch, at the level whose
+# arrival comes nearest to the mean. Early leaves are left alone: none has been seen.
+proc port_clock_pins {} {
+  set functional {rast_* desc_* wave_* ahb_*}
+  set pins {}
+  set from_inputs [find_timing_paths -from [get_ports -filter "direction == input" $functional] \
+    -path_delay max -group_path_count 100000 -endpoint_path_count 1]
+  foreach path $from_inputs {
+    set cell [get_cells -of_objects [get_property $path endpoint]]
+    foreach pin [get_pins -of_objects $cell -filter "is_register_clock == 1"] { dict set pins [get_full_name $pin] $pin }
+  }
+  set to_outputs [find_timing_paths -to [get_ports -filter "direction == output" $functional] \
+    -path_delay max -group_path_count 100000 -endpoint_path_count 1]
+  foreach path $to_outputs {
+    set start [get_property $path startpoint]
+    if {[get_property $start is_port]} continue
+    foreach pin [get_pins -of_objects [get_cells -of_objects $start] -filter "is_register_clock == 1"] { dict set pins [get_full_name $pin] $pin }
+  }
+  set clk_pins {}
+  dict for {name pin} $pins {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] == 1 && [get_name [lindex $clocks 0]] eq "clk"} { lappend clk_pins $pin }
+  }
+  return $clk_pins
+}
+
+proc port_arrivals {pins} {
+  set arrivals {}
+  foreach pin $pins { lappend arrivals [get_property $pin arrival_max_rise] }
+  return $arrivals
+}
+
+set port_pins [port_clock_pins]
+set arrivals [port_arrivals $port_pins]
+set port_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+puts [format "CTS %d clk port registers, mean arrival %.1f ps, from %.1f to %.1f ps" [llength $port_pins] \
+  $port_mean [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+
+set late_leaves {}
+foreach pin $port_pins arrival $arrivals {
+  if {$arrival - $port_mean <= $port_late_limit} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  set driver [clock_driver [$iterm getNet]]
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+  dict lappend late_leaves [$driver getName] [get_full_name $pin]
+}
+
+dict for {name pin_names} $late_leaves {
+  set leaf [$block findInst $name]
+  set probe [lindex $pin_names 0]
+  set start_arrival [clock_arrival $probe]
+  set best [[$leaf findITerm A] getNet]
+  set best_error [expr {abs($start_arrival - $port_mean)}]
+  set best_arrival $start_arrival
+  set branch $best
+  while 1 {
+    set driver [clock_driver $branch]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+    set branch [[$driver findITerm A] getNet]
+    [$leaf findITerm A] disconnect
+    [$leaf findITerm A] connect $branch
+    estimate_parasitics -placement
+    set arrival [clock_arrival $probe]
+    if {abs($arrival - $port_mean) < $best_error} {
+      set best $branch
+      set best_error [expr {abs($arrival - $port_mean)}]
+      set best_arrival $arrival
+    }
+  }
+  [$leaf findITerm A] disconnect
+  [$leaf findITerm A] connect $best
+  estimate_parasitics -placement
+  puts [format "CTS %s (%d port registers) from %.1f to %.1f ps, on %s" $name [llength $pin_names] \
+    $start_arrival $best_arrival [$best getName]]
+}
+set arrivals [port_arrivals $port_pins]
+puts [format "CTS clk port registers now from %.1f to %.1f ps" [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 # Hold repair may use the kit's hold buffers, which the platform otherwise bars

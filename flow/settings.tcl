@@ -92,6 +92,7 @@ set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_max_skew 30               ;# ps
 set macro_leaf_buffer BUFx12f_ASAP7_75t_L
 set macro_clock_advance 20          ;# ps
+set port_late_limit 15              ;# ps over the port registers' mean, leaving room for routing
 set setup_margin 20                 ;# ps
 set hold_margin 5                   ;# ps
 set hold_buffers {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
