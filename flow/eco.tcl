@@ -210,7 +210,7 @@ lassign [extracted_timing eco_round_1] setup hold
 # Legalization and the new routes move hold by a few picoseconds at the port and macro inputs, so
 # rounds of repair on the extracted wires follow until both checks are met
 set eco_rounds 4
-for {set round 2} {$round <= $eco_rounds && ($setup < $eco_setup_target || $hold < 0)} {incr round} {
+for {set round 2} {$round <= $eco_rounds && ($setup < $eco_setup_target || $hold < $eco_hold_target)} {incr round} {
   record_layout
   global_route -start_incremental
   repair_design

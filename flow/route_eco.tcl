@@ -24,7 +24,7 @@ lassign [extracted_timing 5_2_route] setup hold
 # ECO ROUND
 # A round runs only where the routed layout misses its targets. Only the cells that repair adds,
 # resizes or moves change, and only their nets are routed again.
-if {$setup < $eco_setup_target || $hold < 0} {
+if {$setup < $eco_setup_target || $hold < $eco_hold_target} {
   set before {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]

@@ -80,6 +80,7 @@ set route_setup_floor -10.0         ;# ps, worst setup slack on the global route
 set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 set extraction_rules rcx_patterns.rules
 set eco_setup_target 10             ;# ps, on extracted wires
+set eco_hold_target 10              ;# ps, on extracted wires
 
 # PLACEMENT
 set place_threads 8
@@ -94,5 +95,7 @@ set macro_leaf_buffer BUFx12f_ASAP7_75t_L
 set macro_clock_advance 20          ;# ps
 set port_late_limit 15              ;# ps over the port registers' mean, leaving room for routing
 set setup_margin 20                 ;# ps
-set hold_margin 5                   ;# ps
+# Flat timing at a top has read hold inside a block 4 to 6 ps worse than the block alone, so the
+# block keeps that much over the 8 ps uncertainty
+set hold_margin 10                  ;# ps
 set hold_buffers {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
