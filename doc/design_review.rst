@@ -153,3 +153,64 @@ and each finding below was shown on a concrete failing case and is fixed in the 
 
 A later change to the architecture is reviewed in the same way, and its findings are
 added to this table.
+
+Second review
+-------------
+
+A second reading of the plan against the requirements raised four cases at the
+reset edges and the tag rules. Each was turned into a directed bench test and run
+on the design as it stood. Two held and were fixed, two were already handled and
+are now written down.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 12 32 28 22
+
+   * - Case
+     - Outcome
+     - Case as raised
+     - What was done
+     - Covered by
+   * - R2-1
+     - already handled
+     - The closing beat of an empty first tile after a core reset carries tag 0 as a
+       don't-care. Taken as primitive 0, it would put descriptor 0 into the empty
+       tile's table, and the next tile's tag-0 primitive would find no new tag.
+     - The interface already said that an empty beat with ``rast_last`` carries no
+       primitive and that its tag is ignored. It now also says that this holds
+       whatever the tag, and that a primitive that covers nothing sends its empty
+       beat without ``rast_last``.
+     - bench runs ``test=core_reset`` (closing tags 0, 0xFF and random after a core
+       reset) and ``test=edge_cases`` (a tile whose last primitive is empty)
+   * - R2-2
+     - fixed
+     - The fabric side leaves reset one or two ``hclk`` cycles after ``hresetn``
+       rises. A transfer in that window was dropped and answered OKAY.
+     - The address phase is kept in early registers, its data phase waits, and the
+       access is performed in the first fabric cycle. The bench then showed that a
+       fabric reset falling in a write's data phase wrote data that the master no
+       longer drove. A write is now passed to the core two cycles after its data
+       phase, so such a reset withdraws it.
+     - bench run ``test=fabric_reset`` (first transfer right after the pin, with a
+       one-cycle skew for a late synchronizer stage, and a reset swept over every
+       cycle of a write)
+   * - R2-3
+     - fixed in the specification
+     - The block and the shader cluster synchronize the shared core reset apart and
+       may release in different cycles. A credit sent while the block is still in
+       reset is lost for good.
+     - The interface sets the earliest first credit at the cycle that starts at the
+       third ``clk`` edge after ``rst_n`` rises, which covers a synchronizer stage
+       that resolves one cycle late. The design already counts every pulse from
+       then on.
+     - bench run ``test=core_reset`` (32 credits from that cycle, ``rst_n`` rising
+       at five phases, half the trials one cycle early)
+   * - R2-4
+     - already handled
+     - The AHB holding registers' clock gate opens in reset, so they might load the
+       bus while the core side still samples a pending write.
+     - Their load condition excludes the reset, so the gate opens but the value is
+       kept. Assertions in ``hsr_ahb`` now state that they change only where an
+       access starts.
+     - RTL assertions, and bench run ``test=fabric_reset`` (reset swept over every
+       cycle of a write, every RW register read back)

@@ -990,6 +990,11 @@ choices keep the count down:
   macros;
 - the rows at each macro's pin face are kept for it (see Floorplan).
 
+Hold is repaired to 10 ps over the 8 ps of uncertainty, and the routed layout gets one
+more round on its extracted wires while it has less. The GPU top times the block
+through its views, and flat timing at a top has read hold inside a block 4 to 6 ps
+worse than the block alone, so that margin stays in the block.
+
 ECO margin
 ~~~~~~~~~~
 

@@ -2,19 +2,19 @@ name,figure,value
 silvereye_hsr,bench_samples_per_cycle,16
 silvereye_hsr,bench_small_tile_resolve_cycles,155
 silvereye_hsr,bench_small_tile_scans,2
-silvereye_hsr,cell_area_um2,7352.29
+silvereye_hsr,cell_area_um2,7438.28
 silvereye_hsr,core_area_um2,21982.7
 silvereye_hsr,die_area_um2,22641.5
-silvereye_hsr,excepted_endpoints,1264
+silvereye_hsr,excepted_endpoints,1292
 silvereye_hsr,exceptions,7
-silvereye_hsr,hold_slack_ns,0.008015
+silvereye_hsr,hold_slack_ns,0.00701
 silvereye_hsr,max_delays_ns,11
 silvereye_hsr,period_ns,1
-silvereye_hsr,power_mw,167.1
-silvereye_hsr,setup_slack_ns,0.039932
-silvereye_hsr,synth_cells,41437
-silvereye_hsr,timed_endpoints,52884
-silvereye_hsr,wire_length_um,326131
+silvereye_hsr,power_mw,167.172
+silvereye_hsr,setup_slack_ns,0.065494
+silvereye_hsr,synth_cells,41458
+silvereye_hsr,timed_endpoints,52954
+silvereye_hsr,wire_length_um,329211
 silvereye_hsr_eco,bench_samples_per_cycle,16
 silvereye_hsr_eco,bench_small_tile_resolve_cycles,155
 silvereye_hsr_eco,bench_small_tile_scans,2
