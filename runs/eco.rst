@@ -105,3 +105,37 @@ ECO level's 16 figures into ``runs/signoff.csv`` and passed every other check::
 
 Its record was written in that run and not compared, so the next whole run of the ECO
 level is the first that holds its figures to the record.
+
+Rebuild on the reset-release RTL
+--------------------------------
+
+The frozen level was rebuilt on the RTL of a0f8dc2 with 10 ps of hold margin
+(``runs/reset-release.rst``), and the ECO ran again on it unchanged. It started from
+14,422 banned instances (9,626 INVx1, 4,769 hold buffers, 27 AOI211 and AOI221) and
+ended with none. Its whole run with ``--record`` (eco-6) gave SIGNOFF PASS with 29
+checks passed, and wrote the ECO level's figures into ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - eco-4
+     - eco-6
+   * - setup slack at SS
+     - +44.8 ps
+     - +56.4 ps
+   * - hold slack at FF / SS
+     - +5.3 ps / n/a
+     - +8.8 / +33.3 ps
+   * - placed cells, cell area
+     - 49,167, 7,532 um2
+     - 50,129, 7,605 um2
+   * - port-register skew (sign-off, SS)
+     - n/a
+     - 46.5 ps of 50
+   * - static IR drop, VDD / VSS
+     - 0.85% / n/a
+     - 0.85 / 0.90%
+   * - outline, pins, pin order against the frozen level
+     - 0 changes
+     - 0 changes

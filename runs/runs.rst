@@ -142,3 +142,36 @@ the cause and the fix for each run that decided something.
      - 49,167
      - 7,532
      - :doc:`eco`
+   * - signoff-5
+     - 8, reset release
+     - whole sign-off, ``--record``
+     - +58.3
+     - 0
+     - +4.1
+     - 0
+     - 0
+     - 49,320
+     - 7,380
+     - :doc:`reset-release`
+   * - signoff-6
+     - 8, reset release
+     - whole sign-off, 10 ps hold margin, ``--record``
+     - +65.5
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 50,733
+     - 7,438
+     - :doc:`reset-release`
+   * - eco-6
+     - 8, reset release, kit update
+     - whole sign-off of the ECO level, ``--record``
+     - +56.4
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 50,129
+     - 7,605
+     - :doc:`eco`

@@ -18,16 +18,16 @@ silvereye_hsr,wire_length_um,329211
 silvereye_hsr_eco,bench_samples_per_cycle,16
 silvereye_hsr_eco,bench_small_tile_resolve_cycles,155
 silvereye_hsr_eco,bench_small_tile_scans,2
-silvereye_hsr_eco,cell_area_um2,7532.01
+silvereye_hsr_eco,cell_area_um2,7604.93
 silvereye_hsr_eco,core_area_um2,21982.7
 silvereye_hsr_eco,die_area_um2,22641.5
-silvereye_hsr_eco,excepted_endpoints,1264
+silvereye_hsr_eco,excepted_endpoints,1292
 silvereye_hsr_eco,exceptions,7
-silvereye_hsr_eco,hold_slack_ns,0.005337
+silvereye_hsr_eco,hold_slack_ns,0.008768
 silvereye_hsr_eco,max_delays_ns,11
 silvereye_hsr_eco,period_ns,1
-silvereye_hsr_eco,power_mw,167.81
-silvereye_hsr_eco,setup_slack_ns,0.04481
-silvereye_hsr_eco,synth_cells,41437
-silvereye_hsr_eco,timed_endpoints,52884
-silvereye_hsr_eco,wire_length_um,331625
+silvereye_hsr_eco,power_mw,167.944
+silvereye_hsr_eco,setup_slack_ns,0.05638
+silvereye_hsr_eco,synth_cells,41458
+silvereye_hsr_eco,timed_endpoints,52954
+silvereye_hsr_eco,wire_length_um,337584
