@@ -333,7 +333,7 @@ KIT_UPDATE_INPUTS := $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rule
 	$(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 KIT_UPDATE := $(addprefix $(ECO_PLATFORM)/,banned_cells.txt setRC.tcl rcx_patterns.rules)
 
-.PHONY: eco eco-timing eco-signoff eco-check case-eco clean-eco
+.PHONY: eco eco-views eco-timing eco-signoff eco-check case-eco clean-eco
 
 $(ECO)/kit_update.sig: eco/kit_update.tcl $(KIT_UPDATE_INPUTS) FORCE ; $(sign)
 $(KIT_UPDATE) &: $(ECO)/kit_update.sig
@@ -348,6 +348,19 @@ $(ECO_FINAL)/final.def: $(ECO)/eco.sig
 $(ECO)/gds.sig: $(ECO_FINAL)/final.def FORCE ; $(sign)
 $(ECO_FINAL)/final.gds: private LOGS := $(ECO)/logs
 $(ECO_FINAL)/final.gds: $(ECO)/gds.sig ; $(call merge_gds,$(ECO_FINAL)/final.def,$@)
+
+# The ECO level's hand-off views, written as the frozen level's are
+ECO_VIEW_FILES := $(addprefix $(ECO)/views/$(DESIGN),.lef _ss.lib _tt.lib _ff.lib)
+
+$(ECO)/views.sig: $(ECO_FINAL)/final.def $(ECO_FINAL)/final.gds flow/views.tcl $(FLOW_COMMON) FORCE ; $(sign)
+$(ECO_VIEW_FILES): private LOGS := $(ECO)/logs
+$(ECO_VIEW_FILES) &: $(ECO)/views.sig
+	BUILD_DIR=$(ECO) PLATFORM_DIR=$(ECO_PLATFORM) VIEW=abstract $(call layout,views,_abstract)
+	BUILD_DIR=$(ECO) PLATFORM_DIR=$(ECO_PLATFORM) VIEW=ss $(call layout,views,_ss)
+	BUILD_DIR=$(ECO) PLATFORM_DIR=$(ECO_PLATFORM) VIEW=tt $(call layout,views,_tt)
+	BUILD_DIR=$(ECO) PLATFORM_DIR=$(ECO_PLATFORM) VIEW=ff $(call layout,views,_ff)
+
+eco-views: $(ECO_VIEW_FILES)
 
 # No banned cell in the netlist, and the outline, macros and pins as the frozen layout has them
 ECO_CHECK = python3 checks/eco_check.py --start-def $(FINAL)/final.def --banned $(ECO_PLATFORM)/banned_cells.txt
