@@ -286,6 +286,9 @@ Timing models
 LEF, a Liberty timing model for each of SS, TT and FF, the GDS, the netlist, the SPEF
 and the constraints of both modes. Each model is written in a session with only its
 corner loaded, from the functional constraints less the driving cell of the ports.
+``make eco-views`` writes the same set for the ECO level into
+``build/silvereye_hsr_eco/views/``, from its database and the updated kit. The top is
+signed off with the ECO level's set.
 
 - The setup and hold checks at the inputs carry the block's 5% derate, but not its
   30 ps uncertainty.
