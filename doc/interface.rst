@@ -410,7 +410,8 @@ cycle. The shader cluster shares the core reset.
 
 A fabric reset (``hresetn`` low) resets only the AHB-Lite slave and its side of the
 crossing. The core keeps running and keeps its registers. While the fabric side is
-in reset, ``ahb_hreadyout`` is high and ``ahb_hresp`` low. A write that a fabric reset
+in reset, ``ahb_hreadyout`` is high and ``ahb_hresp`` low, except in the data phase of
+a transfer that meets the end of the reset (below). A write that a fabric reset
 interrupts is either done whole, with the data that the master drove, or not at
 all. The held address, write flag and write data load only when an access starts,
 never while the fabric side is in reset. The master's bus is no longer valid once
