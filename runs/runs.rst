@@ -175,3 +175,14 @@ the cause and the fix for each run that decided something.
      - 50,129
      - 7,605
      - :doc:`eco`
+   * - signoff-7
+     - 8, reset release
+     - ``make signoff`` from a clean checkout, both levels compared with the record
+     - +65.5 / +56.4 ECO
+     - 0
+     - +7.0 / +8.8 ECO
+     - 0
+     - 0
+     - 50,733 / 50,129 ECO
+     - 7,438 / 7,605 ECO
+     - :doc:`signoff-7`
