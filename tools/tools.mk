@@ -34,6 +34,10 @@ write_netlist = NETLIST_DB=$(1) NETLIST_FILE=$(2) $(LAYOUT_TOOL) -exit -no_splas
 port_clocks = CLOCK_DB=$(1) CLOCK_SPEF=$(4) CLOCK_CORNER=$(2) CLOCK_REPORT=$(3) $(LAYOUT_TOOL) -exit -no_splash tools/port_clocks.tcl \
 	> $(3:.rpt=.log) 2>&1 || { tail -20 $(3:.rpt=.log); exit 1; }
 
+# Block-side timing of a routed database under the constraints of its timing model, for one corner
+model_timing = MODEL_DB=$(1) MODEL_SPEF=$(2) MODEL_CORNER=$(3) MODEL_SDC_DIR=$(4) MODEL_REPORT=$(5) \
+	$(LAYOUT_TOOL) -exit -no_splash checks/model_timing.tcl > $(5:.rpt=.log) 2>&1 || { tail -20 $(5:.rpt=.log); exit 1; }
+
 # Poppy runs in four states. A run passes when it exits 0 and its testbench ends on BENCH PASS.
 SIM_TOOL := poppy
 simulate = $(SIM_TOOL) sim --timescale 1ns/1ps --threads 4 $(1) > $(2) 2>&1; status=$$?; tail -12 $(2); \
