@@ -116,7 +116,7 @@ final: $(FINAL)/final.gds $(REPORTS)/final_func_summary.rpt $(BUILD)/routed.png
 # The abstract and the copies of the final files come from one session, and each corner's timing
 # model from a session of its own with only that corner loaded
 VIEWS := $(BUILD)/views
-VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.lef _ss.lib _tt.lib _ff.lib)
+VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.lef _ss.lib _tt.lib _ff.lib .func.sdc .shift.sdc)
 
 $(BUILD)/views.sig: $(FINAL)/final.def $(FINAL)/final.gds flow/views.tcl $(FLOW_COMMON) FORCE ; $(sign)
 $(VIEW_FILES) &: $(BUILD)/views.sig
@@ -124,6 +124,8 @@ $(VIEW_FILES) &: $(BUILD)/views.sig
 	VIEW=ss $(call layout,views,_ss)
 	VIEW=tt $(call layout,views,_tt)
 	VIEW=ff $(call layout,views,_ff)
+	VIEW=sdc MODE=func $(call layout,views,_sdc_func)
+	VIEW=sdc MODE=shift $(call layout,views,_sdc_shift)
 
 views: $(VIEW_FILES)
 
@@ -350,7 +352,7 @@ $(ECO_FINAL)/final.gds: private LOGS := $(ECO)/logs
 $(ECO_FINAL)/final.gds: $(ECO)/gds.sig ; $(call merge_gds,$(ECO_FINAL)/final.def,$@)
 
 # The ECO level's hand-off views, written as the frozen level's are
-ECO_VIEW_FILES := $(addprefix $(ECO)/views/$(DESIGN),.lef _ss.lib _tt.lib _ff.lib)
+ECO_VIEW_FILES := $(addprefix $(ECO)/views/$(DESIGN),.lef _ss.lib _tt.lib _ff.lib .func.sdc .shift.sdc)
 
 $(ECO)/views.sig: $(ECO_FINAL)/final.def $(ECO_FINAL)/final.gds flow/views.tcl $(FLOW_COMMON) FORCE ; $(sign)
 $(ECO_VIEW_FILES): private LOGS := $(ECO)/logs
@@ -359,13 +361,15 @@ $(ECO_VIEW_FILES) &: $(ECO)/views.sig
 	BUILD_DIR=$(ECO) PLATFORM_DIR=$(ECO_PLATFORM) VIEW=ss $(call layout,views,_ss)
 	BUILD_DIR=$(ECO) PLATFORM_DIR=$(ECO_PLATFORM) VIEW=tt $(call layout,views,_tt)
 	BUILD_DIR=$(ECO) PLATFORM_DIR=$(ECO_PLATFORM) VIEW=ff $(call layout,views,_ff)
+	BUILD_DIR=$(ECO) PLATFORM_DIR=$(ECO_PLATFORM) VIEW=sdc MODE=func $(call layout,views,_sdc_func)
+	BUILD_DIR=$(ECO) PLATFORM_DIR=$(ECO_PLATFORM) VIEW=sdc MODE=shift $(call layout,views,_sdc_shift)
 
 eco-views: $(ECO_VIEW_FILES)
 
 # No banned cell in the netlist, and the outline, macros and pins as the frozen layout has them
 ECO_CHECK = python3 checks/eco_check.py --start-def $(FINAL)/final.def --banned $(ECO_PLATFORM)/banned_cells.txt
 
-$(ECO)/reports/eco_check.rpt: $(ECO_FINAL)/final.def checks/eco_check.py
+$(ECO)/reports/eco_check.rpt: $(ECO_FINAL)/final.def $(ECO_FINAL)/final.v checks/eco_check.py
 	$(ECO_CHECK) --def $< --netlist $(ECO_FINAL)/final.v > $@.run; status=$$?; cat $@.run; \
 		[ $$status -eq 0 ] && mv $@.run $@
 

@@ -43,13 +43,43 @@ the frozen views serve only for comparison.
    * - SPEF
      - parasitics of the routed block, from the kit's one set of extraction rules
      - flat timing with the netlist, for every corner
-   * - SDC
-     - the block's constraints for ``func`` and ``shift``
-     - the budgets and modes of the block's sign-off
+   * - SDC, one for each of ``func`` and ``shift``
+     - the block's constraints as plain SDC, with every port delay resolved to its
+       number and its reference register on the routed block
+     - the budgets and modes of the block's sign-off, and flat timing of the block
+   * - database and DEF
+     - the routed database of the level, with its DEF
+     - an ECO on the block, and tools that read the layout rather than the abstract
 
 Each Liberty view is written in a session that has only its own corner loaded, from
 constraints without the input driving cell, so no arc includes the driver of a port.
 The top counts its own drivers once.
+
+The block's source constraints find the port budgets' reference register with a helper
+of the sign-off installation, which a top's timer does not have. The hand-off SDC is
+therefore written out on the routed block, with all three corners loaded, and names the
+port register whose clock arrival lies nearest the mean at every corner
+(``u_tagbuf.state[0][1]`` on ``clk`` and ``u_ahb.access_write_data[18]`` on ``hclk`` in
+the ECO level). The sign-off loads one corner at a time and picks the register nearest
+the mean at that corner, which can be another one. The difference between the two
+references has not been measured. The top reads the SDC of its
+mode from the views folder of the ECO level, and no file from ``sdc/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File in ``views/``
+     - View
+   * - ``silvereye_hsr.lef``
+     - abstract
+   * - ``silvereye_hsr_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - timing models
+   * - ``silvereye_hsr.gds``, ``.v``, ``.spef``
+     - layout, netlist, parasitics
+   * - ``silvereye_hsr.func.sdc``, ``.shift.sdc``
+     - constraints of the two modes
+   * - ``silvereye_hsr.odb``, ``.def``
+     - routed database
 
 Clocks
 ------
@@ -283,8 +313,8 @@ Timing models
 -------------
 
 ``make views`` writes the hand-off set into ``build/silvereye_hsr/views/``: the abstract
-LEF, a Liberty timing model for each of SS, TT and FF, the GDS, the netlist, the SPEF
-and the constraints of both modes. Each model is written in a session with only its
+LEF, a Liberty timing model for each of SS, TT and FF, the GDS, the netlist, the SPEF,
+the plain constraints of both modes and the routed database with its DEF. Each model is written in a session with only its
 corner loaded, from the functional constraints less the driving cell of the ports.
 ``make eco-views`` writes the same set for the ECO level into
 ``build/silvereye_hsr_eco/views/``, from its database and the updated kit. The top is

@@ -15,12 +15,27 @@ if {$view eq "abstract"} {
   read_db $final_dir/final.odb
   write_abstract_lef -edge_detail $abstract_edge_band $views_dir/$design.lef
 
-  foreach suffix {gds v spef} {
+  foreach suffix {gds v spef odb def} {
     file copy -force $final_dir/final.$suffix $views_dir/$design.$suffix
   }
-  foreach sdc [glob sdc/$design.*.sdc] {
-    file copy -force $sdc $views_dir
+  exit
+}
+
+# PLAIN CONSTRAINTS
+# The sources find the port budgets' reference register with a helper of the sign-off installation,
+# which the top does not have. Each mode is written out resolved on the routed block, all three corners
+# loaded, so the reference register is the one nearest the mean clock arrival at every corner.
+if {$view eq "sdc"} {
+  set mode $::env(MODE)
+  dict set corner_tags tt TT
+  set corner_names {ss tt ff}
+  read_db $final_dir/final.odb
+  read_timing_views
+  foreach corner $corner_names {
+    read_spef -corner $corner $final_dir/final.spef
   }
+  read_sdc [dict get $sdc_files $mode]
+  write_sdc -no_timestamp $views_dir/$design.$mode.sdc
   exit
 }
 
