@@ -394,3 +394,33 @@ case-eco: $(ECO_FINAL)/final.def
 
 clean-eco:
 	rm -rf $(ECO)
+
+# TIMING MODELS
+# Each corner's Liberty model is held to the routed block's own timing under the model's constraints
+MODEL_CORNERS := ss tt ff
+model_check = python3 checks/model_timing.py $(foreach corner,$(MODEL_CORNERS),--corner $(corner) $(1)/$(DESIGN)_$(corner).lib \
+	$(2)/block_$(corner).rpt) > $(2)/model_check.txt; status=$$?; cat $(2)/model_check.txt; exit $$status
+
+.PHONY: model-check eco-model-check case-model
+
+$(CHECKS)/model/block_%.rpt: $(VIEWS)/$(DESIGN)_%.lib checks/model_timing.tcl
+	@mkdir -p $(@D)
+	$(call model_timing,$(FINAL)/final.odb,$(FINAL)/final.spef,$*,$(BUILD)/views_sdc/$*,$@)
+
+model-check: $(foreach corner,$(MODEL_CORNERS),$(CHECKS)/model/block_$(corner).rpt) checks/model_timing.py
+	$(call model_check,$(VIEWS),$(CHECKS)/model)
+
+$(CHECKS)/eco_model/block_%.rpt: $(ECO)/views/$(DESIGN)_%.lib checks/model_timing.tcl
+	@mkdir -p $(@D)
+	BUILD_DIR=$(ECO) PLATFORM_DIR=$(ECO_PLATFORM) $(call model_timing,$(ECO_FINAL)/final.odb,$(ECO_FINAL)/final.spef,$*,$(ECO)/views_sdc/$*,$@)
+
+eco-model-check: $(foreach corner,$(MODEL_CORNERS),$(CHECKS)/eco_model/block_$(corner).rpt) checks/model_timing.py
+	$(call model_check,$(ECO)/views,$(CHECKS)/eco_model)
+
+# The slow model with the rising setup arc of desc_valid 5 ps short
+case-model: $(VIEWS)/$(DESIGN)_ss.lib $(CHECKS)/model/block_ss.rpt
+	@mkdir -p $(CHECKS)/cases
+	awk -f tests/cases/model_edited_arc.awk $< > $(CHECKS)/cases/model_edited_arc.lib
+	$(call expect_failure,python3 checks/model_timing.py --corner ss $(CHECKS)/cases/model_edited_arc.lib $(CHECKS)/model/block_ss.rpt \
+		> $(CHECKS)/cases/model_edited_arc.txt; status=$$?; cat $(CHECKS)/cases/model_edited_arc.txt; exit $$status)
+	grep -q '^FAIL  ss: rast_\*, desc_\* inputs: clk setup: desc_valid rise' $(CHECKS)/cases/model_edited_arc.txt
