@@ -169,13 +169,19 @@ early: $(BUILD)/3_3_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_3_place.def --out build/signoff/$(DESIGN).early
 
 # SIGN-OFF
-# Whole runs of the frozen level and of the kit-update ECO, one after the other; the project's own
-# checks run after them whatever their verdicts, and the target fails if any of them fails
-signoff: final eco
-	signoff run signoff/$(DESIGN).toml; echo $$? > $(BUILD)/signoff.status
-	signoff run signoff/$(DESIGN)_eco.toml --out build/signoff/$(DESIGN)_eco; echo $$? > $(ECO)/signoff.status
-	$(MAKE) own-checks eco-check
-	@exit $$(( $$(cat $(BUILD)/signoff.status) + $$(cat $(ECO)/signoff.status) ))
+# Whole runs of the frozen level and of the kit-update ECO, one after the other, on the built hand-off
+# views. The project's own checks run first, whatever their verdict, so that the runs' fault trials
+# find their reports, and the target fails if any of the three fails. make release adds the release
+# bars and the slow fault trials.
+signoff: final eco views eco-views
+	$(MAKE) own-checks eco-check model-check eco-model-check; echo $$? > $(BUILD)/own_checks.status
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS); echo $$? > $(BUILD)/signoff.status
+	signoff run signoff/$(DESIGN)_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)_eco; echo $$? > $(ECO)/signoff.status
+	@exit $$(( $$(cat $(BUILD)/own_checks.status) + $$(cat $(BUILD)/signoff.status) + $$(cat $(ECO)/signoff.status) ))
+
+.PHONY: release
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
 # Setup, hold and the electrical limits alone, for a quick look at a new layout
 signoff-timing: final
@@ -254,7 +260,9 @@ four-state-synth: $(CHECKS)/four_state/synth.log
 # The placed netlist is the last of the flow in CI, with the chains stitched; scan_en is held low
 $(CHECKS)/equivalence/verdict.txt: $(CHECKS)/place/netlist.v $(SYNTH_DIR)/synth.v $(RTL) tools/equivalence.sh checks/netlist_edit.py
 	@mkdir -p $(@D)
-	$(call equivalence,$(CHECKS)/equivalence/run,$<) > $@.run; status=$$?; cat $@.run; [ $$status -eq 0 ] && mv $@.run $@
+	$(call equivalence,$(CHECKS)/equivalence/run,$<) > $@.run; echo $$? > $@.status; cat $@.run
+	@status=$$(cat $@.status); if [ $$status -ne 0 ]; then echo "FAIL  equivalence of $< with the RTL, status $$status"; exit 1; fi
+	mv $@.run $@
 
 equivalence: $(CHECKS)/equivalence/verdict.txt
 
@@ -306,6 +314,12 @@ case-targets:
 	grep -q '^FAIL  slvt_share' $(CHECKS)/cases/targets_slvt_heavy.txt
 
 check-cases: case-scan-shift case-four-state case-equivalence case-targets
+
+# The sign-off's fault trials write a case into a placed database with this target, and the check
+# then reads the database as the flow wrote it
+.PHONY: plant-case
+plant-case:
+	CHECK_CASE=$(CHECK_CASE) $(call layout,plant_case)
 
 clean-checks:
 	rm -rf $(CHECKS)

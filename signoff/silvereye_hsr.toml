@@ -70,3 +70,50 @@ reason = "AHB-Lite NONSEQ and SEQ transfers are served alike, so only htrans[1] 
 [[goal]]
 figure = "ir_drop_pct"
 max = 1.0
+
+# OWN CHECKS ON THEIR BAD INPUTS
+# Each own check must fail on its case from tests/cases/. The make targets check the whole chain of
+# stages behind their inputs, so the trials need those databases copied too.
+[[fault]]
+name = "scan_open_link"
+build = "make build/checks/place/cells.v && python3 checks/netlist_edit.py --models build/checks/place/cells.v models/fakeregfile_64x64.v models/fakeregfile_32x46.v models/fakeram_256x64.v --edits tests/cases/scan_open_link.edit build/checks/place/netlist.v build/checks/place/netlist.v"
+command = "make scan-shift"
+says = "chains could not be traced"
+needs = ["build/silvereye_hsr/*.odb", "build/silvereye_hsr/synth/synth.v", "build/checks/place/*"]
+release = true
+
+[[fault]]
+name = "four_state_reset_lost"
+build = "cp tests/cases/four_state_reset_lost.sv rtl/hsr_reset_sync.sv"
+command = "make four-state"
+says = "BENCH FAIL"
+
+[[fault]]
+name = "equivalence_swapped_gate"
+build = "make build/checks/place/netlist.v && python3 checks/netlist_edit.py --edits tests/cases/equivalence_swapped_gate.edit build/checks/place/netlist.v build/checks/place/netlist.v"
+command = "make equivalence"
+says = "FAIL  equivalence"
+needs = ["build/silvereye_hsr/*.odb", "build/silvereye_hsr/synth/synth.v", "build/silvereye_hsr/synth/stages/*", "build/checks/place/*"]
+release = true
+
+[[fault]]
+name = "targets_slvt_heavy"
+build = "cp tests/cases/targets_slvt_heavy.def build/silvereye_hsr/3_3_place.def"
+command = "make targets"
+says = "FAIL  slvt_share"
+needs = ["build/silvereye_hsr/*.odb", "build/silvereye_hsr/2_5_pdn.def", "build/silvereye_hsr/3_3_place.def", "build/silvereye_hsr/synth/synth.v"]
+
+[[fault]]
+name = "floorplan_turned_macro"
+build = "make plant-case CHECK_CASE=tests/cases/floorplan_turned_macro.tcl"
+command = "make check-floorplan"
+says = "FAIL macro_orientation"
+needs = ["build/silvereye_hsr/*.odb", "build/silvereye_hsr/synth/synth.v"]
+release = true
+
+[[fault]]
+name = "model_edited_arc"
+build = "awk -f tests/cases/model_edited_arc.awk build/silvereye_hsr/views/silvereye_hsr_ss.lib > build/silvereye_hsr/views/edited.lib && mv build/silvereye_hsr/views/edited.lib build/silvereye_hsr/views/silvereye_hsr_ss.lib"
+command = "make model-check"
+says = "FAIL  ss: rast_*, desc_* inputs: clk setup: desc_valid rise"
+needs = ["build/silvereye_hsr/*.odb", "build/silvereye_hsr/synth/synth.v", "build/silvereye_hsr/final/*", "build/silvereye_hsr/views/*", "build/silvereye_hsr/views_sdc/*/*"]

@@ -96,3 +96,19 @@ reason = "AHB-Lite NONSEQ and SEQ transfers are served alike, so only htrans[1] 
 [[goal]]
 figure = "ir_drop_pct"
 max = 1.0
+
+# OWN CHECKS ON THEIR BAD INPUTS
+# The ECO check must fail on each case from tests/cases/, planted in the ECO level's DEF and netlist
+[[fault]]
+name = "eco_moved_macro"
+build = "awk -f tests/cases/eco_moved_macro.awk build/silvereye_hsr_eco/final/final.def > build/silvereye_hsr_eco/final/moved.def && mv build/silvereye_hsr_eco/final/moved.def build/silvereye_hsr_eco/final/final.def"
+command = "make eco-check"
+says = "FAIL  macros"
+needs = ["build/silvereye_hsr/final/final.odb", "build/silvereye_hsr/final/final.def", "build/silvereye_hsr_eco/final/final.def", "build/silvereye_hsr_eco/final/final.v"]
+
+[[fault]]
+name = "eco_banned_inverter"
+build = "python3 checks/netlist_edit.py --edits tests/cases/eco_banned_inverter.edit build/silvereye_hsr_eco/final/final.v build/silvereye_hsr_eco/final/final.v"
+command = "make eco-check"
+says = "FAIL  banned_cells"
+needs = ["build/silvereye_hsr/final/final.odb", "build/silvereye_hsr/final/final.def", "build/silvereye_hsr_eco/final/final.def", "build/silvereye_hsr_eco/final/final.v"]
