@@ -332,10 +332,14 @@ ci:
 	bash checks/ci.sh
 
 # README PICTURE
-# The small routed picture in doc/ is made by this target and committed with the layout it shows
+# The floorplan in doc/ and the routed picture in runs/ are made by this target and committed with
+# the layout they show. KLayout's Python module draws the floorplan.
+FLOORPLAN_PYTHON := $(or $(PYTHON_EXE),python3)
 .PHONY: doc-picture
 doc-picture: $(BUILD)/routed_picture.sig
-	IMAGE_WIDTH=640 $(call picture,$(FINAL)/final.def,doc/layout.png,routed)
+	$(FLOORPLAN_PYTHON) flow/floorplan_picture.py $(FINAL)/final.def doc/layout.png > $(LOGS)/floorplan_picture.log 2>&1 \
+		|| { tail -20 $(LOGS)/floorplan_picture.log; exit 1; }
+	IMAGE_WIDTH=900 $(call picture,$(FINAL)/final.def,runs/layout-routed.png,routed)
 
 # KIT-UPDATE ECO
 # The ECO starts from whatever routed database the frozen flow last wrote, and never rebuilds it. The
