@@ -43,6 +43,15 @@ record early $?
 make ci-checks > "$LOGS/own_checks.log" 2>&1
 record own_checks $?
 
+# ECO LEVEL
+# The kit-update ECO starts from the routed frozen level, so both are built before its early run
+{ make final && make eco; } > "$LOGS/eco.log" 2>&1
+record eco $?
+
+signoff run signoff/silvereye_hsr_eco.toml --early build/silvereye_hsr_eco/final/final.def \
+  --out build/signoff/ci-eco-early > "$LOGS/eco_early.log" 2>&1
+record eco_early $?
+
 wait "$function_pid"
 record function $?
 tail -n 8 "$LOGS/function.log"
