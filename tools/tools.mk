@@ -34,6 +34,11 @@ write_netlist = NETLIST_DB=$(1) NETLIST_FILE=$(2) $(LAYOUT_TOOL) -exit -no_splas
 port_clocks = CLOCK_DB=$(1) CLOCK_SPEF=$(4) CLOCK_CORNER=$(2) CLOCK_REPORT=$(3) $(LAYOUT_TOOL) -exit -no_splash tools/port_clocks.tcl \
 	> $(3:.rpt=.log) 2>&1 || { tail -20 $(3:.rpt=.log); exit 1; }
 
+# Pin access of a block's abstract, routed in a top with a buffer on each signal pin. A failed run
+# returns false rather than ending the shell, so that the report can still read the router's log.
+pin_access = PIN_BLOCK_LEF=$(1) PIN_ORIENTATION=$(2) PIN_ORIGIN_X=$(3) PIN_ORIGIN_Y=$(4) PIN_DIR=$(5) \
+	$(LAYOUT_TOOL) -exit -no_splash tests/pin_access/route_top.tcl > $(5)/route.log 2>&1 || { tail -20 $(5)/route.log; false; }
+
 # Block-side timing of a routed database under the constraints of its timing model, for one corner
 model_timing = MODEL_DB=$(1) MODEL_SPEF=$(2) MODEL_CORNER=$(3) MODEL_SDC_DIR=$(4) MODEL_REPORT=$(5) \
 	$(LAYOUT_TOOL) -exit -no_splash checks/model_timing.tcl > $(5:.rpt=.log) 2>&1 || { tail -20 $(5:.rpt=.log); exit 1; }
