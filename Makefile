@@ -174,7 +174,7 @@ early: $(BUILD)/3_3_place.odb
 # find their reports, and the target fails if any of the three fails. make release adds the release
 # bars and the slow fault trials.
 signoff: final eco views eco-views
-	$(MAKE) own-checks eco-check model-check eco-model-check; echo $$? > $(BUILD)/own_checks.status
+	$(MAKE) own-checks eco-check model-check eco-model-check pin-access; echo $$? > $(BUILD)/own_checks.status
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS); echo $$? > $(BUILD)/signoff.status
 	signoff run signoff/$(DESIGN)_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)_eco; echo $$? > $(ECO)/signoff.status
 	@exit $$(( $$(cat $(BUILD)/own_checks.status) + $$(cat $(BUILD)/signoff.status) + $$(cat $(ECO)/signoff.status) ))
@@ -442,3 +442,39 @@ case-model: $(VIEWS)/$(DESIGN)_ss.lib $(CHECKS)/model/block_ss.rpt
 	$(call expect_failure,python3 checks/model_timing.py --corner ss $(CHECKS)/cases/model_edited_arc.lib $(CHECKS)/model/block_ss.rpt \
 		> $(CHECKS)/cases/model_edited_arc.txt; status=$$?; cat $(CHECKS)/cases/model_edited_arc.txt; exit $$status)
 	grep -q '^FAIL  ss: rast_\*, desc_\* inputs: clk setup: desc_valid rise' $(CHECKS)/cases/model_edited_arc.txt
+
+# PIN ACCESS
+# The ECO level's abstract is placed in a top with one buffer on each signal pin, and the router
+# connects them. The report runs even when the router stops, because a pin with no access point ends
+# the run before any layout is written. The block's origin is a multiple of 0.576 um at R0 so that
+# its tracks continue the top's.
+PIN_ACCESS := $(CHECKS)/pin_access
+PIN_ACCESS_LEF := $(ECO)/views/$(DESIGN).lef
+
+pin_access_trial = rm -rf $(PIN_ACCESS)/$(1) && mkdir -p $(PIN_ACCESS)/$(1) \
+	&& python3 tests/pin_access/make_top.py --lef $(PIN_ACCESS_LEF) --netlist $(ECO)/views/$(DESIGN).v \
+	--orientation $(1) --origin $(2) $(3) --output $(PIN_ACCESS)/$(1) \
+	&& { $(call pin_access,$(PIN_ACCESS_LEF),$(1),$(2),$(3),$(PIN_ACCESS)/$(1)); routed=$$?; \
+	python3 tests/pin_access/pin_report.py --lef $(PIN_ACCESS_LEF) --def $(PIN_ACCESS)/$(1)/pinaccess_top.def \
+	--drc $(PIN_ACCESS)/$(1)/drc.rpt --log $(PIN_ACCESS)/$(1)/route.log > $(PIN_ACCESS)/$(1)/pin_report.txt; \
+	reported=$$?; cat $(PIN_ACCESS)/$(1)/pin_report.txt; [ $$routed -eq 0 ] && [ $$reported -eq 0 ]; }
+
+.PHONY: pin-access pin-access-mx case-pin-access
+
+pin-access: $(PIN_ACCESS_LEF)
+	$(call pin_access_trial,R0,25.344,25.344)
+
+# No origin puts both the M4 and the M6 pins on the top's tracks at MX. This one keeps M4 on them and
+# leaves M6 8 nm off, and the target fails while the router finds no access to some of those pins.
+pin-access-mx: $(PIN_ACCESS_LEF)
+	$(call pin_access_trial,MX,25.344,25.014)
+
+# A copy of the R0 layout with the wiring of desc_valid taken out must fail as unrouted
+case-pin-access:
+	@mkdir -p $(CHECKS)/cases
+	awk '/^    - /{skip = ($$2 == "n_desc_valid")} skip && /^ +(\+ ROUTED|NEW) /{if (/;$$/) print "      ;"; next} {print}' \
+		$(PIN_ACCESS)/R0/pinaccess_top.def > $(CHECKS)/cases/pin_access_unrouted.def
+	$(call expect_failure,python3 tests/pin_access/pin_report.py --lef $(PIN_ACCESS_LEF) --def $(CHECKS)/cases/pin_access_unrouted.def \
+		--drc $(PIN_ACCESS)/R0/drc.rpt --log $(PIN_ACCESS)/R0/route.log > $(CHECKS)/cases/pin_access_unrouted.txt; \
+		status=$$?; cat $(CHECKS)/cases/pin_access_unrouted.txt; exit $$status)
+	grep -q '^FAIL  routed .*, 1 unrouted' $(CHECKS)/cases/pin_access_unrouted.txt

@@ -227,10 +227,14 @@ Pins and placement
      - ``scan_*``, ``clk``, ``rst_n`` (19 pins, M5 and M7)
      - the test controller and the core clock and reset
 
-The exact positions are in the LEF. The block is placed R0, or MX for a pipe whose
-fabric and test controller lie on the other sides, since MX swaps the north and south
-edges. MY and R180 would swap the west and east edges, and the block is never turned
-by 90 degrees, since its rows and macros are not.
+The exact positions are in the LEF. The block is placed R0 only, with its origin on a
+multiple of 0.576 um (the common pitch of M2 to M7), so that its pins continue the top's
+tracks. A mirror cannot keep both M4 and M6 pins on the kit's tracks, since the M4
+tracks lie at 12 nm plus multiples of 48 nm and the M6 tracks at 16 nm plus multiples
+of 64 nm, and a scratch top at MX lost access to 42 to 171 pins. A pipe whose fabric
+and test controller lie on the other sides therefore needs its own pin placement,
+which has not been made. The block is never turned by 90 degrees, since its rows and
+macros are not.
 
 Power
 -----
@@ -324,8 +328,13 @@ signed off with the ECO level's set.
   30 ps uncertainty.
 - The clock-to-output arcs carry no derate. The top applies 5% early and late to the
   block's arcs, as it does to its own cells; with that, the models matched the flat
-  routed block within 0.6 ps on the arcs compared.
+  routed block within 0.7 ps on every arc compared (``make model-check``).
 - The models leave out the crossings' ``set_max_delay`` bounds, which stay inside the
   block.
 - The LEF blocks M1 to M8 over the whole block except a 2 um band at the edges, where
-  the pins stand. Reaching the pins from a top has not been tried yet.
+  the pins stand. In a scratch top at R0 with a buffer at each pin (``make
+  pin-access``), every one of the 904 nets was routed and every pin had access. The
+  router flagged spacing to the block's obstruction at 15 pins, which a DRC of the
+  merged real layout did not confirm, and the top shorted two of its own M7 wires on
+  the first M7 track, which lies half inside the block edge. The top keeps its wires
+  off that track. At MX, 42 to 171 pins had no access point.
