@@ -61,8 +61,10 @@ therefore written out on the routed block, with all three corners loaded, and na
 port register whose clock arrival lies nearest the mean at every corner
 (``u_tagbuf.state[0][1]`` on ``clk`` and ``u_ahb.access_write_data[18]`` on ``hclk`` in
 the ECO level). The sign-off loads one corner at a time and picks the register nearest
-the mean at that corner, which can be another one. The difference between the two
-references has not been measured. The top reads the SDC of its
+the mean at that corner, which is another one. On the release build, the clock arrival
+of the two references differed by at most 0.3 ps at any corner of either level. That
+was measured once, with ``checks/reference_arrival.tcl`` run in the layout tool for
+each corner and level. The top reads the SDC of its
 mode from the views folder of the ECO level, and no file from ``sdc/``.
 
 .. list-table::

@@ -186,3 +186,15 @@ the cause and the fix for each run that decided something.
      - 50,733 / 50,129 ECO
      - 7,438 / 7,605 ECO
      - :doc:`signoff-7`
+   * - release-1.0
+     - 8, reset release
+     - ``make release`` from a clean checkout of 3d32fff, both levels with the release
+       bars and every fault trial
+     - +65.5 / +56.4 ECO
+     - 0
+     - +7.0 / +8.8 ECO
+     - 0
+     - 0
+     - 50,733 / 50,129 ECO
+     - 7,438 / 7,605 ECO
+     - :doc:`release-1.0`

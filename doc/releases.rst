@@ -1,0 +1,131 @@
+Releases
+========
+
+Each release names the commit whose checkout was built and signed off, the run that
+signed it off, the hand-off set of each level and the items that stay open. A later
+release adds a section above the earlier ones.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 3d32fff, with the RTL of commit a0f8dc2. ``make release`` on a
+clean checkout of 3d32fff built the frozen level and the kit-update ECO level from
+the RTL, wrote both hand-off sets, ran the project's own checks, and then ran the
+sign-off of each level with the release bars, in 57 minutes (``runs/release-1.0.rst``).
+The commits after 3d32fff add only records and documents.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Checks
+     - Figures against the record
+   * - frozen (``signoff/silvereye_hsr.toml``)
+     - SIGNOFF PASS
+     - 30 passed, 4 not applicable
+     - 18 of 18
+   * - ECO (``signoff/silvereye_hsr_eco.toml``)
+     - SIGNOFF PASS
+     - 31 passed, 3 not applicable
+     - 18 of 18
+
+``signoff/pending`` was empty, and every fault trial of the own checks caught its bad
+input, the slow ones included. The own checks, the timing-model comparison and the
+pin-access trial passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Frozen
+     - ECO
+   * - setup slack at SS
+     - +65.5 ps
+     - +56.4 ps
+   * - hold slack at FF
+     - +7.0 ps
+     - +8.8 ps
+   * - placed cells
+     - 50,733
+     - 50,129
+   * - die
+     - 22,641.5 um2
+     - 22,641.5 um2
+   * - power on the workload at TT
+     - 167.2 mW
+     - 167.9 mW
+   * - worst static IR drop
+     - 0.90%
+     - 0.90%
+
+Hand-off set
+~~~~~~~~~~~~
+
+The GPU top takes the ECO level's set, and the frozen set serves for comparison. Both
+are built from a checkout and are not committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Command
+     - Folder
+   * - frozen
+     - ``make views``
+     - ``build/silvereye_hsr/views/``
+   * - ECO
+     - ``make eco-views``
+     - ``build/silvereye_hsr_eco/views/``
+
+Each folder holds the abstract LEF, a Liberty model for each of SS, TT and FF, the
+GDS, the netlist, the SPEF, the plain constraints of ``func`` and ``shift``, and the
+routed database with its DEF. The integration notes say how the top uses each file.
+
+Open items
+~~~~~~~~~~
+
+None of these fails a check of the sign-off, and none is on the pending list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Why it stays open
+   * - port-register skew on ``clk``
+     - 44.8 ps frozen, 46.5 ps ECO, bound 50 ps
+     - The sign-off counts 9,729 registers as port registers, and the latest one hangs
+       on a branch that also carries two macro leaf buffers. Moving every late leaf up
+       its branch made the spread worse (``runs/reset-release.rst``).
+   * - hold at FF
+     - +7.0 ps frozen, +8.8 ps ECO
+     - Met, with little room. Flat timing at a top can read hold inside a block a few
+       picoseconds worse than the block alone.
+   * - static IR drop
+     - 0.90% of the block's 1% share
+     - Met, with the macros' stated power added on top of their Liberty power, so the
+       figure is an estimate.
+   * - DRC sampling
+     - 50 of 247 windows a run
+     - The sign-off samples the die at a release too. Two further seeds passed
+       (``runs/signoff-7.rst``).
+   * - surviving mutants
+     - 10 and 97
+     - Neither can show at the ports (``runs/mutants.rst``).
+   * - pin access from a top
+     - 16 router violations at 15 pins at R0, MX without access at 42 to 171 pins
+     - The abstract merges the edge band into wide obstructions, and no mirror keeps
+       the pins on the kit's tracks, so the block is placed R0 only
+       (``runs/pin-access.rst``).
+   * - clock-to-output arcs of the models
+     - 5% short of the block's derated timing, up to 24 ps
+     - The model writer leaves the derate off delay arcs, and the top applies it
+       (``runs/model-timing.rst``).
+   * - bench
+     - late first synchronizer stage
+     - Only stood in for by a one-cycle skew in the bench. An empty first tile with tag
+       0 that wrongly took descriptor 0 shows only in the 0xFF and random-tag trials.
+   * - hand-off views
+     - no top-level flow
+     - No top has timed the Liberty views or joined the M9 straps.
