@@ -55,7 +55,7 @@ Each Liberty view is written in a session that has only its own corner loaded, f
 constraints without the input driving cell, so no arc includes the driver of a port.
 The top counts its own drivers once.
 
-The block's source constraints find the port budgets' reference register with a helper
+The block's source constraints find the port budgets' reference register with a procedure
 of the sign-off installation, which a top's timer does not have. The hand-off SDC is
 therefore written out on the routed block, with all three corners loaded, and names the
 port register whose clock arrival lies nearest the mean at every corner

@@ -12,7 +12,9 @@ Release 1.0 is commit 3d32fff, with the RTL of commit a0f8dc2. ``make release`` 
 clean checkout of 3d32fff built the frozen level and the kit-update ECO level from
 the RTL, wrote both hand-off sets, ran the project's own checks, and then ran the
 sign-off of each level with the release bars, in 57 minutes (``runs/release-1.0.rst``).
-The commits after 3d32fff add only records and documents.
+The commits after 3d32fff add records and documents, a comment in
+``flow/views.tcl`` and the measuring script ``checks/reference_arrival.tcl``, and change
+no built file.
 
 .. list-table::
    :header-rows: 1

@@ -22,7 +22,7 @@ if {$view eq "abstract"} {
 }
 
 # PLAIN CONSTRAINTS
-# The sources find the port budgets' reference register with a helper of the sign-off installation,
+# The sources find the port budgets' reference register with a procedure of the sign-off installation,
 # which the top does not have. Each mode is written out resolved on the routed block, all three corners
 # loaded, so the reference register is the one nearest the mean clock arrival at every corner.
 if {$view eq "sdc"} {
