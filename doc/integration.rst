@@ -8,9 +8,9 @@ what the top needs to place, connect, time and test it. The behaviour at the por
 registers is in the interface specification, and the floorplan and budgets behind the
 figures below are in the plan.
 
-The notes were written with the plan, before any view was built. The outline (about
-194.0 x 129.3 um), chain lengths and insertion delays are the plan's estimates, and
-the views of the ECO level give the final figures.
+The notes were first written with the plan, and the figures that the layout decides
+are now those of release 1.0. The outline is 184.30 x 122.85 um, and the views of the
+ECO level give the exact pins, chain lengths and insertion delays.
 
 Views
 -----
@@ -30,8 +30,8 @@ the frozen views serve only for comparison.
      - the full layout, with the 18 macros
      - merge into the top's GDS, DRC and LVS
    * - LEF
-     - outline, pins, M1 to M8 blocked over the whole block, VDD and VSS as the M9
-       straps
+     - outline, pins, M1 to M8 blocked over the block, with the shapes of a 2 um
+       band along the edges grown until they merge, VDD and VSS as the M9 straps
      - placement and routing
    * - Liberty, one for each of SS, TT and FF
      - timing model of the ports with the clock insertion delay, and the power
@@ -55,8 +55,8 @@ Each Liberty view is written in a session that has only its own corner loaded, f
 constraints without the input driving cell, so no arc includes the driver of a port.
 The top counts its own drivers once.
 
-The block's source constraints find the port budgets' reference register with a procedure
-of the sign-off installation, which a top's timer does not have. The hand-off SDC is
+The block's source constraints find the port budgets' reference register with a
+procedure of the sign-off installation, which a top's timer does not have. The hand-off SDC is
 therefore written out on the routed block, with all three corners loaded, and names the
 port register whose clock arrival lies nearest the mean at every corner
 (``u_tagbuf.state[0][1]`` on ``clk`` and ``u_ahb.access_write_data[18]`` on ``hclk`` in
@@ -64,8 +64,8 @@ the ECO level). The sign-off loads one corner at a time and picks the register n
 the mean at that corner, which is another one. On the release build, the clock arrival
 of the two references differed by at most 0.3 ps at any corner of either level. That
 was measured once, with ``checks/reference_arrival.tcl`` run in the layout tool for
-each corner and level. The top reads the SDC of its
-mode from the views folder of the ECO level, and no file from ``sdc/``.
+each corner and level. The top reads the SDC of its mode from the views folder of the
+ECO level, and no file from ``sdc/``.
 
 .. list-table::
    :header-rows: 1
@@ -282,11 +282,11 @@ Scan
    * - 0 to 6
      - ``scan_in[6:0]``, ``scan_out[6:0]``
      - ``clk``
-     - about 1,300 each, balanced within 10%
+     - 1,389 in chain 0 and 1,390 in each other, balanced within 10%
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - ``hclk``
-     - about 100
+     - 104
 
 Shift runs at 100 MHz on both clocks with ``scan_en`` high. The scan flops have only
 an inverted output, so the data are inverted at every stage. The exact length of each
@@ -320,8 +320,9 @@ Timing models
 
 ``make views`` writes the hand-off set into ``build/silvereye_hsr/views/``: the abstract
 LEF, a Liberty timing model for each of SS, TT and FF, the GDS, the netlist, the SPEF,
-the plain constraints of both modes and the routed database with its DEF. Each model is written in a session with only its
-corner loaded, from the functional constraints less the driving cell of the ports.
+the plain constraints of both modes and the routed database with its DEF. Each model
+is written in a session with only its corner loaded, from the functional constraints
+less the driving cell of the ports.
 ``make eco-views`` writes the same set for the ECO level into
 ``build/silvereye_hsr_eco/views/``, from its database and the updated kit. The top is
 signed off with the ECO level's set.
@@ -332,7 +333,10 @@ signed off with the ECO level's set.
   block's arcs, as it does to its own cells; with that, the models matched the flat
   routed block within 0.7 ps on every arc compared (``make model-check``).
 - The models leave out the crossings' ``set_max_delay`` bounds, which stay inside the
-  block.
+  block, so ``scan_en`` also has setup and hold arcs against ``hclk``.
+- The capacitance of each output pin in the models is the block's own wire to the pin,
+  up to 6.3 fF in the ECO level, and the clock-to-output tables count it as part of the
+  load. The top's timer adds it to the top's own load, as OpenSTA does.
 - The LEF blocks M1 to M8 over the whole block except a 2 um band at the edges, where
   the pins stand. In a scratch top at R0 with a buffer at each pin (``make
   pin-access``), every one of the 904 nets was routed and every pin had access. The
