@@ -110,8 +110,9 @@ None of these fails a check of the sign-off, and none is on the pending list.
        figure is an estimate.
    * - DRC sampling
      - 50 of 247 windows a run
-     - The sign-off samples the die at a release too. Two further seeds passed
-       (``runs/signoff-7.rst``).
+     - The sign-off samples the die at a release too. Further samples passed, seeds 2
+       and 3 before the release (``runs/signoff-7.rst``) and seeds 4 to 6 of the ECO
+       level after it (``runs/release-1.0.rst``).
    * - surviving mutants
      - 10 and 97
      - Neither can show at the ports (``runs/mutants.rst``).

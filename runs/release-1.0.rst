@@ -243,9 +243,23 @@ The routed picture of the frozen level is ``runs/layout-routed.png``, and the
 README's floorplan is ``doc/layout.png``. ``make doc-picture`` on the release build
 drew both again, byte for byte the committed files.
 
+Further DRC samples
+-------------------
+
+After the release, three more samples of the ECO level's GDS drew other windows
+(``signoff run signoff/silvereye_hsr_eco.toml --only drc --seed N`` for N = 4, 5 and 6,
+50 of 247 windows each). All three passed with no judged marker::
+
+    PASS  drc          3 of 3 items passed, 889 s
+    PASS  drc          3 of 3 items passed, 896 s
+    PASS  drc          3 of 3 items passed, 829 s
+
+The samples overlap, and which windows they share was not worked out.
+
 What was not run
 ----------------
 
-- DRC covers 50 of the 247 windows of 10 um in each run, at a release too.
+- DRC covers 50 of the 247 windows of 10 um in each run, at a release too, and the
+  windows of all samples together were not counted.
 - The merged-layout DRC of the pin-access top is a one-off (``runs/pin-access.rst``).
 - No top-level flow has read the hand-off views.
