@@ -39,7 +39,7 @@ read_sdc -read_dir /opt/signoff $sdc_file
 
 # BUILD
 # The inner stages guide the equivalence check of the netlist against the RTL
-synthesize -effort medium -stages $out_dir/stages
+synthesize -effort $synth_effort -stages $out_dir/stages
 write_netlist $out_dir/synth.v
 report_results > $out_dir/synth_results.rpt
 report_cell_usage -flat > $out_dir/synth_cells.rpt
