@@ -1,18 +1,47 @@
 DESIGN := silvereye_hsr
-BUILD := build/$(DESIGN)
+
+# LEVELS
+# LEVEL selects a level built beside the released ones: empty for the frozen level, 1100 for the
+# 1.1 GHz speed grade. The grade has its own build folder, constraints, settings file and run-time
+# copy of the updated kit; the kit-update ECO has its own targets below.
+LEVEL ?=
+LEVEL_NAME := $(DESIGN)$(if $(LEVEL),_$(LEVEL))
+BUILD := build/$(LEVEL_NAME)
 SYNTH_DIR := $(BUILD)/synth
 FINAL := $(BUILD)/final
 REPORTS := $(BUILD)/reports
 LOGS := $(BUILD)/logs
 
-PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-export PLATFORM_DIR
+KIT_PLATFORM := $(FLOW_HOME)/platforms/asap7
+KIT_UPDATE_INPUTS := $(KIT_PLATFORM)/setRC.tcl $(KIT_PLATFORM)/rcx_patterns.rules \
+	$(foreach vt,L R SL,$(KIT_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+KIT_UPDATE_FILES := banned_cells.txt setRC.tcl rcx_patterns.rules
+ifeq ($(LEVEL),)
+PLATFORM_DIR ?= $(KIT_PLATFORM)
+SDC_FUNC := sdc/$(DESIGN).func.sdc
+LEVEL_SETTINGS :=
+LEVEL_INPUTS :=
+else
+PLATFORM_DIR := $(BUILD)/platform
+SDC_FUNC := sdc/$(LEVEL_NAME).func.sdc
+LEVEL_SETTINGS := flow/settings_$(LEVEL).tcl
+LEVEL_INPUTS := $(LEVEL_SETTINGS) $(addprefix $(PLATFORM_DIR)/,$(KIT_UPDATE_FILES))
+# The level's pins are copied from the frozen level's pin stage, which the top-level targets build first
+LEVEL_PIN_SOURCE := build/$(DESIGN)/2_4_pins.def
+endif
+export PLATFORM_DIR LEVEL_SETTINGS
 export BUILD_DIR := $(BUILD)
 
-RTL := $(sort $(wildcard rtl/*.sv))
-SDC_FUNC := sdc/$(DESIGN).func.sdc
+# A level's RTL is a copy of rtl/ with the level's patch applied
+RTL_SOURCES := $(sort $(wildcard rtl/*.sv))
+ifeq ($(LEVEL),)
+RTL := $(RTL_SOURCES)
+else
+LEVEL_PATCH := grade/$(LEVEL_NAME).patch
+RTL := $(addprefix $(BUILD)/rtl/,$(notdir $(RTL_SOURCES)))
+endif
 SDC := $(wildcard sdc/*.sdc)
-FLOW_COMMON := flow/settings.tcl flow/setup.tcl $(SDC) tools/tools.mk
+FLOW_COMMON := flow/settings.tcl flow/setup.tcl $(SDC) tools/tools.mk $(LEVEL_INPUTS)
 
 include tools/tools.mk
 
@@ -26,8 +55,24 @@ all: place views
 sign = @mkdir -p $(@D) $(LOGS); sha256sum $(sort $(filter-out FORCE,$^)) | sha256sum > $@.new; \
 	if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
+# UPDATED KIT
+# A level on the updated kit reads a run-time copy of the platform with the scaled RC and the list of
+# banned cells, written as the kit-update ECO's is
+ifneq ($(LEVEL),)
+$(BUILD)/kit_update.sig: eco/kit_update.tcl $(KIT_UPDATE_INPUTS) FORCE ; $(sign)
+$(addprefix $(PLATFORM_DIR)/,$(KIT_UPDATE_FILES)) &: $(BUILD)/kit_update.sig
+	tclsh eco/kit_update.tcl $(KIT_PLATFORM) $(PLATFORM_DIR)
+endif
+
+ifneq ($(LEVEL),)
+$(BUILD)/rtl.sig: $(RTL_SOURCES) $(LEVEL_PATCH) FORCE ; $(sign)
+$(RTL) &: $(BUILD)/rtl.sig
+	rm -rf $(BUILD)/rtl && mkdir -p $(BUILD)/rtl && cp $(RTL_SOURCES) $(BUILD)/rtl/ \
+		&& patch --quiet --no-backup-if-mismatch -p1 -d $(BUILD)/rtl < $(LEVEL_PATCH)
+endif
+
 # SYNTHESIS
-$(BUILD)/synth.sig: $(RTL) tools/synth.tcl flow/settings.tcl $(SDC) tools/tools.mk FORCE ; $(sign)
+$(BUILD)/synth.sig: $(RTL) tools/synth.tcl flow/settings.tcl $(SDC) tools/tools.mk $(LEVEL_INPUTS) FORCE ; $(sign)
 $(SYNTH_DIR)/synth.v: $(BUILD)/synth.sig
 	@mkdir -p $(SYNTH_DIR) $(LOGS)
 	$(synthesize)
@@ -44,7 +89,7 @@ $(BUILD)/2_2_scan_swap.odb: $(BUILD)/scan_swap.sig ; $(call layout,scan_swap)
 $(BUILD)/macros.sig: $(BUILD)/2_2_scan_swap.odb flow/macros.tcl $(FLOW_COMMON) FORCE ; $(sign)
 $(BUILD)/2_3_macros.odb: $(BUILD)/macros.sig ; $(call layout,macros)
 
-$(BUILD)/pins.sig: $(BUILD)/2_3_macros.odb flow/pins.tcl $(FLOW_COMMON) FORCE ; $(sign)
+$(BUILD)/pins.sig: $(BUILD)/2_3_macros.odb flow/pins.tcl $(FLOW_COMMON) $(LEVEL_PIN_SOURCE) FORCE ; $(sign)
 $(BUILD)/2_4_pins.odb: $(BUILD)/pins.sig ; $(call layout,pins)
 
 $(BUILD)/pdn.sig: $(BUILD)/2_4_pins.odb flow/pdn.tcl $(FLOW_COMMON) FORCE ; $(sign)
@@ -166,7 +211,7 @@ ci-flow: place $(REPORTS)/place_checks.rpt $(REPORTS)/check_floorplan.rpt
 
 # The sign-off command's early run holds the constraints to the specification's limits on the placed layout
 early: $(BUILD)/3_3_place.odb
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_3_place.def --out build/signoff/$(DESIGN).early
+	signoff run signoff/$(LEVEL_NAME).toml --early $(BUILD)/3_3_place.def --out build/signoff/$(LEVEL_NAME).early
 
 # SIGN-OFF
 # Whole runs of the frozen level and of the kit-update ECO, one after the other, on the built hand-off
@@ -185,13 +230,13 @@ release:
 
 # Setup, hold and the electrical limits alone, for a quick look at a new layout
 signoff-timing: final
-	signoff run signoff/$(DESIGN).toml --only slack,electrical --out build/signoff/$(DESIGN).timing
+	signoff run signoff/$(LEVEL_NAME).toml --only slack,electrical --out build/signoff/$(LEVEL_NAME).timing
 
 clean:
 	rm -rf $(BUILD)
 
 # OWN CHECKS
-CHECKS := build/checks
+CHECKS := $(if $(LEVEL),$(BUILD)/checks,build/checks)
 MACRO_MODELS := $(foreach macro,fakeregfile_64x64 fakeregfile_32x46 fakeram_256x64,models/$(macro).v)
 LIBERTY_DIR := $(PLATFORM_DIR)/lib/NLDM
 liberty = $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF SIMPLE AO OA, \
@@ -349,15 +394,13 @@ ECO := build/$(DESIGN)_eco
 ECO_PLATFORM := $(ECO)/platform
 ECO_FINAL := $(ECO)/final
 ECO_START := $(FINAL)/final.odb
-KIT_UPDATE_INPUTS := $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules \
-	$(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-KIT_UPDATE := $(addprefix $(ECO_PLATFORM)/,banned_cells.txt setRC.tcl rcx_patterns.rules)
+KIT_UPDATE := $(addprefix $(ECO_PLATFORM)/,$(KIT_UPDATE_FILES))
 
 .PHONY: eco eco-views eco-timing eco-signoff eco-check case-eco clean-eco
 
 $(ECO)/kit_update.sig: eco/kit_update.tcl $(KIT_UPDATE_INPUTS) FORCE ; $(sign)
 $(KIT_UPDATE) &: $(ECO)/kit_update.sig
-	tclsh eco/kit_update.tcl $(PLATFORM_DIR) $(ECO_PLATFORM)
+	tclsh eco/kit_update.tcl $(KIT_PLATFORM) $(ECO_PLATFORM)
 
 $(ECO)/eco.sig: $(ECO_START) $(KIT_UPDATE) flow/eco.tcl $(FLOW_COMMON) FORCE ; $(sign)
 $(ECO_FINAL)/final.def: private LOGS := $(ECO)/logs
@@ -478,3 +521,34 @@ case-pin-access:
 		--drc $(PIN_ACCESS)/R0/drc.rpt --log $(PIN_ACCESS)/R0/route.log > $(CHECKS)/cases/pin_access_unrouted.txt; \
 		status=$$?; cat $(CHECKS)/cases/pin_access_unrouted.txt; exit $$status)
 	grep -q '^FAIL  routed .*, 1 unrouted' $(CHECKS)/cases/pin_access_unrouted.txt
+
+# LEVEL CHECK
+# A level that keeps the released floorplan has no banned cell in its netlist, and the outline, macros
+# and pins of the frozen layout
+FROZEN_FINAL_DEF := build/$(DESIGN)/final/final.def
+ifneq ($(LEVEL),)
+.PHONY: level-check level-checks
+$(BUILD)/reports/level_check.rpt: $(FINAL)/final.def $(FINAL)/final.v $(FROZEN_FINAL_DEF) checks/eco_check.py
+	python3 checks/eco_check.py --start-def $(FROZEN_FINAL_DEF) --banned $(PLATFORM_DIR)/banned_cells.txt \
+		--def $(FINAL)/final.def --netlist $(FINAL)/final.v > $@.run; status=$$?; cat $@.run; \
+		[ $$status -eq 0 ] && mv $@.run $@
+
+level-check: $(BUILD)/reports/level_check.rpt
+
+# The project's own checks on the level: scan shift, four-state, equivalence, targets, the floorplan,
+# the level check and the timing models
+level-checks:
+	status=0; for target in own-checks check-floorplan level-check model-check; do \
+		$(MAKE) --no-print-directory $$target || status=1; done; exit $$status
+endif
+
+# 1.1 GHZ SPEED GRADE
+# make grade-TARGET runs TARGET of this Makefile for the grade (LEVEL=1100), once the frozen level's
+# pin stage, whose pins the grade copies, is built: grade-place, grade-final, grade-views,
+# grade-early, grade-level-checks, grade-signoff-timing and so on
+GRADE := 1100
+GRADE_NAME := $(DESIGN)_$(GRADE)
+ifeq ($(LEVEL),)
+grade-%: $(BUILD)/2_4_pins.odb
+	$(MAKE) --no-print-directory LEVEL=$(GRADE) $*
+endif

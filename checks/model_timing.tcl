@@ -16,9 +16,9 @@ read_spef $::env(MODEL_SPEF)
 # against one clock, so that the crossings' exceptions between the clocks never apply.
 set sdc_copy_dir [file join [file dirname $report_file] sdc_$corner]
 file mkdir $sdc_copy_dir
-set sdc_files [glob -nocomplain [file join $::env(MODEL_SDC_DIR) $design.*.sdc]]
-if {![llength $sdc_files]} { error "no constraints in $::env(MODEL_SDC_DIR)" }
-foreach sdc $sdc_files {
+set sdc_copies [glob -nocomplain [file join $::env(MODEL_SDC_DIR) *.sdc]]
+if {![llength $sdc_copies]} { error "no constraints in $::env(MODEL_SDC_DIR)" }
+foreach sdc $sdc_copies {
   set source_file [open $sdc]
   set lines [split [read $source_file] \n]
   close $source_file
@@ -26,7 +26,7 @@ foreach sdc $sdc_files {
   puts -nonewline $copy [join [lsearch -all -inline -not -regexp $lines {^\s*set_(input|output)_delay\s}] \n]
   close $copy
 }
-read_sdc $sdc_copy_dir/$design.func.sdc
+read_sdc $sdc_copy_dir/[file tail [dict get $sdc_files func]]
 
 # The model's arcs leave out the clock uncertainty, which the top applies on its own clocks
 set_clock_uncertainty 0 [all_clocks]

@@ -233,10 +233,7 @@ puts [format "CTS clk port registers now from %.1f to %.1f ps" [tcl::mathfunc::m
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-# Hold repair may use the kit's hold buffers, which the platform otherwise bars
-unset_dont_use $hold_buffers
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $hold_buffers
+repair_hold
 
 detailed_placement
 check_placement

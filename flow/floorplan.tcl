@@ -33,17 +33,26 @@ set guess_rows [expr {$guess_height / $row_height}]
 set tap_area [expr {$guess_rows * (2 + $die_aspect * $guess_height / $tap_distance) * $tap_cell_area}]
 set core_target [expr {($cell_area + $macro_area + $tap_area) / $target_utilization}]
 
-# Solve (1.5 h - 2 m)(h - 2 m) = core area for the die height h, then snap the core to whole rows and sites
-set a $die_aspect
+# Solve (1.5 h - 2 m)(h - 2 m) = core area for the die height h, then snap the core to whole rows and
+# sites. A level that keeps another level's outline gives its die size as fixed_die instead.
 set m $core_margin
-set b [expr {-2 * $m * ($a + 1)}]
-set c [expr {4 * $m * $m - $core_target}]
-set die_height [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
-set rows [expr {int(ceil(($die_height - 2 * $m) / $row_height))}]
+if {[info exists fixed_die]} {
+  lassign $fixed_die die_width die_height
+  set rows [expr {int(round(($die_height - 2 * $m) / $row_height))}]
+  set sites [expr {int(round(($die_width - 2 * $m) / $site_width))}]
+} else {
+  set a $die_aspect
+  set b [expr {-2 * $m * ($a + 1)}]
+  set c [expr {4 * $m * $m - $core_target}]
+  set die_height [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
+  set rows [expr {int(ceil(($die_height - 2 * $m) / $row_height))}]
+  set core_height [expr {$rows * $row_height}]
+  set die_height [expr {$core_height + 2 * $m}]
+  set die_width [expr {$a * $die_height}]
+  set sites [expr {int(round(($die_width - 2 * $m) / $site_width))}]
+}
 set core_height [expr {$rows * $row_height}]
 set die_height [expr {$core_height + 2 * $m}]
-set die_width [expr {$a * $die_height}]
-set sites [expr {int(round(($die_width - 2 * $m) / $site_width))}]
 set core_width [expr {$sites * $site_width}]
 set die_width [expr {$core_width + 2 * $m}]
 

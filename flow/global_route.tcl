@@ -16,9 +16,7 @@ report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-unset_dont_use $hold_buffers
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $hold_buffers
+repair_hold
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_repaired.rpt

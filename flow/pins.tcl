@@ -60,6 +60,35 @@ for {set chain 0} {$chain < $scan_places} {incr chain} {
   set_io_pin_constraint -pin_names [list scan_in\[$chain\] scan_out\[$chain\]] -region bottom:[window $centre 2.0]
 }
 
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
+# A level that keeps another level's pins takes each pin's layer and shape from that level's pin
+# stage, as pin_source_def names it, and places none itself
+if {[info exists pin_source_def]} {
+  set source_file [open $pin_source_def]
+  set text [read $source_file]
+  close $source_file
+  if {![regexp {\nPINS [0-9]+ ;(.*?)\nEND PINS} $text -> pin_text]} { error "no pins in $pin_source_def" }
+  set pattern {^\s*- (\S+) \+ NET .*\+ LAYER (\S+) \( (-?[0-9]+) (-?[0-9]+) \) \( (-?[0-9]+) (-?[0-9]+) \)\s+\+ PLACED \( (-?[0-9]+) (-?[0-9]+) \) N$}
+  set copied 0
+  foreach entry [split [string trim $pin_text] ";"] {
+    set entry [string trim [string map {\n " "} $entry]]
+    if {$entry eq ""} continue
+    if {![regexp $pattern $entry -> name layer_name x1 y1 x2 y2 x y]} { error "unread pin in $pin_source_def: $entry" }
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} { error "pin $name of $pin_source_def is not a port here" }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer_name] [expr {$x + $x1}] [expr {$y + $y1}] \
+      [expr {$x + $x2}] [expr {$y + $y2}]
+    $bpin setPlacementStatus PLACED
+    incr copied
+  }
+  set ports 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} { incr ports }
+  }
+  if {$copied != $ports} { error "$copied pins copied from $pin_source_def for $ports ports" }
+  puts "PINS $copied pins copied from $pin_source_def"
+} else {
+  place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
+}
 
 save_stage 2_4_pins

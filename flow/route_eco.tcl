@@ -32,9 +32,7 @@ if {$setup < $eco_setup_target || $hold < $eco_hold_target} {
 
   global_route -start_incremental
   repair_timing -setup -setup_margin $eco_setup_target
-  unset_dont_use $hold_buffers
-  repair_timing -hold -hold_margin $hold_margin
-  set_dont_use $hold_buffers
+  repair_hold
   detailed_placement
   check_placement
 

@@ -15,6 +15,7 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* DHLx
 
 # SYNTHESIS
 set slvt_limit_pct 35.0
+set synth_effort medium
 
 # FLOORPLAN
 set target_utilization 0.52
@@ -99,3 +100,10 @@ set setup_margin 20                 ;# ps
 # block keeps that much over the 8 ps uncertainty
 set hold_margin 10                  ;# ps
 set hold_buffers {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+# LEVELS
+# A level built beside the released ones, such as a speed grade, names a file of its own settings
+# in LEVEL_SETTINGS, read after these so that it can replace any of them
+if {[info exists ::env(LEVEL_SETTINGS)] && $::env(LEVEL_SETTINGS) ne ""} {
+  source $::env(LEVEL_SETTINGS)
+}

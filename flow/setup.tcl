@@ -52,3 +52,12 @@ proc save_stage {name} {
   write_db $build_dir/$name.odb
   write_def $build_dir/$name.def
 }
+
+# Hold repair may use the kit's hold buffers, which the platform otherwise bars. A level on the
+# updated kit, which bans them, names none and repairs with the buffers that it allows.
+proc repair_hold {} {
+  global hold_buffers hold_margin
+  if {[llength $hold_buffers]} { unset_dont_use $hold_buffers }
+  repair_timing -hold -hold_margin $hold_margin
+  if {[llength $hold_buffers]} { set_dont_use $hold_buffers }
+}

@@ -44,7 +44,7 @@ if {$view eq "sdc"} {
 # drivers, so the model reads a run-time copy of the constraints with the set_driving_cell lines left out
 set view_sdc_dir $build_dir/views_sdc/$view
 file mkdir $view_sdc_dir
-foreach sdc [glob sdc/$design.*.sdc] {
+foreach sdc [glob sdc/*.sdc] {
   set source_file [open $sdc]
   set lines [split [read $source_file] \n]
   close $source_file
@@ -61,6 +61,6 @@ set corner_names [list $view]
 read_db $final_dir/final.odb
 read_timing_views
 read_spef $final_dir/final.spef
-read_sdc $view_sdc_dir/$design.func.sdc
+read_sdc $view_sdc_dir/[file tail [dict get $sdc_files func]]
 
 write_timing_model -corner $view -library_name ${design}_$view $views_dir/${design}_$view.lib
