@@ -8,8 +8,13 @@ read_constraints func
 if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} { read_spef $::env(CLOCK_SPEF) }
 
 # PORT REGISTERS
-# Scan, clock and reset ports are left out: scan_en reaches every flop, and the resets only their synchronizers
+# Scan, clock and reset ports are left out: scan_en reaches every flop, and the resets only their
+# synchronizers. A level that holds every flop to the port registers' bound, as the sign-off does in
+# the functional mode, sets CLOCK_WITH_SCAN_ENABLE to 1 and takes scan_en in.
 set functional {rast_* desc_* wave_* ahb_*}
+if {[info exists ::env(CLOCK_WITH_SCAN_ENABLE)] && $::env(CLOCK_WITH_SCAN_ENABLE)} {
+  lappend functional scan_en
+}
 set inputs [get_ports -filter "direction == input" $functional]
 set outputs [get_ports -filter "direction == output" $functional]
 
