@@ -6,7 +6,10 @@ DESIGN := silvereye_hsr
 # copy of the updated kit; the kit-update ECO has its own targets below.
 LEVEL ?=
 LEVEL_NAME := $(DESIGN)$(if $(LEVEL),_$(LEVEL))
-BUILD := build/$(LEVEL_NAME)
+# A trial of a level's settings runs in a folder of its own: TRIAL names it, and TRIAL_SETTINGS names
+# a settings file read after the level's
+TRIAL ?=
+BUILD := build/$(LEVEL_NAME)$(if $(TRIAL),_trial_$(TRIAL))
 SYNTH_DIR := $(BUILD)/synth
 FINAL := $(BUILD)/final
 REPORTS := $(BUILD)/reports
@@ -24,10 +27,14 @@ LEVEL_INPUTS :=
 else
 PLATFORM_DIR := $(BUILD)/platform
 SDC_FUNC := sdc/$(LEVEL_NAME).func.sdc
-LEVEL_SETTINGS := flow/settings_$(LEVEL).tcl
+LEVEL_SETTINGS := flow/settings_$(LEVEL).tcl $(if $(TRIAL),$(TRIAL_SETTINGS))
 LEVEL_INPUTS := $(LEVEL_SETTINGS) $(addprefix $(PLATFORM_DIR)/,$(KIT_UPDATE_FILES))
 # The level's pins are copied from the frozen level's pin stage, which the top-level targets build first
 LEVEL_PIN_SOURCE := build/$(DESIGN)/2_4_pins.def
+# The grade's port registers are every clk flop, as scan_en reaches them all; the project holds them
+# to 40 ps from their mean, inside the specification's 45.4 ps
+TARGET_FLAGS := --port-skew-ps 40
+CLOCK_ENV := CLOCK_WITH_SCAN_ENABLE=1
 endif
 export PLATFORM_DIR LEVEL_SETTINGS
 export BUILD_DIR := $(BUILD)
@@ -214,15 +221,19 @@ early: $(BUILD)/3_3_place.odb
 	signoff run signoff/$(LEVEL_NAME).toml --early $(BUILD)/3_3_place.def --out build/signoff/$(LEVEL_NAME).early
 
 # SIGN-OFF
-# Whole runs of the frozen level and of the kit-update ECO, one after the other, on the built hand-off
-# views. The project's own checks run first, whatever their verdict, so that the runs' fault trials
-# find their reports, and the target fails if any of the three fails. make release adds the release
-# bars and the slow fault trials.
-signoff: final eco views eco-views
+# Whole runs of the frozen level, the kit-update ECO and the 1.1 GHz grade, one after the other, on the
+# built hand-off views. The project's own checks run first, whatever their verdict, so that the runs'
+# fault trials find their reports, and the target fails if any of them fails. make release adds the
+# release bars and the slow fault trials.
+signoff: final eco views eco-views grade-final grade-views
 	$(MAKE) own-checks eco-check model-check eco-model-check pin-access; echo $$? > $(BUILD)/own_checks.status
+	$(MAKE) grade-level-checks; echo $$? > build/$(GRADE_NAME)/own_checks.status
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS); echo $$? > $(BUILD)/signoff.status
 	signoff run signoff/$(DESIGN)_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)_eco; echo $$? > $(ECO)/signoff.status
-	@exit $$(( $$(cat $(BUILD)/own_checks.status) + $$(cat $(BUILD)/signoff.status) + $$(cat $(ECO)/signoff.status) ))
+	signoff run signoff/$(GRADE_NAME).toml $(SIGNOFF_FLAGS) --out build/signoff/$(GRADE_NAME); \
+		echo $$? > build/$(GRADE_NAME)/signoff.status
+	@exit $$(( $$(cat $(BUILD)/own_checks.status) + $$(cat build/$(GRADE_NAME)/own_checks.status) \
+		+ $$(cat $(BUILD)/signoff.status) + $$(cat $(ECO)/signoff.status) + $$(cat build/$(GRADE_NAME)/signoff.status) ))
 
 .PHONY: release
 release:
@@ -314,9 +325,9 @@ equivalence: $(CHECKS)/equivalence/verdict.txt
 # TARGETS
 TARGET_INPUTS := --start-def $(BUILD)/2_5_pdn.def --lef $(KIT_LEFS)
 
-$(CHECKS)/final/port_clocks_%.rpt: $(FINAL)/final.def tools/port_clocks.tcl $(SDC)
+$(CHECKS)/final/port_clocks_%.rpt: $(FINAL)/final.def tools/port_clocks.tcl $(SDC) $(LEVEL_INPUTS)
 	@mkdir -p $(@D)
-	$(call port_clocks,$(FINAL)/final.odb,$*,$@,$(FINAL)/final.spef)
+	$(CLOCK_ENV) $(call port_clocks,$(FINAL)/final.odb,$*,$@,$(FINAL)/final.spef)
 
 targets: $(BUILD)/3_3_place.odb checks/targets.py
 	@mkdir -p $(CHECKS)
@@ -324,7 +335,7 @@ targets: $(BUILD)/3_3_place.odb checks/targets.py
 		status=$$?; cat $(CHECKS)/targets_place.txt; exit $$status
 
 targets-final: $(FINAL)/final.def $(CHECKS)/final/port_clocks_ss.rpt $(CHECKS)/final/port_clocks_ff.rpt checks/targets.py
-	python3 checks/targets.py --stage final --def $(FINAL)/final.def $(TARGET_INPUTS) \
+	python3 checks/targets.py --stage final --def $(FINAL)/final.def $(TARGET_INPUTS) $(TARGET_FLAGS) \
 		--clock-reports $(CHECKS)/final/port_clocks_ss.rpt $(CHECKS)/final/port_clocks_ff.rpt > $(CHECKS)/targets_final.txt; \
 		status=$$?; cat $(CHECKS)/targets_final.txt; exit $$status
 
@@ -549,6 +560,11 @@ endif
 GRADE := 1100
 GRADE_NAME := $(DESIGN)_$(GRADE)
 ifeq ($(LEVEL),)
-grade-%: $(BUILD)/2_4_pins.odb
+grade-%:
 	$(MAKE) --no-print-directory LEVEL=$(GRADE) $*
+
+# Targets that lay the grade out need the frozen level's pin stage first
+GRADE_LAYOUT_TARGETS := floorplan place ci-flow early cts route final views signoff-timing level-check level-checks \
+	own-checks targets-final scan-shift scan-shift-final check-floorplan model-check equivalence
+$(addprefix grade-,$(GRADE_LAYOUT_TARGETS)): $(BUILD)/2_4_pins.odb
 endif

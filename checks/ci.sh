@@ -52,6 +52,15 @@ signoff run signoff/silvereye_hsr_eco.toml --early build/silvereye_hsr_eco/final
   --out build/signoff/ci-eco-early > "$LOGS/eco_early.log" 2>&1
 record eco_early $?
 
+# 1.1 GHZ SPEED GRADE
+# The grade's own synthesis and placed flow, then its early run on the placed layout
+make grade-ci-flow > "$LOGS/grade.log" 2>&1
+record grade $?
+
+signoff run signoff/silvereye_hsr_1100.toml --early build/silvereye_hsr_1100/3_3_place.def \
+  --out build/signoff/ci-grade-early > "$LOGS/grade_early.log" 2>&1
+record grade_early $?
+
 wait "$function_pid"
 record function $?
 tail -n 8 "$LOGS/function.log"

@@ -140,6 +140,8 @@ def main():
     parser.add_argument("--start-def", required=True, help="the floorplan before placement")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--clock-reports", nargs="*", default=[], help="port register clock arrivals, one a corner")
+    parser.add_argument("--port-skew-ps", type=float, default=PORT_SKEW_PS,
+                        help="bound on a port register's clock arrival from the mean, in ps")
     arguments = parser.parse_args()
 
     results = []
@@ -210,9 +212,9 @@ def main():
                     mean = statistics.fmean(values)
                     spread = max(abs(value - mean) for value in values)
                     built = propagated.get(clock, False) and mean > 0.0
-                    verdict(f"port_skew {clock}", built and spread <= PORT_SKEW_PS,
+                    verdict(f"port_skew {clock}", built and spread <= arguments.port_skew_ps,
                             f"{spread:.1f} ps from the mean over {len(values)} registers, {corner}"
-                            + ("" if built else ", no tree"), f"at most {PORT_SKEW_PS:.0f} ps")
+                            + ("" if built else ", no tree"), f"at most {arguments.port_skew_ps:.0f} ps")
                     verdict(f"insertion {clock}", built and mean <= INSERTION_PS,
                             f"{mean:.1f} ps mean at the port registers, {corner}" + ("" if built else ", no tree"),
                             f"a built tree, at most {INSERTION_PS:.0f} ps")

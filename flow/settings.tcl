@@ -102,8 +102,10 @@ set hold_margin 10                  ;# ps
 set hold_buffers {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # LEVELS
-# A level built beside the released ones, such as a speed grade, names a file of its own settings
-# in LEVEL_SETTINGS, read after these so that it can replace any of them
-if {[info exists ::env(LEVEL_SETTINGS)] && $::env(LEVEL_SETTINGS) ne ""} {
-  source $::env(LEVEL_SETTINGS)
+# A level built beside the released ones, such as a speed grade, names files of its own settings
+# in LEVEL_SETTINGS, read in order after these so that they can replace any of them
+if {[info exists ::env(LEVEL_SETTINGS)]} {
+  foreach level_settings $::env(LEVEL_SETTINGS) {
+    source $level_settings
+  }
 }

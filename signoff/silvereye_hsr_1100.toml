@@ -102,3 +102,43 @@ max = 1.0
 [[goal]]
 figure = "period_ns"
 max = 0.9091
+
+# OWN CHECKS ON THEIR BAD INPUTS
+# The project's own checks of the grade must fail on their cases from tests/cases/, planted in the
+# grade's build. Each trial needs the grade's stages and the frozen level's, whose pins the grade copies.
+[[fault]]
+name = "grade_scan_open_link"
+build = "make grade-build/silvereye_hsr_1100/checks/place/cells.v && python3 checks/netlist_edit.py --models build/silvereye_hsr_1100/checks/place/cells.v models/fakeregfile_64x64.v models/fakeregfile_32x46.v models/fakeram_256x64.v --edits tests/cases/scan_open_link.edit build/silvereye_hsr_1100/checks/place/netlist.v build/silvereye_hsr_1100/checks/place/netlist.v"
+command = "make grade-scan-shift"
+says = "chains could not be traced"
+needs = ["build/silvereye_hsr/*.odb", "build/silvereye_hsr/2_4_pins.def", "build/silvereye_hsr/synth/synth.v", "build/silvereye_hsr_1100/*.odb", "build/silvereye_hsr_1100/synth/synth.v", "build/silvereye_hsr_1100/checks/place/*"]
+release = true
+
+[[fault]]
+name = "grade_four_state_reset_lost"
+build = "cp tests/cases/four_state_reset_lost.sv rtl/hsr_reset_sync.sv"
+command = "make grade-four-state"
+says = "BENCH FAIL"
+
+[[fault]]
+name = "grade_targets_slvt_heavy"
+build = "make grade-targets-final && cp tests/cases/targets_slvt_heavy.def build/silvereye_hsr_1100/final/final.def"
+command = "make grade-targets-final"
+says = "FAIL  slvt_share"
+needs = ["build/silvereye_hsr/*.odb", "build/silvereye_hsr/2_4_pins.def", "build/silvereye_hsr/synth/synth.v", "build/silvereye_hsr_1100/*.odb", "build/silvereye_hsr_1100/2_5_pdn.def", "build/silvereye_hsr_1100/synth/synth.v", "build/silvereye_hsr_1100/final/*", "build/silvereye_hsr_1100/checks/final/*"]
+release = true
+
+[[fault]]
+name = "grade_floorplan_turned_macro"
+build = "make grade-plant-case CHECK_CASE=tests/cases/floorplan_turned_macro.tcl"
+command = "make grade-check-floorplan"
+says = "FAIL macro_orientation"
+needs = ["build/silvereye_hsr/*.odb", "build/silvereye_hsr/2_4_pins.def", "build/silvereye_hsr/synth/synth.v", "build/silvereye_hsr_1100/*.odb", "build/silvereye_hsr_1100/synth/synth.v"]
+release = true
+
+[[fault]]
+name = "grade_model_edited_arc"
+build = "awk -f tests/cases/model_edited_arc.awk build/silvereye_hsr_1100/views/silvereye_hsr_ss.lib > build/silvereye_hsr_1100/views/edited.lib && mv build/silvereye_hsr_1100/views/edited.lib build/silvereye_hsr_1100/views/silvereye_hsr_ss.lib"
+command = "make grade-model-check"
+says = "FAIL  ss: rast_*, desc_* inputs: clk setup: desc_valid rise"
+needs = ["build/silvereye_hsr/*.odb", "build/silvereye_hsr/2_4_pins.def", "build/silvereye_hsr/synth/synth.v", "build/silvereye_hsr_1100/*.odb", "build/silvereye_hsr_1100/synth/synth.v", "build/silvereye_hsr_1100/final/*", "build/silvereye_hsr_1100/views/*", "build/silvereye_hsr_1100/views_sdc/*/*"]
