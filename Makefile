@@ -9,7 +9,7 @@ LEVEL_NAME := $(DESIGN)$(if $(LEVEL),_$(LEVEL))
 # A trial of a level's settings runs in a folder of its own: TRIAL names it, and TRIAL_SETTINGS names
 # a settings file read after the level's
 TRIAL ?=
-BUILD := build/$(LEVEL_NAME)$(if $(TRIAL),_trial_$(TRIAL))
+BUILD := build/$(LEVEL_NAME)$(if $(and $(LEVEL),$(TRIAL)),_trial_$(TRIAL))
 SYNTH_DIR := $(BUILD)/synth
 FINAL := $(BUILD)/final
 REPORTS := $(BUILD)/reports
@@ -249,7 +249,8 @@ clean:
 # OWN CHECKS
 CHECKS := $(if $(LEVEL),$(BUILD)/checks,build/checks)
 MACRO_MODELS := $(foreach macro,fakeregfile_64x64 fakeregfile_32x46 fakeram_256x64,models/$(macro).v)
-LIBERTY_DIR := $(PLATFORM_DIR)/lib/NLDM
+# The kit's Liberty, which a level's run-time platform only links to: that folder may not exist yet when make starts
+LIBERTY_DIR := $(KIT_PLATFORM)/lib/NLDM
 liberty = $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF SIMPLE AO OA, \
 	$(firstword $(sort $(wildcard $(LIBERTY_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*.lib.gz)))) \
 	$(LIBERTY_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
@@ -568,3 +569,21 @@ GRADE_LAYOUT_TARGETS := floorplan place ci-flow early cts route final views sign
 	own-checks targets-final scan-shift scan-shift-final check-floorplan model-check equivalence
 $(addprefix grade-,$(GRADE_LAYOUT_TARGETS)): $(BUILD)/2_4_pins.odb
 endif
+
+# WORST PATHS FOR THE RELEASE RECORD
+# The five worst setup paths at SS, overall and from register to register on clk, and the five worst
+# hold paths at FF, on the parasitics that the level's last whole sign-off run extracted
+.PHONY: worst-paths eco-worst-paths
+worst-paths:
+	@mkdir -p $(REPORTS)
+	$(call worst_paths,$(FINAL)/final.odb,build/signoff/$(LEVEL_NAME)/parasitics/SS.spef,ss,$(REPORTS)/worst_paths_ss.txt)
+	$(call worst_paths,$(FINAL)/final.odb,build/signoff/$(LEVEL_NAME)/parasitics/FF.spef,ff,$(REPORTS)/worst_paths_ff.txt)
+	@cat $(REPORTS)/worst_paths_ss.txt $(REPORTS)/worst_paths_ff.txt
+
+eco-worst-paths:
+	@mkdir -p $(ECO)/reports
+	BUILD_DIR=$(ECO) PLATFORM_DIR=$(ECO_PLATFORM) \
+		$(call worst_paths,$(ECO_FINAL)/final.odb,build/signoff/$(DESIGN)_eco/parasitics/SS.spef,ss,$(ECO)/reports/worst_paths_ss.txt)
+	BUILD_DIR=$(ECO) PLATFORM_DIR=$(ECO_PLATFORM) \
+		$(call worst_paths,$(ECO_FINAL)/final.odb,build/signoff/$(DESIGN)_eco/parasitics/FF.spef,ff,$(ECO)/reports/worst_paths_ff.txt)
+	@cat $(ECO)/reports/worst_paths_ss.txt $(ECO)/reports/worst_paths_ff.txt

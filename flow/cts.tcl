@@ -19,6 +19,21 @@ foreach inst [$block getInsts] {
 }
 puts "CTS [llength $macro_clock_pins] macro clock pins taken off the clock net"
 
+# CLOCK GATES
+# A level whose tree is built of cells of another Vt than the synthesized clock gates gives the gates
+# that Vt too, so that gated branches keep pace with the others
+if {[info exists clock_gate_master]} {
+  set gate_master [[ord::get_db] findMaster $clock_gate_master]
+  set swapped 0
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      $inst swapMaster $gate_master
+      incr swapped
+    }
+  }
+  puts "CTS $swapped clock gates made $clock_gate_master"
+}
+
 # CLOCK TREE
 # Clock wires are estimated on M5, where the tree runs, and not at the platform's average layer
 set_wire_rc -clock -layer M5
