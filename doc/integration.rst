@@ -344,3 +344,24 @@ signed off with the ECO level's set.
   merged real layout did not confirm, and the top shorted two of its own M7 wires on
   the first M7 track, which lies half inside the block edge. The top keeps its wires
   off that track. At MX, 42 to 171 pins had no access point.
+
+The 1.1 GHz speed grade
+-----------------------
+
+The faster bin of the GPU takes the level ``silvereye_hsr_1100`` in the same top
+floorplan. ``make grade-views`` writes its hand-off set into
+``build/silvereye_hsr_1100/views/``, with the same files and names as the other levels.
+What stays and what changes for the top:
+
+- The outline, the pins (layer, shape and place) and the 18 macros' places are those of
+  the released levels, and the supply pins are the same M9 straps. The grade is placed
+  R0 only, as they are.
+- ``clk`` runs at 909.1 ps in ``func``; ``hclk`` and the ``shift`` mode are unchanged.
+- The port delays are unchanged in picoseconds. The shader port therefore leaves 259 ps
+  inside the block, and the top's arbitration wire keeps its 650 ps.
+- The grade's clock tree is SLVT. Its insertion delay, which the grade's Liberty
+  views give and the top balances its own tree to, is about 40 ps shorter than the
+  released levels' at SS.
+- The grade is built on the updated kit from synthesis on: no banned cell, and the
+  raised wire capacitance in its SPEF and models.
+- The hand-off SDC names the grade's own reference registers for the port budgets.

@@ -1035,3 +1035,161 @@ them don't-use, and repairs hold by insertion at SS and FF on the new RC. It is 
 when no banned instance remains, every target holds on the new RC, and the outline,
 macro placement and pins are unchanged. The ECO has its own sign-off configuration,
 ``silvereye_hsr_eco``, with the same limits.
+
+1.1 GHz speed grade
+-------------------
+
+The GPU's faster bin runs each pipe's core clock at 1.1 GHz, 70.4 Gsample/s across
+four pipes, in the same top floorplan. The grade is the level ``silvereye_hsr_1100``: a
+new implementation, built on the updated kit from synthesis on, so no banned cell is
+ever used and the raised wire capacitance is in placement, extraction and sign-off.
+It is not an ECO. Release 1.0 and its two levels stay as they are, with their RTL,
+scripts and synthesized netlists.
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Target
+   * - core clock ``clk``
+     - 909.1 ps (1.1 GHz): setup at SS 0.63 V 100 C, 30 ps setup and 8 ps hold
+       uncertainty, 5% OCV, hold at SS and FF
+   * - ``hclk``, scan shift
+     - 400 MHz and 100 MHz, unchanged
+   * - port delays
+     - unchanged in picoseconds: rasterizer and descriptor 450 ps, AHB-Lite 1.25 ns,
+       shader 650 ps on ``wave_credit`` and on the wave bus, which leaves 259 ps inside
+       the block; ``scan_*`` at half the period
+   * - port-register skew
+     - within 5% of the period from the mean, 45.4 ps, at every corner
+   * - outline, pins, macros
+     - the released die (184.30 x 122.85 um), the same pin positions, the same 18 macros
+       in the same places
+   * - layers
+     - M1 to M7 for signals, M8 and M9 for power
+   * - SLVT
+     - at most 35% of cells; LVT free
+   * - static IR drop
+     - within the block's 1% share
+   * - size
+     - about 50,000 placed instances, ``WINDOW`` = 8
+   * - function
+     - at the ports and registers exactly as the interface specification states, cycle
+       for cycle; 16 samples per cycle, and a small tile in two 64-cycle scans
+   * - kit
+     - the updated kit from synthesis on, with no banned instance
+
+The grade's constraints are ``sdc/silvereye_hsr_1100.func.sdc``, which sets the core
+period and reads the common constraints, and the shift mode's of the released levels.
+Its settings are ``flow/settings_1100.tcl``, read after ``flow/settings.tcl``, and its
+sign-off configuration ``signoff/silvereye_hsr_1100.toml`` includes the locked limits
+and adds a goal of at most 0.9091 ns on ``period_ns``.
+
+RTL of the grade
+~~~~~~~~~~~~~~~~
+
+The grade's RTL is ``rtl/`` with ``grade/silvereye_hsr_1100.patch`` applied to a copy in
+the grade's build folder; the released levels read ``rtl/`` unchanged. The patch
+changes one thing, the credit counter of the wave output.
+
+The shader port's credit entered ``credit_count`` at the start of a six-bit add and
+subtract. With the grade's constraints and the RTL of release 1.0, the placed grade
+missed setup on ``wave_credit`` to ``credit_count[5]`` by 67 ps: 650 ps outside, 36 ps
+of port buffer and 190 ps of full adders, against 259 ps inside less 30 ps of
+uncertainty and 42 ps of setup. No placement or sizing gives back 67 ps on a path whose
+logic is in its first gate, so the patch forms the count less the send, with the reset,
+from the registers alone, and the credit only adds one to it. The change is
+cycle-exact: ``credit_count`` takes the same value in every cycle.
+
+A first form of the patch selected between two precomputed counts with the credit.
+It met timing, but the grade's timing model then read the credit's falling hold arc
+4.4 ps above the routed block's own hold at SS (``make model-check``), where the
+check allows 2 ps; the same arc stayed 4.4 ps apart with every hold buffer taken out,
+so the difference lies in how the model writer takes that gate structure. The form
+that adds the credit matches the block within the 2 ps.
+
+Nothing else in the RTL changes. The depth loop's five-cycle bound and the stall-free
+bypass are those of the released levels, and the locked bench passes on the grade's
+RTL.
+
+Counters
+~~~~~~~~
+
+The five 32-bit event counters of the control unit stay as synthesis builds them: the
+increment's carry is a ripple chain of OR gates on the inverted bits, about 690 ps of
+logic at SS from bit 0 to bit 31. On the grade's routed layout that path meets the
+clock with +76.1 ps at SS, on the extraction of the grade's whole sign-off run, which is
+more than the grade's worst register-to-register path (+65.3 ps, from a depth macro's
+read data to a D3 flop). A faster adder would cost area and buy nothing that the
+targets ask for. A counter split into halves with a registered carry would be shorter
+still, but a read in the cycle after the low half wraps would return the old upper
+half, which the interface specification does not allow.
+
+Clocking
+~~~~~~~~
+
+``scan_en`` is a port, and in the functional mode it reaches every flop, so the
+sign-off holds all 9,729 ``clk`` registers, not only those on the rasterizer,
+descriptor and shader ports, to the port-register bound of 45.4 ps from their mean.
+The released levels were at 44.8 and 46.5 ps on that bound's 50 ps. The grade's clock
+structure differs from theirs in one way: the tree is built of SLVT buffers, root and
+macro leaf buffers included, and the 69 clock gates are made SLVT too, so that gated
+branches keep pace with the others. The mean insertion at SS falls from about 250 ps to
+about 210 ps, and with it the 5% OCV between any two branches, which grows with the
+insertion. The rest is as in the released levels: a 30 ps skew bound for the tree
+builder, the macros on leaf buffers of their own on the register tree, 20 ps ahead of
+the registers' mean, and the functional port registers' late leaves hung higher on
+their branches at 15 ps.
+
+The mean insertion also sets the tightest paths of the grade. The port budgets count
+from the mean clock arrival, and ``scan_en`` reaches the ``hclk`` flops and clock gates
+under the core period's bound on crossings, so its wire and buffers to the AHB slave
+have 909.1 ps less 454.5 ps outside, less the mean insertion, less 60 ps of scan-enable
+setup: about 140 ps with an LVT tree, and about 180 ps with the SLVT one. With the LVT
+tree that path stopped routing in two of four layouts (``runs/grade-1100.rst``).
+
+Why the port registers stay within 45.4 ps: with the SLVT tree and gates, the routed
+grade's registers lie within 24.1 ps of their mean at SS and 15.0 ps at FF by the
+project's own check, which holds every ``clk`` register of the routed grade to 40 ps at
+SS and at FF. The sign-off read 23.3 ps at SS, 16.1 ps at TT and 13.3 ps at FF
+(``runs/grade-1100.rst``). The spread scales with the insertion, so the slow corner is
+the one to watch, and it has 22 ps of room.
+
+Trials that were not kept (``runs/grade-1100.rst``): balancing every group of
+registers around the mean before routing narrowed the spread but cost the ``scan_en``
+paths into the fabric 25 to 40 ps; a ``scan_en`` branch of its own for those loads
+raised the clock insertion and made them worse; an SLVT tree with LVT clock gates left
+the gated branches 48.8 ps late; and re-hanging every late leaf, not only the port
+registers', loaded one tree net and widened the spread. The scripts of the first two
+were taken out again.
+
+Cells and hold
+~~~~~~~~~~~~~~
+
+Synthesis and every repair mark the banned cells don't-use from the start. Every hold
+buffer of the kit is banned, so hold is repaired with BUFx2 and larger, at SS and FF
+on the raised RC, to 10 ps over the 8 ps of uncertainty. Synthesis runs at high effort
+for the grade, since at medium its own estimate missed the 909.1 ps clock.
+
+Power grid
+~~~~~~~~~~
+
+The grade draws more current than the released levels, and its first layout dropped
+1.22% on VDD, over the block's 1% share, at the rails beside the macros' clock buffers,
+midway between the M5 straps, which the released grid places every 10.8 um. The
+grade's grid has an M5 strap every 5.4 um, under every M6 strap, so no rail is more than
+2.7 um from its feed up to M6. The M6 to M9 straps are those of the released levels,
+and the M9 straps, which are the supply pins, keep their places.
+
+Floorplan and pins
+~~~~~~~~~~~~~~~~~~
+
+The grade's floorplan takes the released die as its fixed size, and the macros are
+placed by the same script on the same core, so they land in the same places. Each pin
+is copied, layer and shape, from the frozen level's pin stage. The sign-off's frozen
+check holds the outline, pins and pin order to the frozen layout, and the project's
+level check (``make grade-level-check``) holds the macros and pins to it and finds no
+banned instance.

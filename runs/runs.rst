@@ -198,3 +198,27 @@ the cause and the fix for each run that decided something.
      - 50,733 / 50,129 ECO
      - 7,438 / 7,605 ECO
      - :doc:`release-1.0`
+   * - grade-1
+     - 8, the grade's first patch
+     - first routed layout of the 1.1 GHz grade, LVT tree; sign-off of slack, clocks
+       and electrical
+     - +11.0 (sign-off)
+     - 0
+     - +13.2 (sign-off)
+     - 0
+     - 0
+     - 51,656
+     - 7,740
+     - :doc:`grade-1100`
+   * - grade-2
+     - 8, the grade's second patch
+     - the kept layout of the grade (SLVT tree and gates, M5 every 5.4 um); whole
+       sign-off run, ``--record``
+     - +37.6 (sign-off)
+     - 0
+     - +8.4 (sign-off)
+     - 0
+     - 0
+     - 49,733
+     - 7,622
+     - :doc:`grade-1100`

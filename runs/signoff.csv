@@ -15,6 +15,22 @@ silvereye_hsr,setup_slack_ns,0.065494
 silvereye_hsr,synth_cells,41458
 silvereye_hsr,timed_endpoints,52954
 silvereye_hsr,wire_length_um,329211
+silvereye_hsr_1100,bench_samples_per_cycle,16
+silvereye_hsr_1100,bench_small_tile_resolve_cycles,155
+silvereye_hsr_1100,bench_small_tile_scans,2
+silvereye_hsr_1100,cell_area_um2,7621.59
+silvereye_hsr_1100,core_area_um2,21982.7
+silvereye_hsr_1100,die_area_um2,22641.5
+silvereye_hsr_1100,excepted_endpoints,1292
+silvereye_hsr_1100,exceptions,7
+silvereye_hsr_1100,hold_slack_ns,0.008397
+silvereye_hsr_1100,max_delays_ns,10.9091
+silvereye_hsr_1100,period_ns,0.9091
+silvereye_hsr_1100,power_mw,178.625
+silvereye_hsr_1100,setup_slack_ns,0.03756
+silvereye_hsr_1100,synth_cells,40740
+silvereye_hsr_1100,timed_endpoints,52954
+silvereye_hsr_1100,wire_length_um,325890
 silvereye_hsr_eco,bench_samples_per_cycle,16
 silvereye_hsr_eco,bench_small_tile_resolve_cycles,155
 silvereye_hsr_eco,bench_small_tile_scans,2
