@@ -1166,6 +1166,18 @@ the gated branches 48.8 ps late; and re-hanging every late leaf, not only the po
 registers', loaded one tree net and widened the spread. The scripts of the first two
 were taken out again.
 
+Placement
+~~~~~~~~~
+
+The grade keeps the released placement plan, which its paths did not ask to change.
+The wave output registers, the credit counter and the FIFO pointers stay in the
+region between the wave FIFO macros' pin edge and the east pins; on the grade's layout
+the credit counter's flops lie within 5 um of the east edge, next to ``wave_credit``.
+Each depth slice's flops are placed by the timing-driven placer beside their macro,
+and the worst register-to-register path of the grade, a depth macro's read data into
+its D3 flops, has +65.3 ps at SS. Vt and sizing are left to the repair steps, LVT
+first: the routed grade has 7.1% SLVT cells.
+
 Cells and hold
 ~~~~~~~~~~~~~~
 
