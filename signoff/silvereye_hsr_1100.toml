@@ -108,7 +108,7 @@ max = 0.9091
 # grade's build. Each trial needs the grade's stages and the frozen level's, whose pins the grade copies.
 [[fault]]
 name = "grade_scan_open_link"
-build = "make grade-build/silvereye_hsr_1100/checks/place/cells.v && python3 checks/netlist_edit.py --models build/silvereye_hsr_1100/checks/place/cells.v models/fakeregfile_64x64.v models/fakeregfile_32x46.v models/fakeram_256x64.v --edits tests/cases/scan_open_link.edit build/silvereye_hsr_1100/checks/place/netlist.v build/silvereye_hsr_1100/checks/place/netlist.v"
+build = "make LEVEL=1100 build/silvereye_hsr_1100/checks/place/cells.v && python3 checks/netlist_edit.py --models build/silvereye_hsr_1100/checks/place/cells.v models/fakeregfile_64x64.v models/fakeregfile_32x46.v models/fakeram_256x64.v --edits tests/cases/scan_open_link.edit build/silvereye_hsr_1100/checks/place/netlist.v build/silvereye_hsr_1100/checks/place/netlist.v"
 command = "make grade-scan-shift"
 says = "chains could not be traced"
 needs = ["build/silvereye_hsr/*.odb", "build/silvereye_hsr/2_4_pins.def", "build/silvereye_hsr/synth/synth.v", "build/silvereye_hsr_1100/*.odb", "build/silvereye_hsr_1100/synth/synth.v", "build/silvereye_hsr_1100/checks/place/*"]
