@@ -398,6 +398,13 @@ doc-picture: $(BUILD)/routed_picture.sig
 		|| { tail -20 $(LOGS)/floorplan_picture.log; exit 1; }
 	IMAGE_WIDTH=900 $(call picture,$(FINAL)/final.def,runs/layout-routed.png,routed)
 
+# A level's routed picture goes into runs/ beside the frozen level's
+ifneq ($(LEVEL),)
+.PHONY: level-picture
+level-picture: $(BUILD)/routed_picture.sig
+	IMAGE_WIDTH=900 $(call picture,$(FINAL)/final.def,runs/layout-routed-$(LEVEL).png,routed)
+endif
+
 # KIT-UPDATE ECO
 # The ECO starts from whatever routed database the frozen flow last wrote, and never rebuilds it. The
 # kit update writes a run-time copy of the platform with the scaled RC and the list of banned cells,
