@@ -5,6 +5,140 @@ Each release names the commit whose checkout was built and signed off, the run t
 signed it off, the hand-off set of each level and the items that stay open. A later
 release adds a section above the earlier ones.
 
+Release 1.1
+-----------
+
+Release 1.1 is commit 2986ccb. It adds the 1.1 GHz speed grade, the level
+``silvereye_hsr_1100``, beside the two levels of release 1.0, which it leaves as they
+were: their RTL, their synthesized netlists and their final layouts came out byte for
+byte those of release 1.0. The grade is a new implementation on the updated kit, with
+the RTL of ``rtl/`` and the patch ``grade/silvereye_hsr_1100.patch``, in the released
+outline with the released pins and macro places.
+
+``make release`` on a clean checkout of d14575c built the three levels from the RTL,
+wrote their hand-off sets, ran the project's own checks of every level, and ran the
+sign-off of each level with the release bars, in 126 minutes. The frozen and ECO
+levels passed. The grade failed on one fault trial, whose build step named its target
+in a way that make's ``grade-%`` rule cannot match. Commit 2986ccb changes only that
+trial's build command, and the grade's sign-off with the release bars, run again on the
+same build folder, passed (``runs/release-1.1.rst``). The other two levels' verdicts
+stand for 2986ccb, since their configurations and every built input are the same, but
+one ``make release`` of 2986ccb from a clean checkout has not been run. The commits
+after 2986ccb add records, documents and the grade's routed picture with its make
+target, and change no built file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Checks
+     - Figures against the record
+   * - frozen (``signoff/silvereye_hsr.toml``)
+     - SIGNOFF PASS
+     - 30 passed, 4 not applicable
+     - 18 of 18
+   * - ECO (``signoff/silvereye_hsr_eco.toml``)
+     - SIGNOFF PASS
+     - 31 passed, 3 not applicable
+     - 18 of 18
+   * - 1.1 GHz grade (``signoff/silvereye_hsr_1100.toml``)
+     - SIGNOFF PASS, in the run at 2986ccb
+     - 31 passed, 3 not applicable
+     - 18 of 18
+
+``signoff/pending`` was empty and ``tb/`` equalled the locked copy. In the three runs
+that passed, every fault trial of the own checks caught its bad input, the slow ones
+included. The own checks of the three
+levels, their timing-model comparisons and the pin-access trial passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Frozen
+     - ECO
+     - 1.1 GHz grade
+   * - clock period
+     - 1,000 ps
+     - 1,000 ps
+     - 909.1 ps
+   * - setup slack at SS
+     - +65.5 ps
+     - +56.4 ps
+     - +37.6 ps
+   * - hold slack at FF
+     - +7.0 ps
+     - +8.8 ps
+     - +8.4 ps
+   * - port-register skew at SS
+     - 44.8 ps of 50
+     - 46.5 ps of 50
+     - 23.3 ps of 45.5
+   * - placed cells
+     - 50,733
+     - 50,129
+     - 49,733
+   * - die
+     - 22,641.5 um2
+     - 22,641.5 um2
+     - 22,641.5 um2
+   * - power on the workload
+     - 167.2 mW
+     - 167.9 mW
+     - 178.6 mW
+   * - worst static IR drop
+     - 0.90%
+     - 0.90%
+     - 0.95%
+
+Hand-off set of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make grade-views`` writes the grade's set into ``build/silvereye_hsr_1100/views/``,
+with the same files as the other levels' sets (see the integration notes). The GPU top
+takes it for the faster bin, and the ECO level's set for the 1.0 GHz bin.
+
+Open items of the grade
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The open items of release 1.0 stand for its two levels. For the grade, none of these
+fails a check of the sign-off, and none is on the pending list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Why it stays open
+   * - hold at FF
+     - +8.4 ps by the sign-off, +5.2 ps by the project's worst-path query on the same
+       extraction
+     - Met, with little room, on ``wave_credit`` into the credit counter. The cause of
+       the 3.2 ps between the two readings was not looked into.
+   * - ``scan_en`` into the fabric flops
+     - +54.0 ps at SS, the worst setup paths
+     - Their budget counts from the mean clock insertion. With an LVT tree they stopped
+       routing in two of four layouts (``runs/grade-1100.rst``); the SLVT tree gave them
+       room, but a later change that lengthens the tree takes it back.
+   * - timing model of the credit's hold arc
+     - within 2 ps in this form of the RTL patch
+     - The first form of the patch, a select between two counts, made the model's
+       falling hold arc 4.4 ps longer than the block's, with or without hold buffers.
+       The model writer's handling of that gate structure was not understood.
+   * - IR drop
+     - 0.95% of the block's 1% share
+     - Met after the grade's denser M5 straps, and an estimate, since the macros' stated
+       power is added to their Liberty power.
+   * - DRC sampling, surviving mutants, the bench's late synchronizer stage, pin access,
+       model arcs without derate, no top-level flow
+     - as in release 1.0
+     - The same causes, on the grade's layout and RTL.
+   * - CI time
+     - 29 minutes for 9 steps, with the grade's whole sign-off run on the same machine; not measured idle
+     - The grade's synthesis at high effort, placement and early run are three steps
+       more than release 1.0's CI.
+
 Release 1.0
 -----------
 

@@ -1,5 +1,5 @@
 Grade 1100: the 1.1 GHz speed grade, from the first layout to the kept settings
-==============================================================================
+===============================================================================
 
 The grade ``silvereye_hsr_1100`` is built with ``make grade-final`` on the updated kit,
 with the released die, the frozen level's pins and the same macro places. Trials of

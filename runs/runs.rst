@@ -222,3 +222,16 @@ the cause and the fix for each run that decided something.
      - 49,733
      - 7,622
      - :doc:`grade-1100`
+   * - release-1.1
+     - 8, reset release; the grade's patch
+     - ``make release`` from a clean checkout of d14575c, the three levels with the
+       release bars (frozen and ECO passed, the grade failed one fault trial's build);
+       the grade's release run again at 2986ccb on the same build
+     - +65.5 / +56.4 ECO / +37.6 grade
+     - 0
+     - +7.0 / +8.8 ECO / +8.4 grade
+     - 0
+     - 0
+     - 50,733 / 50,129 ECO / 49,733 grade
+     - 7,438 / 7,605 ECO / 7,622 grade
+     - :doc:`release-1.1`
