@@ -135,9 +135,10 @@ fails a check of the sign-off, and none is on the pending list.
      - as in release 1.0
      - The same causes, on the grade's layout and RTL.
    * - CI time
-     - 29 minutes for 9 steps, with the grade's whole sign-off run on the same machine; not measured idle
-     - The grade's synthesis at high effort, placement and early run are three steps
-       more than release 1.0's CI.
+     - 20.5 minutes for 9 steps on an idle machine (clean clone of 29a65bd), 29
+       minutes with a whole sign-off run beside it
+     - Near the 20-minute aim. The grade's synthesis at high effort, placement and early
+       run are the steps added to release 1.0's CI of 12 minutes.
 
 Release 1.0
 -----------
