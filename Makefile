@@ -23,32 +23,42 @@ ifeq ($(LEVEL),)
 PLATFORM_DIR ?= $(KIT_PLATFORM)
 SDC_FUNC := sdc/$(DESIGN).func.sdc
 LEVEL_SETTINGS :=
-LEVEL_INPUTS :=
+LEVEL_PLATFORM :=
 else
 PLATFORM_DIR := $(BUILD)/platform
-SDC_FUNC := sdc/$(LEVEL_NAME).func.sdc
 LEVEL_SETTINGS := flow/settings_$(LEVEL).tcl $(if $(TRIAL),$(TRIAL_SETTINGS))
-LEVEL_INPUTS := $(LEVEL_SETTINGS) $(addprefix $(PLATFORM_DIR)/,$(KIT_UPDATE_FILES))
-# The level's pins are copied from the frozen level's pin stage, which the top-level targets build first
+LEVEL_PLATFORM := $(addprefix $(PLATFORM_DIR)/,$(KIT_UPDATE_FILES))
+endif
+
+# The 1.1 GHz grade has its own clock and RTL patch, and copies the frozen level's pins, which the
+# top-level targets build first. Its port registers are every clk flop, as scan_en reaches them all,
+# and the project holds them to 40 ps from their mean, inside the specification's 45.4 ps.
+ifeq ($(LEVEL),1100)
+SDC_FUNC := sdc/$(LEVEL_NAME).func.sdc
+LEVEL_PATCH := grade/$(LEVEL_NAME).patch
 LEVEL_PIN_SOURCE := build/$(DESIGN)/2_4_pins.def
-# The grade's port registers are every clk flop, as scan_en reaches them all; the project holds them
-# to 40 ps from their mean, inside the specification's 45.4 ps
 TARGET_FLAGS := --port-skew-ps 40
 CLOCK_ENV := CLOCK_WITH_SCAN_ENABLE=1
+endif
+
+# The compact derivative keeps the released RTL and constraints in an outline of its own, and starts
+# at its own utilization
+ifeq ($(LEVEL),compact)
+SDC_FUNC := sdc/$(DESIGN).func.sdc
+TARGET_FLAGS := --start-utilization-pct 60
 endif
 export PLATFORM_DIR LEVEL_SETTINGS
 export BUILD_DIR := $(BUILD)
 
-# A level's RTL is a copy of rtl/ with the level's patch applied
+# A level's RTL is rtl/, or a copy of it with the level's patch applied
 RTL_SOURCES := $(sort $(wildcard rtl/*.sv))
-ifeq ($(LEVEL),)
+ifeq ($(LEVEL_PATCH),)
 RTL := $(RTL_SOURCES)
 else
-LEVEL_PATCH := grade/$(LEVEL_NAME).patch
 RTL := $(addprefix $(BUILD)/rtl/,$(notdir $(RTL_SOURCES)))
 endif
 SDC := $(wildcard sdc/*.sdc)
-FLOW_COMMON := flow/settings.tcl flow/setup.tcl $(SDC) tools/tools.mk $(LEVEL_INPUTS)
+LEVEL_SDC := $(sort sdc/$(DESIGN).common.sdc $(SDC_FUNC) sdc/$(DESIGN).shift.sdc)
 
 include tools/tools.mk
 
@@ -57,10 +67,24 @@ include tools/tools.mk
 all: place views
 
 # SIGNATURES
-# A stage's signature holds a hash of its inputs' contents and is rewritten only when that hash
-# changes, so a stage runs again when an input changes and never because of a file date alone.
-sign = @mkdir -p $(@D) $(LOGS); sha256sum $(sort $(filter-out FORCE,$^)) | sha256sum > $@.new; \
-	if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+# A stage's signature holds a hash of its inputs' contents and of the command that runs it, and is
+# rewritten only when that hash changes, so a stage runs again when an input changes and never because
+# of a file date alone. Its inputs are the stage's own scripts, the level's constraints, and the values
+# of the settings that those scripts read, which flow/stage_settings.tcl writes out for each stage.
+quote = $(subst ','\'',$(1))
+sign = @mkdir -p $(@D) $(LOGS); { sha256sum $(sort $(filter-out FORCE,$^)); printf '%s\n' '$(call quote,$(1))'; } \
+	| sha256sum > $@.new; if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+SETTINGS := $(BUILD)/settings
+STAGE_KIT := $(if $(LEVEL),$(PLATFORM_DIR)/setRC.tcl)
+STAGE_RCX := $(if $(LEVEL),$(PLATFORM_DIR)/rcx_patterns.rules)
+stage_inputs = flow/$(1).tcl flow/setup.tcl $(SETTINGS)/$(1).tcl $(LEVEL_SDC) $(STAGE_KIT)
+
+# Synthesis and the pictures read the settings without the flow's setup
+STAGE_SCRIPTS_synth := tools/synth.tcl
+STAGE_SCRIPTS_image := flow/image.tcl
+$(SETTINGS)/%.tcl: $(LEVEL_PLATFORM) FORCE
+	@tclsh flow/stage_settings.tcl $@ $(or $(STAGE_SCRIPTS_$*),flow/setup.tcl flow/$*.tcl)
 
 # UPDATED KIT
 # A level on the updated kit reads a run-time copy of the platform with the scaled RC and the list of
@@ -71,7 +95,7 @@ $(addprefix $(PLATFORM_DIR)/,$(KIT_UPDATE_FILES)) &: $(BUILD)/kit_update.sig
 	tclsh eco/kit_update.tcl $(KIT_PLATFORM) $(PLATFORM_DIR)
 endif
 
-ifneq ($(LEVEL),)
+ifneq ($(LEVEL_PATCH),)
 $(BUILD)/rtl.sig: $(RTL_SOURCES) $(LEVEL_PATCH) FORCE ; $(sign)
 $(RTL) &: $(BUILD)/rtl.sig
 	rm -rf $(BUILD)/rtl && mkdir -p $(BUILD)/rtl && cp $(RTL_SOURCES) $(BUILD)/rtl/ \
@@ -79,7 +103,7 @@ $(RTL) &: $(BUILD)/rtl.sig
 endif
 
 # SYNTHESIS
-$(BUILD)/synth.sig: $(RTL) tools/synth.tcl flow/settings.tcl $(SDC) tools/tools.mk $(LEVEL_INPUTS) FORCE ; $(sign)
+$(BUILD)/synth.sig: $(RTL) tools/synth.tcl $(SETTINGS)/synth.tcl $(LEVEL_SDC) FORCE ; $(call sign,$(synthesize))
 $(SYNTH_DIR)/synth.v: $(BUILD)/synth.sig
 	@mkdir -p $(SYNTH_DIR) $(LOGS)
 	$(synthesize)
@@ -87,34 +111,34 @@ $(SYNTH_DIR)/synth.v: $(BUILD)/synth.sig
 synth: $(SYNTH_DIR)/synth.v
 
 # FLOORPLAN
-$(BUILD)/floorplan.sig: $(SYNTH_DIR)/synth.v flow/floorplan.tcl $(FLOW_COMMON) FORCE ; $(sign)
+$(BUILD)/floorplan.sig: $(SYNTH_DIR)/synth.v $(call stage_inputs,floorplan) FORCE ; $(call sign,$(call layout,floorplan))
 $(BUILD)/2_1_floorplan.odb: $(BUILD)/floorplan.sig ; $(call layout,floorplan)
 
-$(BUILD)/scan_swap.sig: $(BUILD)/2_1_floorplan.odb flow/scan_swap.tcl $(FLOW_COMMON) FORCE ; $(sign)
+$(BUILD)/scan_swap.sig: $(BUILD)/2_1_floorplan.odb $(call stage_inputs,scan_swap) FORCE ; $(call sign,$(call layout,scan_swap))
 $(BUILD)/2_2_scan_swap.odb: $(BUILD)/scan_swap.sig ; $(call layout,scan_swap)
 
-$(BUILD)/macros.sig: $(BUILD)/2_2_scan_swap.odb flow/macros.tcl $(FLOW_COMMON) FORCE ; $(sign)
+$(BUILD)/macros.sig: $(BUILD)/2_2_scan_swap.odb $(call stage_inputs,macros) FORCE ; $(call sign,$(call layout,macros))
 $(BUILD)/2_3_macros.odb: $(BUILD)/macros.sig ; $(call layout,macros)
 
-$(BUILD)/pins.sig: $(BUILD)/2_3_macros.odb flow/pins.tcl $(FLOW_COMMON) $(LEVEL_PIN_SOURCE) FORCE ; $(sign)
+$(BUILD)/pins.sig: $(BUILD)/2_3_macros.odb $(call stage_inputs,pins) $(LEVEL_PIN_SOURCE) FORCE ; $(call sign,$(call layout,pins))
 $(BUILD)/2_4_pins.odb: $(BUILD)/pins.sig ; $(call layout,pins)
 
-$(BUILD)/pdn.sig: $(BUILD)/2_4_pins.odb flow/pdn.tcl $(FLOW_COMMON) FORCE ; $(sign)
+$(BUILD)/pdn.sig: $(BUILD)/2_4_pins.odb $(call stage_inputs,pdn) FORCE ; $(call sign,$(call layout,pdn))
 $(BUILD)/2_5_pdn.odb: $(BUILD)/pdn.sig ; $(call layout,pdn)
 
 floorplan: $(BUILD)/2_5_pdn.odb
 
 # PLACEMENT
-$(BUILD)/place_initial.sig: $(BUILD)/2_5_pdn.odb flow/place_initial.tcl $(FLOW_COMMON) FORCE ; $(sign)
+$(BUILD)/place_initial.sig: $(BUILD)/2_5_pdn.odb $(call stage_inputs,place_initial) FORCE ; $(call sign,$(call layout,place_initial))
 $(BUILD)/3_1_place_initial.odb: $(BUILD)/place_initial.sig ; $(call layout,place_initial)
 
-$(BUILD)/scan_stitch.sig: $(BUILD)/3_1_place_initial.odb flow/scan_stitch.tcl $(FLOW_COMMON) FORCE ; $(sign)
+$(BUILD)/scan_stitch.sig: $(BUILD)/3_1_place_initial.odb $(call stage_inputs,scan_stitch) FORCE ; $(call sign,$(call layout,scan_stitch))
 $(BUILD)/3_2_scan_stitch.odb: $(BUILD)/scan_stitch.sig ; $(call layout,scan_stitch)
 
-$(BUILD)/place.sig: $(BUILD)/3_2_scan_stitch.odb flow/place.tcl $(FLOW_COMMON) FORCE ; $(sign)
+$(BUILD)/place.sig: $(BUILD)/3_2_scan_stitch.odb $(call stage_inputs,place) FORCE ; $(call sign,$(call layout,place))
 $(BUILD)/3_3_place.odb: $(BUILD)/place.sig ; $(call layout,place)
 
-$(BUILD)/place_report.sig: $(BUILD)/3_3_place.odb flow/place_report.tcl $(FLOW_COMMON) FORCE ; $(sign)
+$(BUILD)/place_report.sig: $(BUILD)/3_3_place.odb $(call stage_inputs,place_report) FORCE ; $(call sign,$(call layout,place_report))
 $(REPORTS)/place_func_summary.rpt: $(BUILD)/place_report.sig
 	MODE=func $(call layout,place_report,_func)
 	MODE=shift $(call layout,place_report,_shift)
@@ -122,29 +146,29 @@ $(REPORTS)/place_func_summary.rpt: $(BUILD)/place_report.sig
 place: $(REPORTS)/place_func_summary.rpt
 
 # CLOCK TREE
-$(BUILD)/cts.sig: $(BUILD)/3_3_place.odb flow/cts.tcl $(FLOW_COMMON) FORCE ; $(sign)
+$(BUILD)/cts.sig: $(BUILD)/3_3_place.odb $(call stage_inputs,cts) FORCE ; $(call sign,$(call layout,cts))
 $(BUILD)/4_1_cts.odb: $(BUILD)/cts.sig ; $(call layout,cts)
 
 cts: $(BUILD)/4_1_cts.odb
 
 # ROUTING
-$(BUILD)/global_route.sig: $(BUILD)/4_1_cts.odb flow/global_route.tcl $(FLOW_COMMON) FORCE ; $(sign)
+$(BUILD)/global_route.sig: $(BUILD)/4_1_cts.odb $(call stage_inputs,global_route) FORCE ; $(call sign,$(call layout,global_route))
 $(BUILD)/5_1_grt.odb: $(BUILD)/global_route.sig ; $(call layout,global_route)
 
-$(BUILD)/route.sig: $(BUILD)/5_1_grt.odb flow/route.tcl $(FLOW_COMMON) FORCE ; $(sign)
+$(BUILD)/route.sig: $(BUILD)/5_1_grt.odb $(call stage_inputs,route) FORCE ; $(call sign,$(call layout,route))
 $(BUILD)/5_2_route.odb: $(BUILD)/route.sig ; $(call layout,route)
 
-$(BUILD)/route_eco.sig: $(BUILD)/5_2_route.odb flow/route_eco.tcl $(FLOW_COMMON) FORCE ; $(sign)
+$(BUILD)/route_eco.sig: $(BUILD)/5_2_route.odb $(call stage_inputs,route_eco) $(STAGE_RCX) FORCE ; $(call sign,$(call layout,route_eco))
 $(BUILD)/5_3_route_eco.odb: $(BUILD)/route_eco.sig ; $(call layout,route_eco)
 
-$(BUILD)/fill.sig: $(BUILD)/5_3_route_eco.odb flow/fill.tcl $(FLOW_COMMON) FORCE ; $(sign)
+$(BUILD)/fill.sig: $(BUILD)/5_3_route_eco.odb $(call stage_inputs,fill) FORCE ; $(call sign,$(call layout,fill))
 $(BUILD)/5_4_fill.odb: $(BUILD)/fill.sig ; $(call layout,fill)
 
 route: $(BUILD)/5_4_fill.odb
 
 # FINAL VIEWS
 # The database, DEF, netlist and SPEF come from one stage; the GDS merges the cells' layouts into the DEF
-$(BUILD)/final.sig: $(BUILD)/5_4_fill.odb flow/final.tcl $(FLOW_COMMON) FORCE ; $(sign)
+$(BUILD)/final.sig: $(BUILD)/5_4_fill.odb $(call stage_inputs,final) $(STAGE_RCX) FORCE ; $(call sign,$(call layout,final))
 $(FINAL)/final.def: $(BUILD)/final.sig ; $(call layout,final)
 
 KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -154,10 +178,10 @@ KIT_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.
 # The kit's macros have no layout, so their cells stay empty in the GDS
 GDS_EMPTY_CELLS := fake.*
 
-$(BUILD)/gds.sig: $(FINAL)/final.def FORCE ; $(sign)
+$(BUILD)/gds.sig: $(FINAL)/final.def FORCE ; $(call sign,$(call merge_gds,$(FINAL)/final.def,$(FINAL)/final.gds))
 $(FINAL)/final.gds: $(BUILD)/gds.sig ; $(call merge_gds,$(FINAL)/final.def,$@)
 
-$(BUILD)/final_report.sig: $(FINAL)/final.def flow/final_report.tcl $(FLOW_COMMON) FORCE ; $(sign)
+$(BUILD)/final_report.sig: $(FINAL)/final.def $(call stage_inputs,final_report) FORCE ; $(call sign,$(call layout,final_report))
 $(REPORTS)/final_func_summary.rpt: $(BUILD)/final_report.sig
 	MODE=func $(call layout,final_report,_func)
 	MODE=shift $(call layout,final_report,_shift)
@@ -170,7 +194,7 @@ final: $(FINAL)/final.gds $(REPORTS)/final_func_summary.rpt $(BUILD)/routed.png
 VIEWS := $(BUILD)/views
 VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.lef _ss.lib _tt.lib _ff.lib .func.sdc .shift.sdc)
 
-$(BUILD)/views.sig: $(FINAL)/final.def $(FINAL)/final.gds flow/views.tcl $(FLOW_COMMON) FORCE ; $(sign)
+$(BUILD)/views.sig: $(FINAL)/final.def $(FINAL)/final.gds $(call stage_inputs,views) $(SDC) FORCE ; $(call sign,$(call layout,views))
 $(VIEW_FILES) &: $(BUILD)/views.sig
 	VIEW=abstract $(call layout,views,_abstract)
 	VIEW=ss $(call layout,views,_ss)
@@ -182,10 +206,10 @@ $(VIEW_FILES) &: $(BUILD)/views.sig
 views: $(VIEW_FILES)
 
 # PICTURES
-$(BUILD)/picture.sig: $(BUILD)/3_3_place.odb flow/image.tcl flow/settings.tcl FORCE ; $(sign)
+$(BUILD)/picture.sig: $(BUILD)/3_3_place.odb flow/image.tcl $(SETTINGS)/image.tcl FORCE ; $(call sign,$(call picture,,,placed))
 $(BUILD)/placed.png: $(BUILD)/picture.sig ; $(call picture,$(BUILD)/3_3_place.def,$@,placed)
 
-$(BUILD)/routed_picture.sig: $(FINAL)/final.def flow/image.tcl flow/settings.tcl FORCE ; $(sign)
+$(BUILD)/routed_picture.sig: $(FINAL)/final.def flow/image.tcl $(SETTINGS)/image.tcl FORCE ; $(call sign,$(call picture,,,routed))
 $(BUILD)/routed.png: $(BUILD)/routed_picture.sig ; $(call picture,$(FINAL)/final.def,$@,routed)
 
 picture: $(BUILD)/placed.png $(BUILD)/routed.png
@@ -193,7 +217,7 @@ picture: $(BUILD)/placed.png $(BUILD)/routed.png
 # CHECKS
 # ci-flow fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro
 # or an unconnected supply, and on any miss of the floorplan and scan targets
-$(BUILD)/place_checks.sig: $(BUILD)/3_3_place.odb flow/place_checks.tcl $(FLOW_COMMON) FORCE ; $(sign)
+$(BUILD)/place_checks.sig: $(BUILD)/3_3_place.odb $(call stage_inputs,place_checks) FORCE ; $(call sign,$(call layout,place_checks))
 $(REPORTS)/place_checks.rpt: $(BUILD)/place_checks.sig
 	MODE=shift $(call layout,place_checks,_shift)
 	MODE=func $(call layout,place_checks,_func)
@@ -201,7 +225,7 @@ $(REPORTS)/place_checks.rpt: $(BUILD)/place_checks.sig
 
 # The floorplan is held to its targets at the start (utilization) and once placed (scan chains too).
 # CHECK_CASE names a script that breaks the design on purpose, such as those in tests/cases/.
-$(BUILD)/check_floorplan.sig: $(BUILD)/2_5_pdn.odb $(BUILD)/3_3_place.odb flow/check_floorplan.tcl $(FLOW_COMMON) FORCE ; $(sign)
+$(BUILD)/check_floorplan.sig: $(BUILD)/2_5_pdn.odb $(BUILD)/3_3_place.odb $(call stage_inputs,check_floorplan) FORCE ; $(call sign,$(call layout,check_floorplan))
 $(REPORTS)/check_floorplan.rpt: $(BUILD)/check_floorplan.sig
 	CHECK_STAGE=2_5_pdn $(call layout,check_floorplan,_2_5_pdn)
 	CHECK_STAGE=3_3_place $(call layout,check_floorplan,_3_3_place)
@@ -326,13 +350,13 @@ equivalence: $(CHECKS)/equivalence/verdict.txt
 # TARGETS
 TARGET_INPUTS := --start-def $(BUILD)/2_5_pdn.def --lef $(KIT_LEFS)
 
-$(CHECKS)/final/port_clocks_%.rpt: $(FINAL)/final.def tools/port_clocks.tcl $(SDC) $(LEVEL_INPUTS)
+$(CHECKS)/final/port_clocks_%.rpt: $(FINAL)/final.def tools/port_clocks.tcl $(LEVEL_SDC) $(LEVEL_SETTINGS) $(LEVEL_PLATFORM)
 	@mkdir -p $(@D)
 	$(CLOCK_ENV) $(call port_clocks,$(FINAL)/final.odb,$*,$@,$(FINAL)/final.spef)
 
 targets: $(BUILD)/3_3_place.odb checks/targets.py
 	@mkdir -p $(CHECKS)
-	python3 checks/targets.py --stage place --def $(BUILD)/3_3_place.def $(TARGET_INPUTS) > $(CHECKS)/targets_place.txt; \
+	python3 checks/targets.py --stage place --def $(BUILD)/3_3_place.def $(TARGET_INPUTS) $(TARGET_FLAGS) > $(CHECKS)/targets_place.txt; \
 		status=$$?; cat $(CHECKS)/targets_place.txt; exit $$status
 
 targets-final: $(FINAL)/final.def $(CHECKS)/final/port_clocks_ss.rpt $(CHECKS)/final/port_clocks_ff.rpt checks/targets.py
@@ -421,20 +445,27 @@ $(ECO)/kit_update.sig: eco/kit_update.tcl $(KIT_UPDATE_INPUTS) FORCE ; $(sign)
 $(KIT_UPDATE) &: $(ECO)/kit_update.sig
 	tclsh eco/kit_update.tcl $(KIT_PLATFORM) $(ECO_PLATFORM)
 
-$(ECO)/eco.sig: $(ECO_START) $(KIT_UPDATE) flow/eco.tcl $(FLOW_COMMON) FORCE ; $(sign)
+# The ECO's stages read the settings with the ECO's own folders
+$(ECO)/settings/%.tcl: $(KIT_UPDATE) FORCE
+	@BUILD_DIR=$(ECO) PLATFORM_DIR=$(ECO_PLATFORM) LEVEL_SETTINGS= tclsh flow/stage_settings.tcl $@ flow/setup.tcl flow/$*.tcl
+
+ECO_SDC := $(sort sdc/$(DESIGN).common.sdc sdc/$(DESIGN).func.sdc sdc/$(DESIGN).shift.sdc)
+$(ECO)/eco.sig: $(ECO_START) $(KIT_UPDATE) flow/eco.tcl flow/setup.tcl $(ECO)/settings/eco.tcl $(ECO_SDC) FORCE
+	$(call sign,$(call layout,eco))
 $(ECO_FINAL)/final.def: private LOGS := $(ECO)/logs
 $(ECO_FINAL)/final.def: $(ECO)/eco.sig
 	@mkdir -p $(LOGS)
 	BUILD_DIR=$(ECO) PLATFORM_DIR=$(ECO_PLATFORM) ECO_START=$(ECO_START) $(call layout,eco)
 
-$(ECO)/gds.sig: $(ECO_FINAL)/final.def FORCE ; $(sign)
+$(ECO)/gds.sig: $(ECO_FINAL)/final.def FORCE ; $(call sign,$(call merge_gds,$(ECO_FINAL)/final.def,$(ECO_FINAL)/final.gds))
 $(ECO_FINAL)/final.gds: private LOGS := $(ECO)/logs
 $(ECO_FINAL)/final.gds: $(ECO)/gds.sig ; $(call merge_gds,$(ECO_FINAL)/final.def,$@)
 
 # The ECO level's hand-off views, written as the frozen level's are
 ECO_VIEW_FILES := $(addprefix $(ECO)/views/$(DESIGN),.lef _ss.lib _tt.lib _ff.lib .func.sdc .shift.sdc)
 
-$(ECO)/views.sig: $(ECO_FINAL)/final.def $(ECO_FINAL)/final.gds flow/views.tcl $(FLOW_COMMON) FORCE ; $(sign)
+$(ECO)/views.sig: $(ECO_FINAL)/final.def $(ECO_FINAL)/final.gds flow/views.tcl flow/setup.tcl $(ECO)/settings/views.tcl $(SDC) FORCE
+	$(call sign,$(call layout,views))
 $(ECO_VIEW_FILES): private LOGS := $(ECO)/logs
 $(ECO_VIEW_FILES) &: $(ECO)/views.sig
 	BUILD_DIR=$(ECO) PLATFORM_DIR=$(ECO_PLATFORM) VIEW=abstract $(call layout,views,_abstract)
@@ -542,22 +573,47 @@ case-pin-access:
 	grep -q '^FAIL  routed .*, 1 unrouted' $(CHECKS)/cases/pin_access_unrouted.txt
 
 # LEVEL CHECK
-# A level that keeps the released floorplan has no banned cell in its netlist, and the outline, macros
-# and pins of the frozen layout
+# A level has no banned cell in its netlist. One that keeps the released floorplan has the outline,
+# macros and pins of the frozen layout, and the compact derivative those of its own floorplan stage.
 FROZEN_FINAL_DEF := build/$(DESIGN)/final/final.def
+LEVEL_START_DEF := $(if $(filter compact,$(LEVEL)),$(BUILD)/2_5_pdn.def,$(FROZEN_FINAL_DEF))
 ifneq ($(LEVEL),)
 .PHONY: level-check level-checks
-$(BUILD)/reports/level_check.rpt: $(FINAL)/final.def $(FINAL)/final.v $(FROZEN_FINAL_DEF) checks/eco_check.py
-	python3 checks/eco_check.py --start-def $(FROZEN_FINAL_DEF) --banned $(PLATFORM_DIR)/banned_cells.txt \
+$(BUILD)/reports/level_check.rpt: $(FINAL)/final.def $(FINAL)/final.v $(LEVEL_START_DEF) checks/eco_check.py
+	python3 checks/eco_check.py --start-def $(LEVEL_START_DEF) --banned $(PLATFORM_DIR)/banned_cells.txt \
 		--def $(FINAL)/final.def --netlist $(FINAL)/final.v > $@.run; status=$$?; cat $@.run; \
 		[ $$status -eq 0 ] && mv $@.run $@
 
 level-check: $(BUILD)/reports/level_check.rpt
 
+ifneq ($(LEVEL_PATCH),)
+.PHONY: patch-equivalence case-patch-equivalence
+
+# The patched RTL against rtl/, register by register. The proof reads the RTL copy and no stage of the
+# flow, so that a trial that plants another patch restarts no synthesis.
+PATCH_PROOF := $(CHECKS)/patch_equivalence
+$(PATCH_PROOF)/verdict.txt: $(RTL_SOURCES) $(RTL) tools/patch_equivalence.sh tools/tools.mk
+	@mkdir -p $(@D)
+	$(call patch_equivalence,$(PATCH_PROOF)/run,$(RTL)) > $@.run; echo $$? > $@.status; cat $@.run
+	@status=$$(cat $@.status); if [ $$status -ne 0 ]; then echo "FAIL  patch equivalence of $(LEVEL_PATCH), status $$status"; exit 1; fi
+	mv $@.run $@
+
+patch-equivalence: $(PATCH_PROOF)/verdict.txt
+
+# A patch that leaves the send out of the credit count must fail on a difference, not on a refusal
+WRONG_PATCH := $(CHECKS)/cases/patch_credit_send_dropped
+case-patch-equivalence: tests/cases/patch_credit_send_dropped.patch $(RTL_SOURCES) tools/patch_equivalence.sh
+	rm -rf $(WRONG_PATCH) && mkdir -p $(WRONG_PATCH)/rtl && cp $(RTL_SOURCES) $(WRONG_PATCH)/rtl/ \
+		&& patch --quiet --no-backup-if-mismatch -p1 -d $(WRONG_PATCH)/rtl < $<
+	$(call expect_failure,$(call patch_equivalence,$(WRONG_PATCH)/run,$(addprefix $(WRONG_PATCH)/rtl/,$(notdir $(RTL_SOURCES)))) \
+		> $(WRONG_PATCH)/verdict.txt; echo $$? > $(WRONG_PATCH)/status; cat $(WRONG_PATCH)/verdict.txt; exit $$(cat $(WRONG_PATCH)/status))
+	grep -qx 1 $(WRONG_PATCH)/status
+endif
+
 # The project's own checks on the level: scan shift, four-state, equivalence, targets, the floorplan,
-# the level check and the timing models
+# the level check, the timing models and, on a patched level, the patch's equivalence
 level-checks:
-	status=0; for target in own-checks check-floorplan level-check model-check; do \
+	status=0; for target in own-checks check-floorplan level-check model-check $(if $(LEVEL_PATCH),patch-equivalence); do \
 		$(MAKE) --no-print-directory $$target || status=1; done; exit $$status
 endif
 
@@ -575,6 +631,16 @@ grade-%:
 GRADE_LAYOUT_TARGETS := floorplan place ci-flow early cts route final views signoff-timing level-check level-checks \
 	own-checks targets-final scan-shift scan-shift-final check-floorplan model-check equivalence
 $(addprefix grade-,$(GRADE_LAYOUT_TARGETS)): $(BUILD)/2_4_pins.odb
+endif
+
+# COMPACT DERIVATIVE
+# make compact-TARGET runs TARGET of this Makefile for the derivative (LEVEL=compact): compact-place,
+# compact-final, compact-views, compact-early, compact-level-checks and so on. The derivative has its
+# own outline and pins, so it needs nothing of the frozen level.
+COMPACT_NAME := $(DESIGN)_compact
+ifeq ($(LEVEL),)
+compact-%:
+	$(MAKE) --no-print-directory LEVEL=compact $*
 endif
 
 # WORST PATHS FOR THE RELEASE RECORD

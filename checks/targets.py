@@ -140,6 +140,8 @@ def main():
     parser.add_argument("--start-def", required=True, help="the floorplan before placement")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--clock-reports", nargs="*", default=[], help="port register clock arrivals, one a corner")
+    parser.add_argument("--start-utilization-pct", type=float, default=START_UTILIZATION_PCT,
+                        help="the level's start utilization target")
     parser.add_argument("--port-skew-ps", type=float, default=PORT_SKEW_PS,
                         help="bound on a port register's clock arrival from the mean, in ps")
     arguments = parser.parse_args()
@@ -169,8 +171,9 @@ def main():
         # FLOORPLAN
         area = sum(master_of(masters, master)[0] for _, master in start["components"])
         utilization = 100.0 * area / core_area(start["rows"])
-        verdict("start_utilization", abs(utilization - START_UTILIZATION_PCT) <= START_UTILIZATION_TOLERANCE,
-                f"{utilization:.1f}% of the core at the floorplan", f"{START_UTILIZATION_PCT:.0f}% within {START_UTILIZATION_TOLERANCE:.0f} point")
+        target = arguments.start_utilization_pct
+        verdict("start_utilization", abs(utilization - target) <= START_UTILIZATION_TOLERANCE,
+                f"{utilization:.1f}% of the core at the floorplan", f"{target:.0f}% within {START_UTILIZATION_TOLERANCE:.0f} point")
 
         counts = {}
         for _, master in layout["components"]:

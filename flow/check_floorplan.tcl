@@ -55,8 +55,8 @@ proc box {inst} {
 }
 # Each group with the side its pins face and the span of the core width it must stand in
 set groups [list $depth_pattern east [list 0 [expr {$depth_region_share * $core_width}]] \
-                 $tag_pattern east [list [expr {0.25 * $core_width}] [expr {0.6 * $core_width}]] \
-                 $table_pattern west [list [expr {0.5 * $core_width}] [expr {0.85 * $core_width}]] \
+                 $tag_pattern east [lmap share $tag_span { expr {$share * $core_width} }] \
+                 $table_pattern west [lmap share $table_span { expr {$share * $core_width} }] \
                  $fifo_pattern east [list [expr {$core_width - $east_register_zone - 10}] $core_width]]
 set problems {}
 set counts {}

@@ -66,4 +66,18 @@ initialize_floorplan -site $site \
   -core_area [list $m $m [expr {$m + $core_width}] [expr {$m + $core_height}]]
 source $platform_dir/openRoad/make_tracks.tcl
 
+# A top that mirrors the block (MY) maps x to the die width less x, which keeps a layer's pins on its
+# tracks only if the die width is twice the tracks' offset modulo their pitch
+if {[info exists mirrored_pin_layers]} {
+  foreach layer_name $mirrored_pin_layers {
+    set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer_name]]
+    lassign [$grid getGridPatternX 0] offset count pitch
+    set width [ord::microns_to_dbu $die_width]
+    if {($width - 2 * $offset) % $pitch} {
+      error "a die [format %.3f $die_width] um wide puts mirrored $layer_name pins off their tracks"
+    }
+    puts "FLOORPLAN mirrored $layer_name pins stay on their tracks"
+  }
+}
+
 save_stage 2_1_floorplan

@@ -68,6 +68,13 @@ proc expect_count {list count what} {
   }
 }
 
+# FIFO COLUMN
+# One column in the east with pins facing east, leaving the east register zone for the output stage
+set fifo [macros_of fakeregfile_32x46 $fifo_pattern]
+expect_count $fifo 4 "wave FIFO"
+lassign [size_of [lindex $fifo 0]] fifo_width fifo_height
+set fifo_x [expr {$core_urx - $east_register_zone - $fifo_width}]
+
 # DEPTH MACROS
 # Two rows of four along the north and south edges of the western third, all pin edges facing east into
 # the channel that holds their own slice; the south row is the north row mirrored.
@@ -87,37 +94,58 @@ foreach inst [lrange $depth 4 7] column {0 1 2 3} {
 }
 
 # TAG MACROS
-# One column in the middle, pins facing east to the matcher; the spare height is shared out between
-# them so that the tag writes from the depth unit can pass on the lower layers.
 set tags [macros_of fakeregfile_64x64 $tag_pattern]
 expect_count $tags 4 tag
 lassign [size_of [lindex $tags 0]] tag_width tag_height
-set tag_gap [expr {($core_height - 4 * $tag_height) / 3}]
-if {$tag_gap < 2 * $macro_halo} {
-  error "the tag column needs [expr {4 * $tag_height + 6 * $macro_halo}] um of core height"
-}
-set tag_x [expr {$core_llx + $tag_column_share * $core_width}]
-foreach inst $tags row {0 1 2 3} {
-  put $inst $tag_x [expr {$core_lly + $row * ($tag_height + $tag_gap)}] MY
+if {[info exists macro_arrangement] && $macro_arrangement eq "tag_rows"} {
+  # Two more columns of each depth row, as the depth macros are placed and for the same reason: the
+  # writes come from the slices beside them, and the reads leave east through the channels
+  set tag_channel [channel_width [signal_pins [lindex $tags 0]]]
+  set tag_pitch [expr {$tag_width + $tag_channel}]
+  set tag_x [expr {$core_llx + 4 * $depth_pitch}]
+  foreach inst $tags column {0 1 0 1} row {north north south south} {
+    if {$row eq "north"} {
+      put $inst [expr {$tag_x + $column * $tag_pitch}] [expr {$core_ury - $tag_height}] MY
+    } else {
+      put $inst [expr {$tag_x + $column * $tag_pitch}] $core_lly R180
+    }
+  }
+  set rows_end [expr {$tag_x + 2 * $tag_pitch}]
+  set tag_gap $tag_channel
+} else {
+  # One column in the middle, pins facing east to the matcher; the spare height is shared out between
+  # them so that the tag writes from the depth unit can pass on the lower layers.
+  set tag_gap [expr {($core_height - 4 * $tag_height) / 3}]
+  if {$tag_gap < 2 * $macro_halo} {
+    error "the tag column needs [expr {4 * $tag_height + 6 * $macro_halo}] um of core height"
+  }
+  set tag_x [expr {$core_llx + $tag_column_share * $core_width}]
+  foreach inst $tags row {0 1 2 3} {
+    put $inst $tag_x [expr {$core_lly + $row * ($tag_height + $tag_gap)}] MY
+  }
 }
 
 # PRIMITIVE TABLES
-# Unturned, at the north and south edges of the wave builder's region, with their pin edges facing west into it
+# Unturned, at the north and south edges of the wave builder's region, with their pin edges facing west
+# into it. Where the tables stand a set gap west of the FIFO column, the gap is checked against the
+# rows' east end as well.
 set tables [macros_of fakeram_256x64 $table_pattern]
 expect_count $tables 2 "primitive table"
 lassign [size_of [lindex $tables 0]] table_width table_height
-set table_x [expr {$core_llx + $table_column_share * $core_width}]
+if {[info exists table_fifo_gap]} {
+  set table_x [expr {$fifo_x - $table_fifo_gap - $table_width}]
+  if {[info exists rows_end] && $table_x - $rows_end < $table_fifo_gap} {
+    error [format "the tables stand %.2f um east of the macro rows, less than %.2f" [expr {$table_x - $rows_end}] $table_fifo_gap]
+  }
+} else {
+  set table_x [expr {$core_llx + $table_column_share * $core_width}]
+}
 put [lindex $tables 0] $table_x [expr {$core_ury - $table_height}] R0
 put [lindex $tables 1] $table_x $core_lly MX
 
 # WAVE FIFO
-# A column in the east with pins facing east, leaving the east register zone for the output stage;
-# the gaps above, between and below are equal, for the wave words that pass it on their way in.
-set fifo [macros_of fakeregfile_32x46 $fifo_pattern]
-expect_count $fifo 4 "wave FIFO"
-lassign [size_of [lindex $fifo 0]] fifo_width fifo_height
+# The gaps above, between and below the column are equal, for the wave words that pass it on their way in
 set fifo_gap [expr {($core_height - 4 * $fifo_height) / 5}]
-set fifo_x [expr {$core_urx - $east_register_zone - $fifo_width}]
 foreach inst $fifo row {0 1 2 3} {
   put $inst $fifo_x [expr {$core_lly + $fifo_gap + $row * ($fifo_height + $fifo_gap)}] MY
 }

@@ -13,8 +13,23 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
-foreach layer {M5 M6 M7 M8 M9} {
-  set settings [set strap_[string tolower $layer]]
+
+# A level whose supply pins must also meet the top's mesh when mirrored puts its M9 straps every half
+# pitch, alternating VDD and VSS, on positions that are symmetric about the die's vertical centre line
+# (a strap in the middle, or half a step from it), so that MY maps each strap onto one of its own net
+if {[info exists mirrored_supply_pins] && $mirrored_supply_pins} {
+  set die [[ord::get_db_block] getDieArea]
+  set core [[ord::get_db_block] getCoreArea]
+  set middle [expr {[ord::dbu_to_microns [$die xMax]] / 2}]
+  set core_llx [ord::dbu_to_microns [$core xMin]]
+  set step [expr {[dict get $strap_m9 pitch] / 2}]
+  set first [expr {$middle - $step * floor(($middle - $core_llx - [dict get $strap_m9 width] / 2) / $step)}]
+  dict set strap_m9 spacing [expr {$step - [dict get $strap_m9 width]}]
+  dict set strap_m9 offset [format %.3f [expr {$first - $core_llx}]]
+  puts "PDN M9 straps every $step um from [format %.3f $first] um, offset [dict get $strap_m9 offset] um from the core"
+}
+
+foreach {layer settings} [list M5 $strap_m5 M6 $strap_m6 M7 $strap_m7 M8 $strap_m8 M9 $strap_m9] {
   add_pdn_stripe -grid core -layer $layer -width [dict get $settings width] -spacing [dict get $settings spacing] \
     -pitch [dict get $settings pitch] -offset [dict get $settings offset]
 }

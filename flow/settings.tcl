@@ -42,6 +42,8 @@ set macro_halo 1.08
 set depth_region_share [expr {1.0 / 3}]
 set tag_column_share 0.40
 set table_column_share 0.68
+set tag_span {0.25 0.6}              ;# shares of the core width that the floorplan check allows
+set table_span {0.5 0.85}
 set east_register_zone 20.0
 set depth_pattern u_depth.*
 set tag_pattern u_tagbuf.*
