@@ -1205,3 +1205,157 @@ is copied, layer and shape, from the frozen level's pin stage. The sign-off's fr
 check holds the outline, pins and pin order to the frozen layout, and the project's
 level check (``make grade-level-check``) holds the macros and pins to it and finds no
 banned instance.
+
+Compact derivative
+------------------
+
+The next GPU top has less room per pipe, so the block has a second outline. The level
+``silvereye_hsr_compact`` keeps the released RTL (``WINDOW`` = 8), the 18 macros at
+their sizes, the ports, clocks, constraints and every target of the released levels,
+and fits a die 12% smaller. Like the grade, it is a new implementation on the updated
+kit from synthesis on, with no banned instance, the raised wire capacitance in
+placement and extraction, and hold repaired with the cells that the kit allows. Its
+settings are ``flow/settings_compact.tcl``, and its sign-off configuration
+``signoff/silvereye_hsr_compact.toml`` reads the released constraints and the
+derivative's locked limits, which add a die area of at most 20,000 um2.
+
+Core size
+~~~~~~~~~
+
+The die stays 3:2 with the released 1.08 um core margin, lies on the site (0.054 um)
+and row (0.27 um) grids, and must not exceed 20,000 um2. The tallest such die has 419
+rows: a core 113.13 um tall and a die 115.29 um tall, for a width of 172.94 um at 3:2.
+One more row makes the die 115.56 x 173.34 um, 20,031 um2. The width is then fixed by
+the mirror rule under Pins to 3,164 sites.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - die
+     - 173.016 x 115.29 um, 19,946.5 um2, aspect 1.5007
+   * - core
+     - 170.856 x 113.13 um (3,164 sites, 419 rows), 19,329.0 um2
+   * - cells after the scan swap, first netlist on the updated kit
+     - 6,880.4 um2
+   * - macros
+     - 4,622.0 um2
+   * - taps (the floorplan script's estimate)
+     - 108.8 um2
+   * - start utilization
+     - 60.1%
+
+The cells take more area than the released netlist's 6,655 um2, because the updated
+kit bans the small inverters and the three-input AOI and OAI cells. The start is
+therefore about 60%, against the released levels' 52%, and that is the derivative's
+own start target (DR-22), held by the target script to within one point; the released
+levels keep 52%. The area recovery is the reason for the step. Taps, the clock tree
+and repair add about three points, and the placed design ends near 64%.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+The released rules do not fit this core (DR-19). Four depth macros and their channels
+span 4 x (8.36 + 6.43) = 59.1 um, more than the western third of 57.0 um, and with the
+released shares the tag column would stand 9 um from the depth rows and the north
+table 12 um from the FIFO column, where short row segments lose their taps. A column
+of four tag macros also fits the 113.13 um core only flush (112.0 um), which cuts
+the rows between the west and middle regions (DR-20). The arrangement therefore
+follows the data flow anew:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Place
+     - Orientation
+     - Pin face
+   * - 8 depth
+     - two rows of four flush with the north and south core edges, the first macro
+       flush with the west edge, a 6.43 um channel east of each
+     - MY north, R180 south
+     - east
+   * - 4 tag
+     - the fifth and sixth places of each depth row, a 6.43 um channel east of each;
+       the rows end 88.7 um from the west core edge
+     - MY north, R180 south
+     - east
+   * - 2 primitive tables
+     - flush with the north and south edges, 14 um west of the FIFO column, so 25.3 um
+       east of the rows' end
+     - R0 north, MX south
+     - west
+   * - 4 FIFO
+     - one column with its pin faces 20 um from the east core edge, gaps of 9.19 um
+     - MY
+     - east
+
+The reasons:
+
+- Tags. The tag writes come from the D3 and D4 registers of the slices, which sit in
+  the depth channels, so the tag macros take the next places in the same rows and
+  are written from the neighbouring channel. Their reads (128 tag bits and the valid
+  bits) leave east through their own channels into the band between the rows and the
+  column east of the rows, where the window and matcher sit.
+- Band between the rows. It is 57.1 um tall (55.0 um inside the halos), against 64.7
+  um released. It holds the input staging and the descriptor queue in the west, along
+  the 611 west pins, and the wave builder's front end further east.
+- Wave builder. The released split would put about 8,000 of its instances into a
+  middle region of about 70% density. Here it has the 25.3 um column between the rows
+  and the tables over the full height, the band between the rows, and the 29.1 um
+  between the tables, and the quad queues and wave assembly go on east towards the
+  FIFO column.
+- Tables and FIFO. The tables keep their pins to the west, facing the window. The gap
+  to the FIFO column is 14 um, the shortest row segment with taps of its own, and it
+  carries the wave words to the FIFO gaps. The output stage keeps its region of the
+  release, between the FIFO pin faces and the east pins.
+
+The macro script finds each group by name and computes every place from the core
+outline, the macro sizes and the channel rule. The floorplan check holds each group to
+its span of the core width, and the placement check keeps cells out of the halos.
+
+Pins
+~~~~
+
+The pins keep their released edges: rasterizer and descriptor west, shader east,
+AHB-Lite north, scan, ``clk`` and ``rst_n`` south. The top must be able to place the
+block at R0 and at MY with every signal pin on its routing tracks. MY maps x to W - x,
+which keeps a vertical layer's pins on tracks that lie at an offset o plus multiples of
+the pitch p only when W is 2o modulo p. For M5 (o = 12 nm, p = 48 nm) that is a die
+width of 24 nm modulo 48 nm, which 173.016 um meets with 3,164 sites; M7 (o = 16 nm,
+p = 64 nm) would need 32 nm modulo 64 nm at the same time, which no width within the
+ceiling meets with M5 (DR-23). The north and south pins therefore keep to M5 alone. The
+west and east pins use M4 and M6 as released, and a mirror about a vertical line does
+not move them off their tracks. The 611 west pins lie in the band between the depth
+rows, 55.0 um inside the halos, where they take about 31% of the M4 and M6 tracks
+(36.5 tracks a um). The floorplan script stops if the die width breaks the rule.
+
+Power grid
+~~~~~~~~~~
+
+The derivative draws about the same power as the released levels (167.9 mW for the ECO
+level in its sign-off run), in
+88% of their core area, so the cells' current per unit area rises by about 14%. The
+macros draw the same current through the same straps over them, and the released
+drop of 0.90% arose there. The cell rails' share of the drop scales with the current
+per unit area, so at the released strap pitches the derivative would end close to the
+block's 1% share. As in the grade, the derivative puts an M5 strap every 5.4 um under
+every M6 strap, which halves the distance from any rail to its feed up to M6 (2.7 um at
+most). That takes about 3% more of the M5 tracks.
+
+The M9 straps are the block's supply pins, and the top joins them from its own mesh of
+VDD and VSS every 10.8 um. The released straps stand 2.6 um apart in pairs, so a
+mirror puts every VDD strap where the top expects VSS (DR-21). The derivative's M9
+straps alternate VDD and VSS every 5.4 um, each net every 10.8 um, on positions
+symmetric about the die's vertical centre line: the first is 5.508 um from the west
+edge (W/2 less 15 steps), so at MY each strap lands on a position of its own net. The
+power grid script computes the offset from the die width, and the pin-access trial at
+MY compares every supply pin with the top's mesh.
+
+Hand-off
+~~~~~~~~
+
+The derivative's views come from ``make compact-views`` into its build folder's
+``views/``, as the released levels' do. The pin-access trial places its abstract at R0
+and at MY in a top with a buffer on every signal pin and a supply mesh every 10.8 um.
