@@ -54,5 +54,6 @@ simulate_four_state = $(call simulate,$(1),$(2))
 equivalence = tools/equivalence.sh $(1) $(DESIGN) $(2) $(SYNTH_DIR)/stages "$(EQUIVALENCE_LIBERTY)" $(RTL)
 
 # Worst paths of a routed database for a release record, for one corner
-worst_paths = PATHS_DB=$(1) PATHS_SPEF=$(2) PATHS_CORNER=$(3) PATHS_REPORT=$(4) $(LAYOUT_TOOL) -exit -no_splash checks/worst_paths.tcl \
+worst_paths = PATHS_DB=$(1) PATHS_SPEF=$(2) PATHS_CORNER=$(3) PATHS_REPORT=$(4) PATHS_TIMER_HOOK=tools/worst_paths_timer.tcl \
+	$(LAYOUT_TOOL) -exit -no_splash checks/worst_paths.tcl \
 	> $(4:.txt=.log) 2>&1 || { tail -20 $(4:.txt=.log); exit 1; }
