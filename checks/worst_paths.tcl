@@ -7,8 +7,16 @@ set corner_names [list $corner]
 set ::clock_tree_built 1
 read_db $::env(PATHS_DB)
 read_timing_views
-read_constraints func
+
+# The layout tool's own settings that make its timer read as the sign-off's
+source $::env(PATHS_TIMER_HOOK)
+
+# The port budgets take their reference register, the one nearest the mean clock arrival, from the
+# arrivals at the moment the constraints are read. The SPEF is therefore read first, as the sign-off
+# does. Read after the constraints, it left a register picked on bare wires, and the input ports'
+# hold at FF read 3.2 ps low on the grade.
 read_spef $::env(PATHS_SPEF)
+read_constraints func
 
 proc list_paths {out title paths} {
   puts $out $title
@@ -21,15 +29,33 @@ proc list_paths {out title paths} {
 
 set out [open $::env(PATHS_REPORT) w]
 puts $out "corner $corner, database $::env(PATHS_DB), parasitics $::env(PATHS_SPEF)"
+
+# PORT BUDGET REFERENCES
+# Dozens of registers lie within a few fs of the mean, with early arrivals up to 2 ps apart, and the
+# sign-off's timer can pick another one of them, so the register that this session counts from is named
+foreach clock {clk hclk} {
+  set reference [lindex [at_mean_arrival $clock] 3]
+  if {$reference eq ""} { error "no reference register for $clock" }
+  puts $out [format "port budgets on %s count from %s (early %.1f ps, late %.1f ps)" $clock [get_full_name $reference] \
+    [get_property $reference arrival_min_rise] [get_property $reference arrival_max_rise]]
+}
+
+# PATH LISTS
 if {$corner eq "ss"} {
+  set side max
   list_paths $out "worst setup, five in each path group, one path an endpoint" \
     [find_timing_paths -path_delay max -group_path_count 5 -endpoint_path_count 1 -sort_by_slack]
-  set registers [all_registers -clock clk -edge_triggered]
   list_paths $out "worst setup from a clk register to a clk register, one path an endpoint" \
     [find_timing_paths -from [all_registers -clock clk -clock_pins] -to [all_registers -clock clk -data_pins] \
       -path_delay max -group_path_count 5 -endpoint_path_count 1 -sort_by_slack]
 } else {
+  set side min
   list_paths $out "worst hold, five in each path group, one path an endpoint" \
     [find_timing_paths -path_delay min -group_path_count 5 -endpoint_path_count 1 -sort_by_slack]
 }
 close $out
+
+# WORST PATH OF EACH GROUP
+# In the sign-off's own report format, so that the two can be read side by side
+report_checks -path_delay $side -format full_clock_expanded -fields {slew cap fanout} -digits 3 \
+  > [file rootname $::env(PATHS_REPORT)].rpt
