@@ -537,22 +537,25 @@ case-model: $(VIEWS)/$(DESIGN)_ss.lib $(CHECKS)/model/block_ss.rpt
 	grep -q '^FAIL  ss: rast_\*, desc_\* inputs: clk setup: desc_valid rise' $(CHECKS)/cases/model_edited_arc.txt
 
 # PIN ACCESS
-# The ECO level's abstract is placed in a top with one buffer on each signal pin, and the router
+# The level's abstract is placed in a top with one buffer on each signal pin, and the router
 # connects them. The report runs even when the router stops, because a pin with no access point ends
 # the run before any layout is written. The block's origin is a multiple of 0.576 um at R0 so that
 # its tracks continue the top's.
+PIN_ACCESS_VIEWS := $(VIEWS)
+PIN_ACCESS_PLATFORM := $(PLATFORM_DIR)
 PIN_ACCESS := $(CHECKS)/pin_access
-PIN_ACCESS_LEF := $(ECO)/views/$(DESIGN).lef
+PIN_ACCESS_LEF := $(PIN_ACCESS_VIEWS)/$(DESIGN).lef
 
 pin_access_trial = rm -rf $(PIN_ACCESS)/$(1) && mkdir -p $(PIN_ACCESS)/$(1) \
-	&& python3 tests/pin_access/make_top.py --lef $(PIN_ACCESS_LEF) --netlist $(ECO)/views/$(DESIGN).v \
+	&& python3 tests/pin_access/make_top.py --lef $(PIN_ACCESS_LEF) --netlist $(PIN_ACCESS_VIEWS)/$(DESIGN).v \
 	--orientation $(1) --origin $(2) $(3) --output $(PIN_ACCESS)/$(1) \
-	&& { $(call pin_access,$(PIN_ACCESS_LEF),$(1),$(2),$(3),$(PIN_ACCESS)/$(1)); routed=$$?; \
-	python3 tests/pin_access/pin_report.py --lef $(PIN_ACCESS_LEF) --def $(PIN_ACCESS)/$(1)/pinaccess_top.def \
-	--drc $(PIN_ACCESS)/$(1)/drc.rpt --log $(PIN_ACCESS)/$(1)/route.log > $(PIN_ACCESS)/$(1)/pin_report.txt; \
+	&& { PLATFORM_DIR=$(PIN_ACCESS_PLATFORM) $(call pin_access,$(PIN_ACCESS_LEF),$(1),$(2),$(3),$(PIN_ACCESS)/$(1)); routed=$$?; \
+	python3 tests/pin_access/pin_report.py $(4) --lef $(PIN_ACCESS_LEF) --placed $(PIN_ACCESS)/$(1)/placed.def \
+	--def $(PIN_ACCESS)/$(1)/pinaccess_top.def --drc $(PIN_ACCESS)/$(1)/drc.rpt --log $(PIN_ACCESS)/$(1)/route.log \
+	> $(PIN_ACCESS)/$(1)/pin_report.txt; \
 	reported=$$?; cat $(PIN_ACCESS)/$(1)/pin_report.txt; [ $$routed -eq 0 ] && [ $$reported -eq 0 ]; }
 
-.PHONY: pin-access pin-access-mx case-pin-access
+.PHONY: pin-access pin-access-mx pin-access-my case-pin-access case-pin-access-my
 
 pin-access: $(PIN_ACCESS_LEF)
 	$(call pin_access_trial,R0,25.344,25.344)
@@ -562,15 +565,32 @@ pin-access: $(PIN_ACCESS_LEF)
 pin-access-mx: $(PIN_ACCESS_LEF)
 	$(call pin_access_trial,MX,25.344,25.014)
 
+# MY keeps the R0 origin. The top's M9 mesh is the one that takes the block's VDD straps at R0 there
+# (VDD every 10.8 um, VSS 5.4 um from it), so the trial fails a block whose straps do not mirror.
+pin-access-my: $(PIN_ACCESS_LEF)
+	$(call pin_access_trial,MY,25.344,25.344,--supply-mesh)
+
+# The ECO level's trials are the same targets on its views, written into its own checks folder
+ECO_PIN_ACCESS_TARGETS := eco-pin-access eco-pin-access-mx eco-pin-access-my
+.PHONY: $(ECO_PIN_ACCESS_TARGETS)
+$(ECO_PIN_ACCESS_TARGETS):
+	$(MAKE) --no-print-directory PIN_ACCESS_VIEWS=$(ECO)/views PIN_ACCESS_PLATFORM=$(ECO_PLATFORM) \
+		PIN_ACCESS=$(ECO)/checks/pin_access $(@:eco-%=%)
+
 # A copy of the R0 layout with the wiring of desc_valid taken out must fail as unrouted
 case-pin-access:
 	@mkdir -p $(CHECKS)/cases
 	awk '/^    - /{skip = ($$2 == "n_desc_valid")} skip && /^ +(\+ ROUTED|NEW) /{if (/;$$/) print "      ;"; next} {print}' \
 		$(PIN_ACCESS)/R0/pinaccess_top.def > $(CHECKS)/cases/pin_access_unrouted.def
-	$(call expect_failure,python3 tests/pin_access/pin_report.py --lef $(PIN_ACCESS_LEF) --def $(CHECKS)/cases/pin_access_unrouted.def \
-		--drc $(PIN_ACCESS)/R0/drc.rpt --log $(PIN_ACCESS)/R0/route.log > $(CHECKS)/cases/pin_access_unrouted.txt; \
-		status=$$?; cat $(CHECKS)/cases/pin_access_unrouted.txt; exit $$status)
+	$(call expect_failure,python3 tests/pin_access/pin_report.py --lef $(PIN_ACCESS_LEF) --placed $(PIN_ACCESS)/R0/placed.def \
+		--def $(CHECKS)/cases/pin_access_unrouted.def --drc $(PIN_ACCESS)/R0/drc.rpt --log $(PIN_ACCESS)/R0/route.log \
+		> $(CHECKS)/cases/pin_access_unrouted.txt; status=$$?; cat $(CHECKS)/cases/pin_access_unrouted.txt; exit $$status)
 	grep -q '^FAIL  routed .*, 1 unrouted' $(CHECKS)/cases/pin_access_unrouted.txt
+
+# The ECO level's straps put VSS 2.6 um from VDD, so its MY trial must fail the supply check
+case-pin-access-my:
+	$(call expect_failure,$(MAKE) --no-print-directory eco-pin-access-my)
+	grep -q '^FAIL  supply' $(ECO)/checks/pin_access/MY/pin_report.txt
 
 # LEVEL CHECK
 # A level has no banned cell in its netlist. One that keeps the released floorplan has the outline,

@@ -13,7 +13,10 @@ file mkdir $views_dir
 set abstract_edge_band 2.0          ;# um
 if {$view eq "abstract"} {
   read_db $final_dir/final.odb
-  write_abstract_lef -edge_detail $abstract_edge_band $views_dir/$design.lef
+
+  # The band's shapes are written without growth. Grown, they merged into obstructions wider than
+  # the pins, and the router then held the top's wires at wide-metal spacing from every pin.
+  write_abstract_lef -bloat_factor 0 -edge_detail $abstract_edge_band $views_dir/$design.lef
 
   foreach suffix {gds v spef odb def} {
     file copy -force $final_dir/final.$suffix $views_dir/$design.$suffix

@@ -138,3 +138,205 @@ Not covered
   edges puts more pressure on the pins.
 - MX stops at pin access, so it has no routed result, and R180 and MY were not placed.
 - The merged check covered the edge strips only, and its scripts are not committed.
+
+Hand-off abstract without growth
+--------------------------------
+
+``flow/views.tcl`` now writes the abstract of every level with ``-bloat_factor 0`` and
+the same 2 um edge band. Each wire and via of the block inside the band reaches the top
+as its own shape, and the rest of M1 to M8 stays closed. The pins, the M9 straps and the
+block layouts are unchanged.
+
+The new abstracts were written by the layout tool running ``flow/views.tcl`` with
+``VIEW=abstract`` on each level's ``final/final.odb``, with the level's platform and
+settings, into scratch folders. ``make views`` was not used, because under the new
+stage signatures it would have rebuilt the levels from synthesis. The trials then ran
+``make_top.py``, ``route_top.tcl`` and ``pin_report.py`` of this change directly, as
+the make targets run them. The runs marked "released" read the abstracts in
+``build/<level>/views/`` with the same scripts, and they repeat the counts of the first
+table for the frozen and ECO levels.
+
+R0 on the three levels
+~~~~~~~~~~~~~~~~~~~~~~
+
+The top is the one described at the head of this note, with the block's origin at
+25.344 um in x and y.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Abstract
+     - Router violations
+     - Pins without access
+     - Unrouted nets
+     - Overflow
+     - Pins off the top's tracks
+     - Deepest wire inside the block
+   * - frozen
+     - released
+     - 15 at 14 pins
+     - 0
+     - 0
+     - 0
+     - none
+     - 72 nm (M4, M5)
+   * - frozen
+     - without growth
+     - 0
+     - 0
+     - 0
+     - 0
+     - none
+     - 237 nm (M4)
+   * - ECO
+     - released
+     - 16 at 15 pins
+     - 0
+     - 0
+     - 0
+     - none
+     - 58 nm (M6)
+   * - ECO
+     - without growth
+     - 0
+     - 0
+     - 0
+     - 0
+     - none
+     - 201 nm (M4)
+   * - 1.1 GHz grade
+     - released
+     - 15 at 12 pins
+     - 0
+     - 0
+     - 0
+     - none
+     - 73 nm (M4)
+   * - 1.1 GHz grade
+     - without growth
+     - 0
+     - 0
+     - 0
+     - 0
+     - none
+     - 172 nm (M6)
+
+The released grade abstract showed the same kind of flags as the others (12 spacing
+and 2 end-of-line flags at its pins, and the M7 short between
+``desc_data[23]`` and ``desc_data[39]``). With the new abstracts the router closed in
+under a second of detailed routing, against 150 to 172 s in 33 to 37 rounds before,
+and only one to five pins per level were reached with a via. The ECO level's report:
+
+.. code-block:: text
+
+   PASS  routed        904 nets, 0 unrouted
+   PASS  violations    0 router violations at 0 pins
+   PASS  overflow      0 in the global route
+   PASS  access        0 pins named with no access point
+   PASS  tracks        0 pins off the top's tracks
+   NOTE  supply        17 of 34 M9 supply straps off the top's mesh, 17 VSS
+
+The wires now use the gaps between the block's own shapes in the band, up to 237 nm
+inside the edge. The merged check of the earlier abstract without growth found 5 new
+markers between a top wire and a real block shape (see above), and that check was not
+repeated for these tops. The new abstracts are therefore clean for the router, but not
+yet shown clean on the merged real layout.
+
+MY and the supply mesh
+~~~~~~~~~~~~~~~~~~~~~~
+
+The compact derivative must be placed at R0 and at MY, with its die width chosen so
+that the mirrored north and south pins stay on the M5 tracks and its M9 straps land on
+the top's mesh (Silvereye-HSR plan, Compact derivative, under Pins and Power grid). The
+trial now places the block at MY as well (block x becomes W - x, with W the block's
+width, and the DEF placement point is the lower left of the placed box). The report
+also checks every M9 strap of the abstract's supply pins against the top's own mesh:
+
+- VDD straps lie every 10.8 um, and VSS straps 5.4 um from them.
+- The mesh is fixed in top coordinates by the block at R0 on the trial's origin, where
+  the westmost VDD strap sets the VDD positions. For the origin 25.344 um these are
+  2.024 um plus multiples of 10.8 um, and VSS lies at 7.424 um plus multiples of 10.8 um.
+- MY uses the same origin. A strap passes when its centre lies exactly on a position
+  of its own net (USE POWER on VDD, USE GROUND on VSS).
+
+The supply check counts in ``make pin-access-my`` only. The other trials list it as a
+note, since the released levels put VSS 2.6 um from VDD and so miss the mesh at R0 too.
+The report also lists every signal pin whose centre is off the top's tracks for its
+edge (M5 north and south pins on 12 nm plus multiples of 48 nm), and fails on any.
+
+We ran the MY trial on the ECO level's new abstract (``make eco-pin-access-my`` runs
+the same). It fails, as it must:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ECO level at MY, origin 25.344 25.344
+   * - supply
+     - all 34 straps off the mesh (VDD 4.142 um, VSS 1.342 um)
+   * - tracks
+     - 107 pins off, 66 on M5 (6 nm) and 41 on M7 (14 nm)
+   * - pins without access
+     - 0
+   * - unrouted nets
+     - 0
+   * - overflow
+     - 0
+   * - router violations
+     - 316 at 100 pins
+
+.. code-block:: text
+
+   FAIL  tracks        107 pins off the top's tracks, 66 on M5 (6 nm), 41 on M7 (14 nm)
+   FAIL  supply        34 of 34 M9 supply straps off the top's mesh, 17 VDD, 17 VSS
+   3 passed, 2 failed
+
+The router reached every pin at MY. All 107 north and south pins were entered with a
+via from the next layer rather than along their tracks, and every net was routed. The
+316 violations lie at 100 of those pins and at no east or west pin. They are 248
+end-of-line keep-out flags on M4 to M7, 31 shorts on M4 and M6, and 37 spacing flags
+of other kinds. The east and west pins on M4 and M6 keep their y at MY, so they stay
+on track.
+
+This run is also the supply check's bad input (``make case-pin-access-my``). To see
+the check pass, a copy of the ECO abstract with its VSS straps moved 2.8 um west was
+reported against the R0 placement, and all 34 straps were on the mesh. That copy was
+made by hand and is not in the repository.
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Abstract and folder
+   * - ``make pin-access``, ``make pin-access-mx``, ``make pin-access-my``
+     - the level that ``LEVEL`` selects (the frozen level when it is empty), in its
+       checks folder (``build/checks/pin_access/`` for the frozen level)
+   * - ``make grade-pin-access`` and the like
+     - the 1.1 GHz grade, in ``build/silvereye_hsr_1100/checks/pin_access/``
+   * - ``make eco-pin-access``, ``make eco-pin-access-mx``, ``make eco-pin-access-my``
+     - the ECO level, in ``build/silvereye_hsr_eco/checks/pin_access/``
+   * - ``make compact-pin-access``, ``make compact-pin-access-my``
+     - the compact derivative, in its build folder's ``checks/pin_access/``
+   * - ``make case-pin-access``
+     - the unrouted-net case on the selected level's R0 trial
+   * - ``make case-pin-access-my``
+     - the ECO level's MY trial, which must fail the supply check
+
+The targets were only expanded with ``make -n``. Run now, ``make pin-access`` would
+rebuild the frozen level from synthesis, and ``make eco-pin-access`` would run the ECO
+stage and the ECO views again. ``make signoff`` calls ``pin-access``, which now runs on
+the frozen level rather than the ECO level.
+
+Not covered by these runs
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The merged-layout DRC of the new R0 tops.
+- MX on the new abstracts, and MY on the frozen and grade levels.
+- The hand-off views other than the abstract were not rewritten, and ``build/`` still
+  holds the released abstracts until the levels' views are rebuilt.
+- A real top mesh. The supply check compares strap centres only, and nothing joins
+  the straps.

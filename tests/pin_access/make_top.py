@@ -17,7 +17,7 @@ class BadInput(Exception):
 
 
 def read_abstract(path):
-    macro, size, pins = None, None, {}
+    macro, size, pins, supplies = None, None, {}, {}
     name, use, shapes, layer, in_obstruction = None, None, [], None, False
     for number, line in enumerate(open(path), 1):
         words = line.replace(";", " ").split()
@@ -45,16 +45,18 @@ def read_abstract(path):
         elif keyword == "POLYGON" and name and not in_obstruction:
             raise BadInput(f"{path}:{number}: polygon on pin {name}")
         elif keyword == "END" and name and len(words) > 1 and words[1] == name:
-            if use not in ("POWER", "GROUND"):
-                if not shapes:
-                    raise BadInput(f"{path}: pin {name} has no shape")
+            if not shapes:
+                raise BadInput(f"{path}: pin {name} has no shape")
+            if use in ("POWER", "GROUND"):
+                supplies[name] = (use, shapes)
+            else:
                 pins[name] = shapes[0]
             name = None
     if not macro or not size:
         raise BadInput(f"{path}: no macro with a size")
     if not pins:
         raise BadInput(f"{path}: no signal pins")
-    return macro, size, pins
+    return macro, size, pins, supplies
 
 
 def read_ports(path, module):
@@ -124,22 +126,29 @@ def write_netlist(path, macro, ports):
 
 def write_ring(path, size, pins, orientation, origin_x, origin_y):
     block_width, block_height = size
+    flipped = {"MX": {"north": "south", "south": "north"}, "MY": {"west": "east", "east": "west"}}.get(orientation, {})
     by_edge = defaultdict(list)
     for pin, (layer, (x0, y0, x1, y1)) in pins.items():
         x, y = (x0 + x1) / 2, (y0 + y1) / 2
-        if orientation == "MX":
-            y = block_height - y
-        x, y = origin_x + x, origin_y + y
         if x0 <= EDGE_TOLERANCE:
-            by_edge["west"].append((y, pin))
+            edge = "west"
         elif x1 >= block_width - EDGE_TOLERANCE:
-            by_edge["east"].append((y, pin))
+            edge = "east"
         elif y0 <= EDGE_TOLERANCE:
-            by_edge["north" if orientation == "MX" else "south"].append((x, pin))
+            edge = "south"
         elif y1 >= block_height - EDGE_TOLERANCE:
-            by_edge["south" if orientation == "MX" else "north"].append((x, pin))
+            edge = "north"
         else:
             raise BadInput(f"pin {pin} is not on the block edge")
+
+        # The placement point is the lower left of the placed box, so a mirror maps within the box
+        if orientation == "MX":
+            y = block_height - y
+        elif orientation == "MY":
+            x = block_width - x
+        x, y = origin_x + x, origin_y + y
+        edge = flipped.get(edge, edge)
+        by_edge[edge].append((y if edge in ("west", "east") else x, pin))
 
     # Buffers are staggered over four depths so that neighbours do not overlap before legalization
     lines = []
@@ -162,14 +171,14 @@ def main():
     parser = argparse.ArgumentParser(description="Writes a top with one buffer on each signal pin of a block abstract")
     parser.add_argument("--lef", required=True, help="the block's abstract")
     parser.add_argument("--netlist", required=True, help="the block's netlist, for its port list")
-    parser.add_argument("--orientation", required=True, choices=("R0", "MX"))
+    parser.add_argument("--orientation", required=True, choices=("R0", "MX", "MY"))
     parser.add_argument("--origin", required=True, nargs=2, type=float, metavar=("X", "Y"),
                         help="lower left corner of the placed block in um")
     parser.add_argument("--output", required=True, help="folder for the netlist and the ring")
     arguments = parser.parse_args()
 
     try:
-        macro, size, pins = read_abstract(arguments.lef)
+        macro, size, pins, _ = read_abstract(arguments.lef)
         ports = read_ports(arguments.netlist, macro)
         bits = {bit for port, direction, width in ports for bit in bits_of(port, width)}
         mismatch = sorted(bits ^ set(pins))

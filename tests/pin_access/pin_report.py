@@ -9,6 +9,8 @@ from make_top import BLOCK_INSTANCE, BadInput, read_abstract
 
 HALF_WIDTH_NM = {"M1": 9, "M2": 9, "M3": 9, "M4": 12, "M5": 12, "M6": 16, "M7": 16, "M8": 20, "M9": 20}  # kit wire widths, halved
 ORIENTATIONS = {"N": "R0", "FS": "MX", "FN": "MY", "S": "R180"}
+MESH_PITCH_NM = 10800               # the top's M9 VDD straps
+MESH_GROUND_SHIFT_NM = 5400         # VSS straps, from VDD
 
 
 class Unreadable(Exception):
@@ -23,6 +25,15 @@ def read_log(path):
     if not text.strip():
         raise Unreadable(f"{path}: empty")
     return {name.rsplit("/", 1)[-1] for name in re.findall(r"No access point for (\S+) \(", text)}
+
+
+def read_overflow(path):
+    text = open(path).read()
+    report = text.split("Final congestion report", 1)
+    total = re.search(r"^Total\s.*/\s*(\d+)\s*$", report[-1], re.M) if len(report) == 2 else None
+    if not total:
+        raise Unreadable(f"{path}: no final congestion report from the global router")
+    return int(total.group(1))
 
 
 # ROUTER VIOLATIONS
@@ -100,12 +111,7 @@ def read_route(text, path):
     return shapes
 
 
-def read_def(path, macro):
-    text = open(path).read()
-    units = re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)
-    if not units:
-        raise Unreadable(f"{path}: no units")
-
+def block_placement(text, path, macro):
     placement = None
     for record in section(text, "COMPONENTS", path).split(";"):
         words = record.split()
@@ -118,6 +124,20 @@ def read_def(path, macro):
         raise Unreadable(f"{path}: no {BLOCK_INSTANCE}")
     if placement[2] not in ORIENTATIONS:
         raise Unreadable(f"{path}: {BLOCK_INSTANCE} turned to {placement[2]}")
+    return placement
+
+
+def read_units(text, path):
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)
+    if not units:
+        raise Unreadable(f"{path}: no units")
+    return int(units.group(1))
+
+
+def read_def(path, macro):
+    text = open(path).read()
+    units = read_units(text, path)
+    placement = block_placement(text, path, macro)
 
     nets = {}
     for record in section(text, "NETS", path).split(";"):
@@ -131,22 +151,112 @@ def read_def(path, macro):
                           "shapes": read_route(record, path) if "+ ROUTED" in record else []}
     if not nets:
         raise Unreadable(f"{path}: no nets")
-    return int(units.group(1)), placement, nets
+    return units, placement, nets
+
+
+# PLACED TOP
+# Tracks are kept per layer and direction as (start, count, step), since M2 has several sets
+def read_placed(path, macro):
+    text = open(path).read()
+    units = read_units(text, path)
+    placement = block_placement(text, path, macro)
+    tracks = defaultdict(list)
+    for direction, start, count, step, layers in re.findall(
+            r"^TRACKS ([XY]) (-?\d+) DO (\d+) STEP (\d+) LAYER ([^;]+);", text, re.M):
+        for layer in layers.split():
+            tracks[(layer, direction)].append((int(start), int(count), int(step)))
+    if not tracks:
+        raise Unreadable(f"{path}: no tracks")
+    return units, placement, tracks
 
 
 # BLOCK PINS IN THE TOP
+def place_rect(rect, size, placement, units):
+    origin_x, origin_y, orientation = placement
+    width, height = (round(value * units) for value in size)
+    x0, y0, x1, y1 = (round(value * units) for value in rect)
+    if orientation in ("FS", "S"):
+        y0, y1 = height - y1, height - y0
+    if orientation in ("FN", "S"):
+        x0, x1 = width - x1, width - x0
+    return x0 + origin_x, y0 + origin_y, x1 + origin_x, y1 + origin_y
+
+
 def placed_pins(pins, size, placement, units):
     origin_x, origin_y, orientation = placement
     width, height = (round(value * units) for value in size)
-    placed = {}
-    for pin, (layer, rect) in pins.items():
-        x0, y0, x1, y1 = (round(value * units) for value in rect)
-        if orientation in ("FS", "S"):
-            y0, y1 = height - y1, height - y0
-        if orientation in ("FN", "S"):
-            x0, x1 = width - x1, width - x0
-        placed[pin] = (layer, (x0 + origin_x, y0 + origin_y, x1 + origin_x, y1 + origin_y))
+    placed = {pin: (layer, place_rect(rect, size, placement, units)) for pin, (layer, rect) in pins.items()}
     return placed, (origin_x, origin_y, origin_x + width, origin_y + height)
+
+
+# TRACKS
+# A pin on the west or east edge is reached along a horizontal track, one on the north or south edge
+# along a vertical one. Centres are taken twice so that a half unit stays an integer.
+def edge_of(rect, box):
+    if rect[0] <= box[0]:
+        return "west"
+    if rect[2] >= box[2]:
+        return "east"
+    if rect[1] <= box[1]:
+        return "south"
+    if rect[3] >= box[3]:
+        return "north"
+    return None
+
+
+def track_offset(centre_twice, track_sets):
+    best = None
+    for start, count, step in track_sets:
+        index = min(max(round((centre_twice / 2 - start) / step), 0), count - 1)
+        distance = abs(centre_twice - 2 * (start + index * step)) / 2
+        best = distance if best is None else min(best, distance)
+    return best
+
+
+def off_track_pins(placed, box, tracks):
+    offsets = {}
+    for pin, (layer, rect) in placed.items():
+        edge = edge_of(rect, box)
+        if edge is None:
+            raise Unreadable(f"pin {pin} is not on the placed block's edge")
+        direction, centre_twice = ("Y", rect[1] + rect[3]) if edge in ("west", "east") else ("X", rect[0] + rect[2])
+        if not tracks.get((layer, direction)):
+            raise Unreadable(f"no {direction} tracks on {layer} for pin {pin}")
+        offsets[pin] = (layer, edge, track_offset(centre_twice, tracks[(layer, direction)]))
+    return offsets
+
+
+# SUPPLY MESH
+# The top's mesh is fixed by the block at R0 on the same placement point: the westmost M9 VDD strap
+# of the abstract sets the VDD positions, and every strap must then be centred on its own net's.
+def supply_straps(supplies, size, placement, units):
+    straps = []
+    for name, (use, shapes) in sorted(supplies.items()):
+        for layer, rect in shapes:
+            if layer != "M9":
+                continue
+            if rect[3] - rect[1] <= rect[2] - rect[0]:
+                raise Unreadable(f"supply pin {name} has an M9 shape that is not a vertical strap")
+            x0, y0, x1, y1 = place_rect(rect, size, placement, units)
+            straps.append((name, use, x0 + x1))
+    if not any(use == "POWER" for name, use, centre in straps):
+        raise Unreadable("no M9 strap on a POWER pin")
+    if not any(use == "GROUND" for name, use, centre in straps):
+        raise Unreadable("no M9 strap on a GROUND pin")
+    return straps
+
+
+def mesh_offsets(supplies, size, placement, units):
+    pitch_twice = 2 * round(MESH_PITCH_NM * units / 1000)
+    shift_twice = 2 * round(MESH_GROUND_SHIFT_NM * units / 1000)
+    reference = supply_straps(supplies, size, (placement[0], placement[1], "N"), units)
+    power_twice = min(centre for name, use, centre in reference if use == "POWER") % pitch_twice
+    offsets = []
+    for name, use, centre in supply_straps(supplies, size, placement, units):
+        position = power_twice if use == "POWER" else (power_twice + shift_twice) % pitch_twice
+        remainder = (centre - position) % pitch_twice
+        offsets.append((name, use, centre / 2, min(remainder, pitch_twice - remainder) / 2))
+    return power_twice / 2, offsets
 
 
 def depth(rect, box):
@@ -190,10 +300,12 @@ def listing(names, limit=12):
 def main():
     parser = argparse.ArgumentParser(description="Reports how a top reaches the pins of a block abstract")
     parser.add_argument("--lef", required=True, help="the block's abstract")
+    parser.add_argument("--placed", required=True, help="the placed top, before routing")
     parser.add_argument("--def", dest="layout", required=True, help="the routed top")
     parser.add_argument("--drc", required=True, help="the router's violation report")
     parser.add_argument("--log", required=True, help="the router's log")
     parser.add_argument("--strict", action="store_true", help="fail on router violations as well")
+    parser.add_argument("--supply-mesh", action="store_true", help="fail on M9 supply straps off the top's mesh")
     arguments = parser.parse_args()
 
     results = []
@@ -214,19 +326,70 @@ def main():
         return None
 
     abstract = attempt(read_abstract, arguments.lef)
+    placed_top = attempt(read_placed, arguments.placed, abstract[0]) if abstract else None
     no_access = attempt(read_log, arguments.log)
+    overflow = attempt(read_overflow, arguments.log)
     violations = attempt(read_drc, arguments.drc)
     layout = attempt(read_def, arguments.layout, abstract[0]) if abstract else None
     print()
 
+    off_track, supply_problem, supply_offsets = None, None, None
+    if placed_top:
+        units, placement, tracks = placed_top
+        macro, size, pins, supplies = abstract
+        placed, box = placed_pins(pins, size, placement, units)
+        print(f"{macro} placed {ORIENTATIONS[placement[2]]} at {placement[0] / units:.3f} {placement[1] / units:.3f} "
+              f"in {arguments.placed}")
+        print()
+
+        print("PINS ON THE TOP'S TRACKS")
+        try:
+            offsets = off_track_pins(placed, box, tracks)
+        except Unreadable as problem:
+            verdict("unreadable", True, problem)
+            offsets = None
+        if offsets is not None:
+            groups = defaultdict(list)
+            for pin, (layer, edge, offset) in offsets.items():
+                groups[(layer, edge)].append((offset, pin))
+            print(f"{'layer':5}  {'edge':5}  {'pins':>4}  {'off':>4}  offsets (nm)")
+            for (layer, edge), entries in sorted(groups.items()):
+                missed = sorted({offset * 1000 / units for offset, pin in entries if offset})
+                print(f"{layer:5}  {edge:5}  {len(entries):4}  {sum(1 for offset, pin in entries if offset):4}  "
+                      f"{' '.join(f'{value:g}' for value in missed) if missed else '-'}")
+            off_track = {}
+            for pin, (layer, edge, offset) in offsets.items():
+                if offset:
+                    count, seen = off_track.get(layer, (0, set()))
+                    off_track[layer] = (count + 1, seen | {offset * 1000 / units})
+        print()
+
+        print("SUPPLY MESH")
+        try:
+            power_position, supply_offsets = mesh_offsets(supplies, size, placement, units)
+        except Unreadable as problem:
+            supply_problem = problem
+            print(problem)
+        if supply_offsets is not None:
+            pitch = MESH_PITCH_NM / 1000
+            ground_position = (power_position / units + MESH_GROUND_SHIFT_NM / 1000) % pitch
+            print(f"top's mesh: POWER at {power_position / units:.3f} + k * {pitch:g} um, "
+                  f"GROUND at {ground_position:.3f} + k * {pitch:g} um")
+            print(f"{'pin':8}  {'use':6}  {'straps':>6}  {'off':>4}  offsets (um)")
+            for name in sorted({entry[0] for entry in supply_offsets}):
+                entries = [entry for entry in supply_offsets if entry[0] == name]
+                missed = sorted({offset / units for pin, use, centre, offset in entries if offset})
+                print(f"{name:8}  {entries[0][1]:6}  {len(entries):6}  {sum(1 for entry in entries if entry[3]):4}  "
+                      f"{' '.join(f'{value:.3f}' for value in missed) if missed else '-'}")
+        print()
+
     if layout:
         units, placement, nets = layout
-        macro, size, pins = abstract
+        macro, size, pins, supplies = abstract
         placed, box = placed_pins(pins, size, placement, units)
         net_of = {net["pin"]: name for name, net in nets.items() if net["pin"]}
         unrouted = sorted(name for name, net in nets.items() if net["connections"] > 1 and not net["shapes"])
-        print(f"{macro} placed {ORIENTATIONS[placement[2]]} at {placement[0] / units:.3f} {placement[1] / units:.3f} "
-              f"in {arguments.layout}")
+        print(f"routed top {arguments.layout}")
         print(f"nets      {len(nets)}")
         print(f"unrouted  {len(unrouted)}" + (f"  {listing(unrouted)}" if unrouted else ""))
         print()
@@ -280,9 +443,26 @@ def main():
             verdict("violations", violations, f"{len(violations)} router violations at {len(violation_pins)} pins",
                     counts=arguments.strict)
 
+    if overflow is not None:
+        verdict("overflow", overflow, f"{overflow} in the global route")
+
     if no_access is not None:
         verdict("access", no_access, f"{len(no_access)} pins named with no access point"
                 + (f": {listing(no_access)}" if no_access else ""))
+
+    if off_track is not None:
+        verdict("tracks", off_track, f"{sum(count for count, seen in off_track.values())} pins off the top's tracks"
+                + "".join(f", {count} on {layer} ({' '.join(f'{value:g}' for value in sorted(seen))} nm)"
+                          for layer, (count, seen) in sorted(off_track.items())))
+
+    if supply_problem is not None:
+        verdict("supply", True, supply_problem, counts=arguments.supply_mesh)
+    elif supply_offsets is not None:
+        missed = [entry for entry in supply_offsets if entry[3]]
+        verdict("supply", missed, f"{len(missed)} of {len(supply_offsets)} M9 supply straps off the top's mesh"
+                + "".join(f", {sum(1 for entry in missed if entry[0] == name)} {name}"
+                          for name in sorted({entry[0] for entry in missed})),
+                counts=arguments.supply_mesh)
 
     failed = results.count(False)
     print(f"{len(results) - failed} passed, {failed} failed")

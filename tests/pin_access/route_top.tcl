@@ -30,9 +30,19 @@ place_inst -name u_block -location [list $::env(PIN_ORIGIN_X) $::env(PIN_ORIGIN_
   -orientation $::env(PIN_ORIENTATION) -status FIRM
 set block_box [[$block findInst u_block] getBBox]
 puts "block $::env(PIN_ORIENTATION) at [$block_box xMin] [$block_box yMin]"
+
+# The ring is laid out for a block whose placed box starts at the origin, in every orientation
+set origin [list [expr {round($::env(PIN_ORIGIN_X) * $dbu)}] [expr {round($::env(PIN_ORIGIN_Y) * $dbu)}]]
+if {[list [$block_box xMin] [$block_box yMin]] ne $origin} {
+  error "block box starts at [$block_box xMin] [$block_box yMin], not at the origin $origin"
+}
+
 source $pin_dir/ring.tcl
 detailed_placement
 check_placement -verbose
+
+# The placement is kept apart, as the router stops without a layout when a pin has no access
+write_def $pin_dir/placed.def
 
 # ROUTING
 set_routing_layers -signal M2-M7 -clock M4-M7
