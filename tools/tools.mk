@@ -53,6 +53,9 @@ simulate_four_state = $(call simulate,$(1),$(2))
 # gatesyn writes the RTL as the reference, and eqcheck proves the netlist against it
 equivalence = tools/equivalence.sh $(1) $(DESIGN) $(2) $(SYNTH_DIR)/stages "$(EQUIVALENCE_LIBERTY)" $(RTL)
 
+# gatesyn writes rtl/ and a level's patched copy as references, and eqcheck pairs their registers by name
+patch_equivalence = tools/patch_equivalence.sh $(1) $(DESIGN) "$(EQUIVALENCE_LIBERTY)" "$(RTL_SOURCES)" $(2)
+
 # Worst paths of a routed database for a release record, for one corner
 worst_paths = PATHS_DB=$(1) PATHS_SPEF=$(2) PATHS_CORNER=$(3) PATHS_REPORT=$(4) PATHS_TIMER_HOOK=tools/worst_paths_timer.tcl \
 	$(LAYOUT_TOOL) -exit -no_splash checks/worst_paths.tcl \
