@@ -615,7 +615,8 @@ PATCH_PROOF := $(CHECKS)/patch_equivalence
 $(PATCH_PROOF)/verdict.txt: $(RTL_SOURCES) $(RTL) tools/patch_equivalence.sh tools/tools.mk
 	@mkdir -p $(@D)
 	$(call patch_equivalence,$(PATCH_PROOF)/run,$(RTL)) > $@.run; echo $$? > $@.status; cat $@.run
-	@status=$$(cat $@.status); if [ $$status -ne 0 ]; then echo "FAIL  patch equivalence of $(LEVEL_PATCH), status $$status"; exit 1; fi
+	@status=$$(cat $@.status); if [ $$status -ne 0 ] || [ ! -s $@.run ]; then \
+		echo "FAIL  patch equivalence of $(LEVEL_PATCH), status $$status"; exit 1; fi
 	mv $@.run $@
 
 patch-equivalence: $(PATCH_PROOF)/verdict.txt

@@ -142,3 +142,10 @@ build = "awk -f tests/cases/model_edited_arc.awk build/silvereye_hsr_1100/views/
 command = "make grade-model-check"
 says = "FAIL  ss: rast_*, desc_* inputs: clk setup: desc_valid rise"
 needs = ["build/silvereye_hsr/*.odb", "build/silvereye_hsr/2_4_pins.def", "build/silvereye_hsr/synth/synth.v", "build/silvereye_hsr_1100/*.odb", "build/silvereye_hsr_1100/synth/synth.v", "build/silvereye_hsr_1100/final/*", "build/silvereye_hsr_1100/views/*", "build/silvereye_hsr_1100/views_sdc/*/*"]
+
+# The patch proof reads the grade's RTL copy and no stage, so this trial needs nothing built
+[[fault]]
+name = "grade_patch_credit_send_dropped"
+build = "cp tests/cases/patch_credit_send_dropped.patch grade/silvereye_hsr_1100.patch"
+command = "make grade-patch-equivalence"
+says = "FAIL  patch equivalence of grade/silvereye_hsr_1100.patch, status 1"
