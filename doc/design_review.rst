@@ -214,3 +214,166 @@ are now written down.
        access starts.
      - RTL assertions, and bench run ``test=fabric_reset`` (reset swept over every
        cycle of a write, every RW register read back)
+
+Compact derivative
+------------------
+
+The plan's derivative section was read against the requirements before the derivative's
+floorplan was written. Its findings are entered here with the run or check that covers
+each on the derivative (``silvereye_hsr_compact``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - Finding
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-19
+     - serious
+     - On a 170.9 um core the released macro rules need 59.2 um for the two depth rows
+       against a western third of 57.0 um, and put the north table 11.9 um from the
+       FIFO column, under the 14 um rule.
+     - The derivative's own arrangement: the tag macros continue the depth rows, and
+       the tables stand 14 um west of the FIFO column, 25.3 um east of the rows.
+     - floorplan check and placement check of the derivative (``make
+       compact-check-floorplan``), and its whole sign-off run
+   * - DR-20
+     - serious
+     - At the released split of the wave builder the middle region reaches about 70%
+       density, and a flush tag column cuts every row between the west and middle.
+     - No tag column: the wave builder takes the column between the rows and the
+       tables, the band between the rows and the gap between the tables.
+     - global-route congestion of the derivative's first placement (compact-1)
+   * - DR-21
+     - serious
+     - The released M9 supply straps put VSS 2.6 um from VDD at a 10.8 um pitch, so
+       at MY every VDD strap lands where the top expects VSS.
+     - VDD and VSS alternate every 5.4 um, symmetric about the die's centre line.
+     - pin-access trial at MY with the supply pins held to the top's mesh (``make
+       compact-pin-access-my``); the released straps fail it
+   * - DR-22
+     - serious
+     - The updated kit's cells put the derivative's start near 60%, which the
+       released 52% target would fail.
+     - The derivative's own start target (60%, from its first netlist), held by the
+       target script; the released levels keep 52%.
+     - target script on the derivative (``make compact-targets``), and its case on a
+       start layout with the released core
+   * - DR-23
+     - minor
+     - 173.2 x 115.5 um is over the ceiling and off the grids, and puts mirrored M5
+       pins 8 nm off track; north and south pins on M7 cannot meet the width rule.
+     - 173.016 x 115.29 um, 24 nm modulo 48 nm wide, north and south pins on M5; the
+       floorplan script stops on a width that breaks the rule.
+     - pin-access trial at MY (signal pins held to the top's tracks)
+
+Reading of the derivative's floorplan section
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Once written, the specification's derivative section was given, with the requirements
+and nothing else, to a reader who had not written it, to break. The findings and what
+was done:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 50
+
+   * - Finding
+     - Severity
+     - Finding as raised
+     - What was done
+   * - C-1
+     - serious
+     - The requirements set a 52% start; the derivative starts at 60.1%, and no die
+       within the 20,000 um2 ceiling gives this netlist 52% (its core would be 22,329
+       um2).
+     - Stands as the derivative's one departure from the requirements, set by the
+       plan's derivative section for the area recovery. The section says so, and the
+       release notes list it.
+   * - C-2
+     - serious
+     - Slices sit in 6.43 um channels, whose rows are shorter than the 14 um that the
+       section names as the shortest segment with taps of its own.
+     - The channels are the released levels' own, whose short rows take taps from the
+       tap insertion's halo rule; the 14 um rule is kept between macro groups. The
+       sign-off's placement check holds every cell within reach of a tap.
+   * - C-3
+     - serious
+     - The IR estimate used the whole core where the macros keep their area (the cells'
+       current per unit area rises about 18%, not 14%), and ended with no figure.
+     - Base corrected in the section; the drop is measured by the sign-off on the
+       derivative's layouts with the released M5 straps and with the denser ones.
+   * - C-4
+     - serious
+     - "An M5 strap under every M6 strap" cannot be built, M5 running north and south,
+       and the pitch per net was not given.
+     - The section now says a pair of M5 straps, VDD and VSS, every 5.4 um in place of
+       10.8 um.
+   * - C-5
+     - serious
+     - The mesh's phase at the top is not stated, and a trial that takes the mesh from
+       the block's own straps passes at R0 by construction.
+     - The integration notes give the straps' positions and nets. The trial takes the
+       mesh from the block at R0 and keeps the same origin at MY, so only the MY run
+       judges, and the released straps fail it.
+   * - C-6
+     - minor
+     - The mirror rule holds only if the top puts the block's origin on the same track
+       residue at R0 and MY; M7 cannot be mirror-safe at any width.
+     - The integration notes state the origin rule (a multiple of 0.432 um in x).
+   * - C-7
+     - minor
+     - A 420-row die also fits the ceiling at 0.19% off 3:2, and the die area was
+       given as 19,946.5 um2.
+     - The section states the 0.1% aspect used and the area as 19,947.0 um2.
+   * - C-8
+     - minor
+     - 59.16 um rounds to 59.2, and the span counts the fourth channel.
+     - Corrected; the fourth channel holds the fourth slice.
+   * - C-9
+     - minor
+     - Macro sizes and the FIFO gaps were not given.
+     - Sizes and the five equal gaps are in the section.
+   * - C-10
+     - minor
+     - Flush rows may leave macro pins off the M4 tracks.
+     - The macro script snaps each macro so that its M4 pins lie on tracks, as for the
+       released levels.
+   * - C-11
+     - minor
+     - Which tag macros form a buffer is not said, and tag writes may cross the band.
+     - Timed on the routed derivative: the sign-off's setup at SS covers the D3 and D4
+       to tag-write paths.
+   * - C-12
+     - minor
+     - The bypass and input fan-out spread over rows 88.7 um long, and the clock plan
+       is not given.
+     - The clock tree and its port-register bound are the released levels'; the
+       derivative's sign-off run reports setup, hold and port skew.
+   * - C-13
+     - minor
+     - North and south pin spans are not given, and M5 pins over macros cannot drop to
+       cells there.
+     - The pin script's windows are the released ones; the routed derivative and the
+       pin-access trials show whether every pin is reached.
+   * - C-14
+     - minor
+     - The taps were counted twice in the growth to about 64%.
+     - The section gives the measured end, 64.4% on the first routed layout.
+   * - C-15
+     - minor
+     - The new regions have no density figures.
+     - The congestion map of the first placement stands in for them (compact-1).
+   * - C-16
+     - note
+     - One west pin more than the ports listed in the requirements.
+     - The block has 611 west ports (counted in the pin stage of the derivative), as
+       the released levels have.
+   * - C-17
+     - note
+     - Terms from other sections are used undefined, and M5 and M6 carry straps.
+     - They are defined in the plan's earlier sections; the power grid section gives
+       the straps on M5 to M7.

@@ -31,7 +31,7 @@ the frozen views serve only for comparison.
      - merge into the top's GDS, DRC and LVS
    * - LEF
      - outline, pins, M1 to M8 blocked over the block, with the shapes of a 2 um
-       band along the edges grown until they merge, VDD and VSS as the M9 straps
+       band along the edges kept one by one, VDD and VSS as the M9 straps
      - placement and routing
    * - Liberty, one for each of SS, TT and FF
      - timing model of the ports with the clock insertion delay, and the power
@@ -365,3 +365,40 @@ What stays and what changes for the top:
 - The grade is built on the updated kit from synthesis on: no banned cell, and the
   raised wire capacitance in its SPEF and models.
 - The hand-off SDC names the grade's own reference registers for the port budgets.
+
+The compact derivative
+----------------------
+
+A pipe of the next GPU top takes the level ``silvereye_hsr_compact``, in a die 12% smaller
+than the released levels'. ``make compact-views`` writes its hand-off set into
+``build/silvereye_hsr_compact/views/``, with the same files and names as the other
+levels. Function, ports, clocks, port budgets and modes are those of the released
+levels, and like the grade it is built on the updated kit from synthesis on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - die
+     - 173.016 x 115.29 um (19,947.0 um2), core 1.08 um inside it on every side
+   * - orientations
+     - R0 and MY
+   * - west and east pins
+     - ``rast_*``, ``desc_*`` west and ``wave_*`` east, on M4 and M6
+   * - north and south pins
+     - ``ahb_*``, ``hclk``, ``hresetn`` north and ``scan_*``, ``clk``, ``rst_n`` south,
+       on M5 only
+   * - supply pins
+     - M9 straps 1.6 um wide, alternating every 5.4 um from VSS at 5.508 um (VSS at
+       5.508 + 10.8k um, VDD at 10.908 + 10.8k um, from the block's west edge)
+
+The exact pin positions are in the LEF. At R0 the block's origin goes on a multiple of
+0.576 um in both axes, as for the released levels. At MY the west pins face east and
+the east pins west; the origin's y follows the same rule, and its x (the west edge of the
+placed block) must be a multiple of 0.048 um, which keeps every north and south pin on
+the top's M5 tracks, since the die width is 24 nm modulo 48 nm. In both orientations
+the top's M9 mesh must put VSS at 5.508 um and VDD at 10.908 um (modulo 10.8 um) east of
+the placed block's west edge: the straps are symmetric about the die's centre line, so
+the same rule holds at MY. The block is never placed at MX or R180, since no origin keeps
+both its M4 and its M6 pins on the top's tracks there.

@@ -1224,9 +1224,10 @@ Core size
 
 The die stays 3:2 with the released 1.08 um core margin, lies on the site (0.054 um)
 and row (0.27 um) grids, and must not exceed 20,000 um2. The tallest such die has 419
-rows: a core 113.13 um tall and a die 115.29 um tall, for a width of 172.94 um at 3:2.
-One more row makes the die 115.56 x 173.34 um, 20,031 um2. The width is then fixed by
-the mirror rule under Pins to 3,164 sites.
+rows that keeps the aspect within 0.1% of 3:2: a core 113.13 um tall and a die 115.29
+um tall, for a width of 172.94 um. One more row makes the die 115.56 x 173.34 um at 3:2,
+20,031 um2; at the same width it would be 0.19% off 3:2. The width is then fixed by the
+mirror rule under Pins to 3,164 sites.
 
 .. list-table::
    :header-rows: 1
@@ -1234,7 +1235,7 @@ the mirror rule under Pins to 3,164 sites.
    * - Item
      - Value
    * - die
-     - 173.016 x 115.29 um, 19,946.5 um2, aspect 1.5007
+     - 173.016 x 115.29 um, 19,947.0 um2, aspect 1.5007
    * - core
      - 170.856 x 113.13 um (3,164 sites, 419 rows), 19,329.0 um2
    * - cells after the scan swap, first netlist on the updated kit
@@ -1250,14 +1251,18 @@ The cells take more area than the released netlist's 6,655 um2, because the upda
 kit bans the small inverters and the three-input AOI and OAI cells. The start is
 therefore about 60%, against the released levels' 52%, and that is the derivative's
 own start target (DR-22), held by the target script to within one point; the released
-levels keep 52%. The area recovery is the reason for the step. Taps, the clock tree
-and repair add about three points, and the placed design ends near 64%.
+levels keep 52%. The area recovery is the reason for the step. It departs from the
+requirements' 52% start, which no die within the 20,000 um2 ceiling can give this
+netlist: at 52% the core alone would be 22,329 um2. The clock tree and repair add
+about four points, and the first routed layout ended at 64.4% (compact-1 in the run
+records).
 
 Macro placement
 ~~~~~~~~~~~~~~~
 
 The released rules do not fit this core (DR-19). Four depth macros and their channels
-span 4 x (8.36 + 6.43) = 59.1 um, more than the western third of 57.0 um, and with the
+span 4 x (8.36 + 6.43) = 59.2 um, the fourth channel holding the fourth slice, more
+than the western third of 57.0 um, and with the
 released shares the tag column would stand 9 um from the depth rows and the north
 table 12 um from the FIFO column, where short row segments lose their taps. A column
 of four tag macros also fits the 113.13 um core only flush (112.0 um), which cuts
@@ -1311,8 +1316,12 @@ The reasons:
   carries the wave words to the FIFO gaps. The output stage keeps its region of the
   release, between the FIFO pin faces and the east pins.
 
-The macro script finds each group by name and computes every place from the core
-outline, the macro sizes and the channel rule. The floorplan check holds each group to
+The macros are the released ones: a depth or tag macro is 8.36 x 28.0 um, a primitive
+table 16.72 x 42.0 um and a FIFO macro 6.08 x 16.8 um, and the FIFO column's five gaps
+(above, between and below) are equal. The macro script finds each group by name and
+computes every place from the core outline, the macro sizes and the channel rule. It
+snaps each macro's x to the site grid and its y so that the M4 pins lie on M4 tracks,
+as for the released levels. The floorplan check holds each group to
 its span of the core width, and the placement check keeps cells out of the halos.
 
 Pins
@@ -1336,20 +1345,23 @@ Power grid
 
 The derivative draws about the same power as the released levels (167.9 mW for the ECO
 level in its sign-off run), in
-88% of their core area, so the cells' current per unit area rises by about 14%. The
-macros draw the same current through the same straps over them, and the released
-drop of 0.90% arose there. The cell rails' share of the drop scales with the current
-per unit area, so at the released strap pitches the derivative would end close to the
-block's 1% share. As in the grade, the derivative puts an M5 strap every 5.4 um under
-every M6 strap, which halves the distance from any rail to its feed up to M6 (2.7 um at
+88% of their core area. The area left to the cells shrinks by 15% (the macros keep
+theirs), so the cells' current per unit of that area rises by about 18%. The macros draw
+the same current through straps of the same kind over them. The cell rails' share of
+the drop scales with the current per unit area, so at the released strap pitches the
+derivative was expected to end close to the block's 1% share. As in the grade, the
+derivative puts a pair of M5 straps (VDD and VSS, 0.12 um wide) every 5.4 um in place of
+every 10.8 um, which halves the distance from any rail to its feed up to M6 (2.7 um at
 most). That takes about 3% more of the M5 tracks.
 
 The M9 straps are the block's supply pins, and the top joins them from its own mesh of
 VDD and VSS every 10.8 um. The released straps stand 2.6 um apart in pairs, so a
 mirror puts every VDD strap where the top expects VSS (DR-21). The derivative's M9
 straps alternate VDD and VSS every 5.4 um, each net every 10.8 um, on positions
-symmetric about the die's vertical centre line: the first is 5.508 um from the west
-edge (W/2 less 15 steps), so at MY each strap lands on a position of its own net. The
+symmetric about the die's vertical centre line. The straps are 1.6 um wide, the first
+(VSS) stands 5.508 um from the west edge (W/2 less 15 steps), a VDD strap stands on the
+centre line, and there are 16 VSS and 15 VDD straps. At MY each strap lands on a
+position of its own net. The
 power grid script computes the offset from the die width, and the pin-access trial at
 MY compares every supply pin with the top's mesh.
 
