@@ -245,19 +245,22 @@ early: $(BUILD)/3_3_place.odb
 	signoff run signoff/$(LEVEL_NAME).toml --early $(BUILD)/3_3_place.def --out build/signoff/$(LEVEL_NAME).early
 
 # SIGN-OFF
-# Whole runs of the frozen level, the kit-update ECO and the 1.1 GHz grade, one after the other, on the
-# built hand-off views. The project's own checks run first, whatever their verdict, so that the runs'
-# fault trials find their reports, and the target fails if any of them fails. make release adds the
-# release bars and the slow fault trials.
-signoff: final eco views eco-views grade-final grade-views
-	$(MAKE) own-checks eco-check model-check eco-model-check pin-access; echo $$? > $(BUILD)/own_checks.status
-	$(MAKE) grade-level-checks; echo $$? > build/$(GRADE_NAME)/own_checks.status
-	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS); echo $$? > $(BUILD)/signoff.status
-	signoff run signoff/$(DESIGN)_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)_eco; echo $$? > $(ECO)/signoff.status
-	signoff run signoff/$(GRADE_NAME).toml $(SIGNOFF_FLAGS) --out build/signoff/$(GRADE_NAME); \
-		echo $$? > build/$(GRADE_NAME)/signoff.status
-	@exit $$(( $$(cat $(BUILD)/own_checks.status) + $$(cat build/$(GRADE_NAME)/own_checks.status) \
-		+ $$(cat $(BUILD)/signoff.status) + $$(cat $(ECO)/signoff.status) + $$(cat build/$(GRADE_NAME)/signoff.status) ))
+# Whole runs of the frozen level, the kit-update ECO, the 1.1 GHz grade and the compact derivative, one
+# after the other, on the built hand-off views. The project's own checks run first, whatever their
+# verdict, so that the runs' fault trials find their reports, and the target fails if any of them
+# fails. make release adds the release bars and the slow fault trials.
+SIGNOFF_LEVELS := $(DESIGN) $(DESIGN)_eco $(DESIGN)_1100 $(DESIGN)_compact
+signoff: final eco views eco-views grade-final grade-views compact-final compact-views
+	$(MAKE) -k own-checks eco-check model-check eco-model-check pin-access eco-pin-access; echo $$? > $(BUILD)/own_checks.status
+	$(MAKE) -k grade-level-checks grade-pin-access; echo $$? > build/$(DESIGN)_1100/own_checks.status
+	$(MAKE) -k compact-level-checks compact-pin-access compact-pin-access-my; echo $$? > build/$(DESIGN)_compact/own_checks.status
+	for level in $(SIGNOFF_LEVELS); do \
+		signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) --out build/signoff/$$level; echo $$? > build/$$level/signoff.status; \
+	done
+	@status=0; for level in $(SIGNOFF_LEVELS); do for file in own_checks signoff; do \
+		[ -f build/$$level/$$file.status ] || continue; \
+		value=$$(cat build/$$level/$$file.status); [ "$$value" = 0 ] || { echo "$$level: $$file status $$value"; status=1; }; \
+	done; done; exit $$status
 
 .PHONY: release
 release:
