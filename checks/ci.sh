@@ -29,9 +29,36 @@ signoff run signoff/silvereye_hsr.toml --only lock,design,bench,coverage,mutants
   --out build/signoff/ci-function > "$LOGS/function.log" 2>&1 &
 function_pid=$!
 
+# A lane of steps runs in the background and leaves each step's exit status beside its log
+lane_step() {
+  local name=$1
+  shift
+  "$@" > "$LOGS/$name.log" 2>&1
+  echo $? > "$LOGS/$name.status"
+}
+
+# COMPACT DERIVATIVE
+# Its own synthesis and placed flow, then its early run, beside the other levels: it reads nothing of them
+{
+  lane_step compact make compact-ci-flow
+  lane_step compact_early signoff run signoff/silvereye_hsr_compact.toml --early build/silvereye_hsr_compact/3_3_place.def \
+    --out build/signoff/ci-compact-early
+} &
+compact_pid=$!
+
 # FLOW
 make ci-flow > "$LOGS/flow.log" 2>&1
 record flow $?
+
+# 1.1 GHZ SPEED GRADE
+# The grade copies the frozen level's pins, which ci-flow has just placed; it is made as its own level
+# so that it never touches the frozen level's stages while they run here
+{
+  lane_step grade make --no-print-directory LEVEL=1100 ci-flow
+  lane_step grade_early signoff run signoff/silvereye_hsr_1100.toml --early build/silvereye_hsr_1100/3_3_place.def \
+    --out build/signoff/ci-grade-early
+} &
+grade_pid=$!
 
 make equivalence > "$LOGS/equivalence.log" 2>&1
 record equivalence $?
@@ -52,14 +79,10 @@ signoff run signoff/silvereye_hsr_eco.toml --early build/silvereye_hsr_eco/final
   --out build/signoff/ci-eco-early > "$LOGS/eco_early.log" 2>&1
 record eco_early $?
 
-# 1.1 GHZ SPEED GRADE
-# The grade's own synthesis and placed flow, then its early run on the placed layout
-make grade-ci-flow > "$LOGS/grade.log" 2>&1
-record grade $?
-
-signoff run signoff/silvereye_hsr_1100.toml --early build/silvereye_hsr_1100/3_3_place.def \
-  --out build/signoff/ci-grade-early > "$LOGS/grade_early.log" 2>&1
-record grade_early $?
+wait "$grade_pid" "$compact_pid"
+for name in grade grade_early compact compact_early; do
+  record "$name" "$(cat "$LOGS/$name.status" 2> /dev/null || echo 1)"
+done
 
 wait "$function_pid"
 record function $?
