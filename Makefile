@@ -425,11 +425,13 @@ doc-picture: $(BUILD)/routed_picture.sig
 		|| { tail -20 $(LOGS)/floorplan_picture.log; exit 1; }
 	IMAGE_WIDTH=900 $(call picture,$(FINAL)/final.def,runs/layout-routed.png,routed)
 
-# A level's routed picture goes into runs/ beside the frozen level's
+# A level's routed picture goes into runs/ beside the frozen level's, with its placement and the
+# placement's congestion map
 ifneq ($(LEVEL),)
 .PHONY: level-picture
-level-picture: $(BUILD)/routed_picture.sig
+level-picture: $(BUILD)/routed_picture.sig $(BUILD)/picture.sig
 	IMAGE_WIDTH=900 $(call picture,$(FINAL)/final.def,runs/layout-routed-$(LEVEL).png,routed)
+	IMAGE_WIDTH=900 $(call picture,$(BUILD)/3_3_place.def,runs/layout-placed-$(LEVEL).png,placed)
 endif
 
 # KIT-UPDATE ECO

@@ -10,18 +10,18 @@ foreach macro $macro_masters {
 read_def $::env(IMAGE_DEF)
 
 # Display controls need the GUI, which runs off screen here
-proc draw {placement congestion} {
+proc draw {placement congestion width} {
   gui::fit
   gui::set_display_controls "Nets/*" visible false
   gui::set_display_controls "Shape Types/Routing/*" visible false
   gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Misc/Instances/Pins" visible true
-  save_image -width 1600 $placement
+  save_image -width $width $placement
 
   set_routing_layers -signal $::signal_layers
   global_route -allow_congestion
   gui::set_display_controls "Heat Maps/Routing Congestion" visible true
-  save_image -width 1600 $congestion
+  save_image -width $width $congestion
 }
 
 # The routed picture shows the signal and clock wires over the cells, with fillers and taps left out
@@ -34,12 +34,12 @@ proc draw_routed {picture width} {
 }
 
 set picture [file normalize $::env(IMAGE_FILE)]
+set width 1600
+if {[info exists ::env(IMAGE_WIDTH)]} {
+  set width $::env(IMAGE_WIDTH)
+}
 if {[info exists ::env(IMAGE_KIND)] && $::env(IMAGE_KIND) eq "routed"} {
-  set width 1600
-  if {[info exists ::env(IMAGE_WIDTH)]} {
-    set width $::env(IMAGE_WIDTH)
-  }
   gui::show [list draw_routed $picture $width] false
 } else {
-  gui::show [list draw $picture [file rootname $picture]_congestion.png] false
+  gui::show [list draw $picture [file rootname $picture]_congestion.png $width] false
 }
