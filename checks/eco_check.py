@@ -67,7 +67,7 @@ def differences(start, final, what):
 
 def main():
     parser = argparse.ArgumentParser(description="Holds the ECO layout to the kit update's ban and to the frozen outline, macros and pins")
-    parser.add_argument("--start-def", required=True, help="the frozen design's final layout")
+    parser.add_argument("--start-def", required=True, help="the layout that the level must keep: the frozen final layout, or the level's own floorplan")
     parser.add_argument("--def", dest="layout", required=True, help="the ECO's final layout")
     parser.add_argument("--netlist", required=True, help="the ECO's final netlist")
     parser.add_argument("--banned", required=True, help="banned cells, one a line")
@@ -98,10 +98,10 @@ def main():
         verdict("outline", moved, f"die {final['die']}")
 
         moved = differences(start["macros"], final["macros"], "macro")
-        verdict("macros", moved, f"{len(final['macros'])} macros against {len(start['macros'])} in the frozen layout")
+        verdict("macros", moved, f"{len(final['macros'])} macros against {len(start['macros'])} in the start layout")
 
         moved = differences(start["pins"], final["pins"], "pin")
-        verdict("pins", moved, f"{len(final['pins'])} pins against {len(start['pins'])} in the frozen layout")
+        verdict("pins", moved, f"{len(final['pins'])} pins against {len(start['pins'])} in the start layout")
     except (OSError, Unreadable) as problem:
         results.append(False)
         print(f"FAIL  unreadable        {problem}")
