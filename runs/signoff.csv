@@ -31,6 +31,22 @@ silvereye_hsr_1100,setup_slack_ns,0.03756
 silvereye_hsr_1100,synth_cells,40740
 silvereye_hsr_1100,timed_endpoints,52954
 silvereye_hsr_1100,wire_length_um,325890
+silvereye_hsr_compact,bench_samples_per_cycle,16
+silvereye_hsr_compact,bench_small_tile_resolve_cycles,155
+silvereye_hsr_compact,bench_small_tile_scans,2
+silvereye_hsr_compact,cell_area_um2,7906.01
+silvereye_hsr_compact,core_area_um2,19328.9
+silvereye_hsr_compact,die_area_um2,19947
+silvereye_hsr_compact,excepted_endpoints,1292
+silvereye_hsr_compact,exceptions,7
+silvereye_hsr_compact,hold_slack_ns,0.009141
+silvereye_hsr_compact,max_delays_ns,11
+silvereye_hsr_compact,period_ns,1
+silvereye_hsr_compact,power_mw,168.427
+silvereye_hsr_compact,setup_slack_ns,0.055595
+silvereye_hsr_compact,synth_cells,41801
+silvereye_hsr_compact,timed_endpoints,52954
+silvereye_hsr_compact,wire_length_um,345832
 silvereye_hsr_eco,bench_samples_per_cycle,16
 silvereye_hsr_eco,bench_small_tile_resolve_cycles,155
 silvereye_hsr_eco,bench_small_tile_scans,2
