@@ -331,11 +331,52 @@ rebuild the frozen level from synthesis, and ``make eco-pin-access`` would run t
 stage and the ECO views again. ``make signoff`` calls ``pin-access``, which now runs on
 the frozen level rather than the ECO level.
 
+Compact derivative at R0 and MY
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make compact-pin-access`` and ``make compact-pin-access-my`` ran on the derivative's
+kept layout (compact-2 in the derivative's run record), on its no-growth abstract, at
+the origin 25.344 25.344 in both orientations:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - R0
+     - MY
+   * - routed nets
+     - 904, 0 unrouted
+     - 904, 0 unrouted
+   * - router violations
+     - 0
+     - 0
+   * - pins without access, overflow
+     - 0, 0
+     - 0, 0
+   * - signal pins off the top's tracks
+     - 0
+     - 0 (88 north and 19 south pins on M5)
+   * - M9 supply straps off the top's mesh
+     - 0 of 31
+     - 0 of 31 (15 VDD, 16 VSS), counted
+
+.. code-block:: text
+
+   SUPPLY MESH
+   top's mesh: POWER at 3.852 + k * 10.8 um, GROUND at 9.252 + k * 10.8 um
+   pin       use     straps   off  offsets (um)
+   VDD       POWER       15     0  -
+   VSS       GROUND      16     0  -
+
+At MY the west pins of the block face east and its east pins west. The deepest top
+wire inside the block's edge reached 183 nm on M4.
+
 Not covered by these runs
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The merged-layout DRC of the new R0 tops.
-- MX on the new abstracts, and MY on the frozen and grade levels.
+- MX on the new abstracts, and MY on the frozen and grade levels, which are placed R0
+  only.
 - The hand-off views other than the abstract were not rewritten, and ``build/`` still
   holds the released abstracts until the levels' views are rebuilt.
 - A real top mesh. The supply check compares strap centres only, and nothing joins

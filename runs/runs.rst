@@ -235,3 +235,27 @@ the cause and the fix for each run that decided something.
      - 50,733 / 50,129 ECO / 49,733 grade
      - 7,438 / 7,605 ECO / 7,622 grade
      - :doc:`release-1.1`
+   * - compact-1
+     - 8
+     - first routed layout of the compact derivative, released M5 straps; sign-off of
+       power and IR only
+     - +34.0
+     - 0
+     - +9.9
+     - 0 (3 tracks before the extra iterations)
+     - 0
+     - 52,316
+     - 7,824
+     - :doc:`compact`
+   * - compact-2
+     - 8
+     - the kept layout of the derivative (M5 pairs every 5.4 um); whole sign-off run,
+       ``--record``
+     - +55.6 (sign-off)
+     - 0
+     - +9.1 (sign-off)
+     - 0
+     - 0
+     - 53,024
+     - 7,906
+     - :doc:`compact`
