@@ -1352,7 +1352,10 @@ the drop scales with the current per unit area, so at the released strap pitches
 derivative was expected to end close to the block's 1% share. As in the grade, the
 derivative puts a pair of M5 straps (VDD and VSS, 0.12 um wide) every 5.4 um in place of
 every 10.8 um, which halves the distance from any rail to its feed up to M6 (2.7 um at
-most). That takes about 3% more of the M5 tracks.
+most). That takes about 3% more of the M5 tracks. The first layout, with the released
+M5 straps, dropped 1.23% on VDD at the clock buffer of the south-east tag macro, midway
+between two strap pairs (compact-1 in the run records); with the pairs every 5.4 um the
+drop is 0.86% (compact-2).
 
 The M9 straps are the block's supply pins, and the top joins them from its own mesh of
 VDD and VSS every 10.8 um. The released straps stand 2.6 um apart in pairs, so a
