@@ -25,6 +25,15 @@ merge_gds = python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLAT
 	-rd in_files="$(KIT_GDS)" -rd seal_file="" -rd out_file=$(2) -rd tech_file=$(2:.gds=.lyt) -rd layer_map="" \
 	-r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
 
+# DRC ACROSS THE BLOCK EDGE
+# KLayout runs the kit's deck on a routed pin-access top merged with the block's GDS, and on the block
+# alone, in strips across the block edge: routed DEF, abstract, block GDS, platform, output folder and
+# further options. The report goes beside the output folder, and the call is false on a failure.
+DRC_PYTHON := $(or $(PYTHON_EXE),python3)
+merged_drc = { $(DRC_PYTHON) tests/pin_access/merged_drc.py --klayout $(GDS_TOOL) --def $(1) --lef $(2) --block-gds $(3) \
+	--kit-lef $(KIT_LEFS) --kit-gds $(KIT_GDS) --tech $(4)/KLayout/asap7.lyt --deck $(4)/drc/asap7.lydrc --threads 4 \
+	--output $(5) $(6) > $(5).txt; checked=$$?; cat $(5).txt; [ $$checked -eq 0 ]; }
+
 # OWN CHECKS
 # Netlist of a layout database, taps and fill left out
 write_netlist = NETLIST_DB=$(1) NETLIST_FILE=$(2) $(LAYOUT_TOOL) -exit -no_splash tools/write_netlist.tcl \
