@@ -560,7 +560,7 @@ pin_access_trial = rm -rf $(PIN_ACCESS)/$(1) && mkdir -p $(PIN_ACCESS)/$(1) \
 	> $(PIN_ACCESS)/$(1)/pin_report.txt; \
 	reported=$$?; cat $(PIN_ACCESS)/$(1)/pin_report.txt; [ $$routed -eq 0 ] && [ $$reported -eq 0 ]; }
 
-.PHONY: pin-access pin-access-mx pin-access-my case-pin-access case-pin-access-my
+.PHONY: pin-access pin-access-mx pin-access-my pin-access-drc case-pin-access case-pin-access-my case-pin-access-drc
 
 pin-access: $(PIN_ACCESS_LEF)
 	$(call pin_access_trial,R0,25.344,25.344)
@@ -576,11 +576,22 @@ pin-access-my: $(PIN_ACCESS_LEF)
 	$(call pin_access_trial,MY,25.344,25.344,--supply-mesh)
 
 # The ECO level's trials are the same targets on its views, written into its own checks folder
-ECO_PIN_ACCESS_TARGETS := eco-pin-access eco-pin-access-mx eco-pin-access-my
+ECO_PIN_ACCESS_TARGETS := eco-pin-access eco-pin-access-mx eco-pin-access-my eco-pin-access-drc
 .PHONY: $(ECO_PIN_ACCESS_TARGETS)
 $(ECO_PIN_ACCESS_TARGETS):
 	$(MAKE) --no-print-directory PIN_ACCESS_VIEWS=$(ECO)/views PIN_ACCESS_PLATFORM=$(ECO_PLATFORM) \
 		PIN_ACCESS=$(ECO)/checks/pin_access $(@:eco-%=%)
+
+# The routed trials merged with the block's own GDS, checked by the kit's deck across the block edge
+# against the block alone. The target reads the trials as they stand and rebuilds nothing. It takes
+# R0, and MY where that trial has been routed.
+PIN_ACCESS_GDS := $(PIN_ACCESS_VIEWS)/$(DESIGN).gds
+PIN_ACCESS_DRC_ORIENTATIONS ?= R0 $(if $(wildcard $(PIN_ACCESS)/MY/pinaccess_top.def),MY)
+pin_access_drc = $(call merged_drc,$(PIN_ACCESS)/$(1)/pinaccess_top.def,$(PIN_ACCESS_LEF),$(PIN_ACCESS_GDS),$(PIN_ACCESS_PLATFORM),$(2))
+
+pin-access-drc:
+	failed=0; $(foreach orientation,$(PIN_ACCESS_DRC_ORIENTATIONS), \
+		$(call pin_access_drc,$(orientation),$(PIN_ACCESS)/$(orientation)/merged_drc) || failed=1;) exit $$failed
 
 # A copy of the R0 layout with the wiring of desc_valid taken out must fail as unrouted
 case-pin-access:
@@ -596,6 +607,14 @@ case-pin-access:
 case-pin-access-my:
 	$(call expect_failure,$(MAKE) --no-print-directory eco-pin-access-my)
 	grep -q '^FAIL  supply' $(ECO)/checks/pin_access/MY/pin_report.txt
+
+# A copy of the R0 layout with the wire of desc_valid moved 36 nm off its track must fail on spacing
+# to its own pin, which the top alone does not show. The west strip is enough.
+case-pin-access-drc:
+	@mkdir -p $(CHECKS)/cases
+	awk -f tests/cases/pin_access_shifted_wire.awk $(PIN_ACCESS)/R0/pinaccess_top.def > $(CHECKS)/cases/pin_access_shifted_wire.def
+	$(call expect_failure,$(call merged_drc,$(CHECKS)/cases/pin_access_shifted_wire.def,$(PIN_ACCESS_LEF),$(PIN_ACCESS_GDS),$(PIN_ACCESS_PLATFORM),$(CHECKS)/cases/pin_access_shifted_wire,--edges west))
+	grep -q '^M4\.S\.1 .* top+block .*(desc_valid)' $(CHECKS)/cases/pin_access_shifted_wire.txt
 
 # LEVEL CHECK
 # A level has no banned cell in its netlist. One that keeps the released floorplan has the outline,

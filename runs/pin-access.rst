@@ -241,7 +241,7 @@ The wires now use the gaps between the block's own shapes in the band, up to 237
 inside the edge. The merged check of the earlier abstract without growth found 5 new
 markers between a top wire and a real block shape (see above), and that check was not
 repeated for these tops. The new abstracts are therefore clean for the router, but not
-yet shown clean on the merged real layout.
+yet shown clean on the merged real layout. The merged-layout DRC below answers this.
 
 MY and the supply mesh
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -325,6 +325,14 @@ Targets
      - the unrouted-net case on the selected level's R0 trial
    * - ``make case-pin-access-my``
      - the ECO level's MY trial, which must fail the supply check
+   * - ``make pin-access-drc``, ``make eco-pin-access-drc``, ``make grade-pin-access-drc``,
+       ``make compact-pin-access-drc``
+     - the merged-layout DRC of the level's routed R0 trial, and of its MY trial where one
+       was routed, in ``merged_drc/`` of the orientation's folder with the report
+       ``merged_drc.txt`` beside it
+   * - ``make case-pin-access-drc``
+     - the selected level's R0 trial with the wire of ``desc_valid`` moved off its track,
+       which must fail at the block
 
 The targets were only expanded with ``make -n``. Run now, ``make pin-access`` would
 rebuild the frozen level from synthesis, and ``make eco-pin-access`` would run the ECO
@@ -371,10 +379,235 @@ the origin 25.344 25.344 in both orientations:
 At MY the west pins of the block face east and its east pins west. The deepest top
 wire inside the block's edge reached 183 nm on M4.
 
+Merged-layout DRC
+~~~~~~~~~~~~~~~~~
+
+``tests/pin_access/merged_drc.py`` checks a routed trial on the real layout. It reads the
+top's DEF with the kit's LEF and the level's abstract, gives the buffers the kit's cell
+layouts, and gives the block instance the whole of the block's own GDS at the placement
+and orientation that the router saw. The check stops unless the placed GDS fills exactly
+the box that the DEF gives the block, which holds MY to the trial's lower left corner.
+The kit's KLayout deck (``drc/asap7.lydrc`` of the level's platform) then runs on three
+layouts of the same top: the merged one, the block alone and the top alone.
+
+- Each block edge gets a strip 6 um wide centred on it. The deck runs in windows 0.5 um
+  around the top's own shapes in the strips, with 0.5 um more layout kept around them so
+  that no cut line falls inside a window. Outside the windows both layouts hold the block
+  alone. A marker counts when its centre lies in a window.
+- A marker of the merged layout is new when the block alone has no marker of the same
+  rule whose box lies within 5 nm on every side. A new marker that the top alone also
+  has is the top's own, and the others are made by a top shape and a block shape
+  together, listed as "at the block".
+- The deck reads drawing layers only, and the block's GDS holds its pins on datatype 251
+  alone. The pins are copied to the drawing layer in every layout, since the abstract
+  offers each pin as metal. Each level's GDS has one pin that its own wiring does not
+  fully cover (an M5 pin on the derivative, an M7 pin on the other levels).
+- The check fails on any new marker, and on any warning of the DEF reader, deck error,
+  missing report or run over 20 minutes.
+
+The deck runs as the kit ships it, but with one thread, and the three layouts run side
+by side. A KLayout run takes 7 s to start, and in a first version of the check the deck
+took 164 s on the whole 6 um strip of the derivative's west edge alone. With the windows
+a check takes 40 to 50 s.
+
+The five runs read the derivative's trials in its checks folder and the R0 trials made
+with the new abstracts of the other levels (see Hand-off abstract without growth), with
+each level's ``final/final.gds``. They were started with the script directly, with the
+options of ``merged_drc`` in ``tools/tools.mk``, into a scratch folder. ``make
+pin-access-drc`` on the frozen, ECO and grade levels would read their trials in
+``build/``, which were routed with the released abstracts or not at all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Derivative R0
+     - Derivative MY
+     - Frozen R0
+     - ECO R0
+     - 1.1 GHz grade R0
+   * - windows in the four strips
+     - 460 um2
+     - 460 um2
+     - 505 um2
+     - 505 um2
+     - 505 um2
+   * - deepest top metal inside the block edge, via pads included
+     - 209 nm
+     - 191 nm
+     - 245 nm
+     - 209 nm
+     - 179 nm
+   * - rules run, with a marker in the windows
+     - 258, 3
+     - 258, 3
+     - 258, 3
+     - 258, 3
+     - 258, 3
+   * - markers, merged
+     - 528
+     - 551
+     - 621
+     - 608
+     - 627
+   * - markers, block alone
+     - 294
+     - 294
+     - 352
+     - 331
+     - 363
+   * - markers, top alone
+     - 236
+     - 259
+     - 265
+     - 273
+     - 264
+   * - new M4.S.5, of them at the block
+     - 24, 2
+     - 44, 2
+     - 30, 4
+     - 26, 2
+     - 28, 0
+   * - new M5.S.5, of them at the block
+     - 2, 2
+     - 8, 0
+     - 8, 2
+     - 14, 8
+     - 6, 2
+   * - new V5.M6.AUX.2, of them at the block
+     - 208, 0
+     - 209, 0
+     - 231, 0
+     - 241, 0
+     - 232, 0
+   * - block markers gone in the merged layout
+     - 0
+     - 4
+     - 0
+     - 4
+     - 2
+   * - result, time
+     - FAIL, 45 s
+     - FAIL, 39 s
+     - FAIL, 49 s
+     - FAIL, 45 s
+     - FAIL, 49 s
+
+The derivative's R0 report:
+
+.. code-block:: text
+
+   MARKERS PER RULE IN THE WINDOWS
+   rule               merged    block      top    new  at block   gone
+   M4.S.5                 68       44       26     24         2      0
+   M5.S.5                 26       24        0      2         2      0
+   V5.M6.AUX.2           434      226      208    208         0      0
+   all                   528      294      236    234         4      0
+   258 rules run, 255 without a marker
+
+   NEW MARKERS
+   rule              edge      x (um)     y (um)  made by    top nets (pins)
+   M4.S.5            west      25.358     55.896  top+block  n_desc_data_47 (desc_data[47])
+   M4.S.5            west      25.358     55.920  top+block  n_desc_data_31 (desc_data[31]) n_desc_data_47 (desc_data[47])
+   M5.S.5            west      25.416     66.721  top+block  n_rast_depth_364 (rast_depth[364])
+   M5.S.5            west      25.440     66.721  top+block  n_rast_depth_364 (rast_depth[364])
+   M4.S.5            west      24.866     93.864  top        n_rast_depth_21 (rast_depth[21]) n_rast_depth_158 (rast_depth[158])
+   ...
+   FAIL  merged_drc    234 new markers, 4 at the block, in 4 strips, 258 rules, 528 merged, 294 block alone: 24 M4.S.5, 2 M5.S.5, 208 V5.M6.AUX.2
+
+Every level fails, mostly on markers of the top's own wiring:
+
+- **V5.M6.AUX.2 flags nearly every V5.** In the derivative's R0 windows the deck flags 263 of
+  the block's 265 V5 shapes and all 210 of the top's, so these markers say nothing
+  about the edge.
+- **M4.S.5 and M5.S.5 between two top wires.** The deck asks wires on adjacent tracks
+  that run side by side to do so for at least 44 nm. The top's wires break this outside
+  the block, at the west edge (the east edge at MY) and at the north edge, with no block
+  shape involved. The technology LEF has no such rule, so the router does not see it.
+  The earlier one-off check counted the same kind of marker with both abstracts.
+
+The markers at the block are M4.S.5 and M5.S.5 only, and each comes as two edges, one
+on each shape. They lie at 12 places, all on the west edge at R0 and the east edge at
+MY:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Rule
+     - Pins
+     - How the top reaches the pin
+   * - derivative R0
+     - M4.S.5, M5.S.5
+     - ``desc_data[47]``, ``rast_depth[364]``
+     - down a VIA45 from M5 inside the edge
+   * - derivative MY
+     - M4.S.5
+     - ``rast_depth[209]``
+     - on M4 beside the pin's track, then on M2 through the band and back along the pin
+   * - frozen R0
+     - M4.S.5
+     - ``rast_depth[477]``
+     - as ``rast_depth[209]`` at MY
+   * - frozen R0
+     - M4.S.5, M5.S.5
+     - ``rast_depth[69]``, ``rast_depth[85]``
+     - down a VIA45 from M5 inside the edge
+   * - ECO R0
+     - M4.S.5
+     - ``rast_depth[477]``
+     - as on the frozen level
+   * - ECO R0
+     - M5.S.5
+     - ``rast_depth[21]``, ``rast_depth[133]``
+     - down a VIA45 from M5 inside the edge
+   * - ECO R0
+     - M5.S.5, two places
+     - ``desc_data[60]``
+     - on M6 156 nm into the block, down to M4 and back along the pin
+   * - grade R0
+     - M5.S.5
+     - ``rast_depth[371]``
+     - as ``desc_data[60]`` on the ECO level
+
+At every place the top reaches the pin from inside the block's edge rather than along
+the pin's own track from outside. The top's metal inside the edge then runs beside a
+block shape on the adjacent track for less than 44 nm. The ``gone`` markers are block
+markers at pin ends that a top wire covers, and two of them reappear shifted at
+``rast_depth[209]``.
+
+Two changes would remove the markers at the block, and neither was tried. The top could
+keep its wiring out of the block's box except on the pin shapes, by a routing
+obstruction over the block on M2 to M7 with the pins left open. Or the abstract could
+close the band between the pins again while it leaves each pin open along its own track.
+The released abstract showed that a closed band brings the router's spacing flags back,
+so the opening around each pin would have to keep the technology LEF's 72 nm from a wide
+shape. The top's own M4.S.5 and M5.S.5 markers need a top routing rule that keeps line
+ends on adjacent tracks either level or 44 nm apart.
+
+The check's bad input is the derivative's R0 trial with the M4 wire of ``desc_valid``
+36 nm north of its track, 12 nm from its own pin (``make compact-case-pin-access-drc``,
+west strip only). The moved wire adds six markers at the block, on M4.S.1 (spacing to
+its own pin), M4.S.2 (next to ``rast_depth[358]``) and M4.S.5:
+
+.. code-block:: text
+
+   M4.S.1            west      25.356     67.704  top+block  n_desc_valid (desc_valid)
+   M4.S.1            west      25.356     67.716  top+block  n_desc_valid (desc_valid)
+   M4.S.2            west      25.368     67.734  top+block  n_desc_valid (desc_valid) n_rast_depth_358 (rast_depth[358])
+   M4.S.2            west      25.381     67.734  top+block  n_desc_valid (desc_valid) n_rast_depth_358 (rast_depth[358])
+   FAIL  merged_drc    235 new markers, 10 at the block, in 1 strip, 258 rules, 470 merged, 235 block alone: 2 M4.S.1, 2 M4.S.2, 22 M4.S.5, 2 M5.S.5, 207 V5.M6.AUX.2
+   case-pin-access-drc: the check failed on its bad input, as it must
+
 Not covered by these runs
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- The merged-layout DRC of the new R0 tops.
+- The merged-layout DRC compares markers in the windows only, so a block marker
+  elsewhere in the strips is neither counted nor compared. The deck's own gaps (shorts,
+  wide-metal spacing, end-of-line and corner rules) stand.
+- ``make pin-access-drc`` and ``make compact-pin-access-drc`` were only expanded with
+  ``make -n``. The merged-layout DRC was not run on MY of the frozen, ECO and grade
+  levels, which have no routed MY trial.
 - MX on the new abstracts, and MY on the frozen and grade levels, which are placed R0
   only.
 - The hand-off views other than the abstract were not rewritten, and ``build/`` still
