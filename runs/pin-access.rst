@@ -585,6 +585,13 @@ so the opening around each pin would have to keep the technology LEF's 72 nm fro
 shape. The top's own M4.S.5 and M5.S.5 markers need a top routing rule that keeps line
 ends on adjacent tracks either level or 44 nm apart.
 
+All three rules with new markers are among the 14 that the sign-off's own DRC run of
+the block lists as broken by stock blocks too and does not judge. Its marker file for
+the derivative (``build/signoff/silvereye_hsr_compact/drc/violations.txt`` of the run
+compact-2) holds 992 M4.S.5, 124 M5.S.5 and 10,130 V5.M6.AUX.2 markers of the block
+alone. The check keeps failing on them all the same: it stays in as a listed miss of the
+release, and is not part of ``make signoff``.
+
 The check's bad input is the derivative's R0 trial with the M4 wire of ``desc_valid``
 36 nm north of its track, 12 nm from its own pin (``make compact-case-pin-access-drc``,
 west strip only). The moved wire adds six markers at the block, on M4.S.1 (spacing to
@@ -606,7 +613,7 @@ Not covered by these runs
   elsewhere in the strips is neither counted nor compared. The deck's own gaps (shorts,
   wide-metal spacing, end-of-line and corner rules) stand.
 - ``make pin-access-drc`` and ``make compact-pin-access-drc`` were only expanded with
-  ``make -n``. The merged-layout DRC was not run on MY of the frozen, ECO and grade
+  ``make -n``, and the release run does not call them. The merged-layout DRC was not run on MY of the frozen, ECO and grade
   levels, which have no routed MY trial.
 - MX on the new abstracts, and MY on the frozen and grade levels, which are placed R0
   only.
