@@ -52,6 +52,9 @@ if {$corner eq "ss"} {
   set side min
   list_paths $out "worst hold, five in each path group, one path an endpoint" \
     [find_timing_paths -path_delay min -group_path_count 5 -endpoint_path_count 1 -sort_by_slack]
+  list_paths $out "worst hold from a clk register to a clk register, one path an endpoint" \
+    [find_timing_paths -from [all_registers -clock clk -clock_pins] -to [all_registers -clock clk -data_pins] \
+      -path_delay min -group_path_count 5 -endpoint_path_count 1 -sort_by_slack]
 }
 close $out
 
