@@ -188,9 +188,47 @@ carry one signal as switching together, which is pessimistic for setup and, by a
 0.2 ps on the AHB port's paths, for hold. We left the flow as it is, since a change would
 alter the released layouts.
 
+In the release run
+------------------
+
+``make worst-paths``, ``make eco-worst-paths`` and ``make grade-worst-paths`` ran on the
+build and extraction of the release 1.2 run (``runs/release-1.2.rst``), with the query of
+this record. The worst hold at FF, query against sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Path
+     - Query
+     - Sign-off
+     - Reference register on ``clk``, query and sign-off
+   * - frozen
+     - ``desc_data[16]`` to ``u_input.g_entry[1].entry_data[16]``
+     - +7.0 ps
+     - +7.01 ps
+     - ``u_tagbuf.g_buffer[1].sample_valid[60][9]``,
+       ``u_tagbuf.g_buffer[1].sample_valid[15][5]``
+   * - ECO
+     - ``rast_depth[66]`` to ``u_input.skid_depth[66]``
+     - +8.1 ps
+     - +8.77 ps
+     - ``u_tagbuf.g_buffer[1].sample_valid[57][2]``,
+       ``u_wave.g_queue[1].u_queue.slot_entry[5][7]``
+   * - 1.1 GHz grade
+     - ``wave_credit`` to ``u_wave_out.credit_count[1]``
+     - +7.9 ps
+     - +8.40 ps
+     - ``u_depth.g_slice[0].u_slice.d3_word[62]``, ``u_wave.held_wave[95]``
+
+The ECO level's reading is 0.7 ps apart on the same path, more than the 0.5 ps sought.
+The two timers took different reference registers there too, so the gap is of the
+tie-break kind described above; the two registers' early arrivals were not compared.
+The query stays pessimistic against the sign-off on all three levels.
+
 Not checked:
 
-- the ECO level (``make eco-worst-paths``) and the TT corner;
+- the TT corner;
 - the register that the layout stages pick over both corners at once, since every session
   here loaded one corner;
 - hold at SS and setup at FF, which the query does not list;
