@@ -5,6 +5,185 @@ Each release names the commit whose checkout was built and signed off, the run t
 signed it off, the hand-off set of each level and the items that stay open. A later
 release adds a section above the earlier ones.
 
+Release 1.2
+-----------
+
+Release 1.2 is commit 6cc4cef. It adds the compact derivative, the level
+``silvereye_hsr_compact``: the released RTL on the updated kit in a 173.016 x 115.29 um
+die (19,947 um2), 12% smaller than the released levels', with its own macro
+arrangement, pins that stay on a top's tracks at R0 and at MY, and M9 supply straps that
+land on a top's mesh at MY. The three levels of release 1.1 keep their RTL, netlists and
+layouts, which came out byte for byte as released. The release also writes every level's
+hand-off abstract without growth, proves the grade's RTL patch against ``rtl/``, makes
+the worst-path query agree with the sign-off's hold, splits the flow's stage signatures
+by stage, and runs CI's levels side by side.
+
+``make release`` on a clean checkout of 6cc4cef built the four levels, wrote their
+hand-off sets, ran the project's own checks and pin-access trials of every level, and
+signed each level off with the release bars in one run of 162 minutes
+(``runs/release-1.2.rst``). The commits after 6cc4cef add records and documents, a
+register-to-register hold list in the worst-path query, and the merged-layout DRC of the
+pin-access tops; none of these changes a built file, and ``make release`` calls neither
+of the two checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Checks
+     - Record
+   * - frozen (``signoff/silvereye_hsr.toml``)
+     - SIGNOFF PASS
+     - 30 passed, 4 not applicable
+     - 18 of 18
+   * - ECO (``signoff/silvereye_hsr_eco.toml``)
+     - SIGNOFF PASS
+     - 31 passed, 3 not applicable
+     - 18 of 18
+   * - 1.1 GHz grade (``signoff/silvereye_hsr_1100.toml``)
+     - SIGNOFF PASS
+     - 31 passed, 3 not applicable
+     - 18 of 18
+   * - compact derivative (``signoff/silvereye_hsr_compact.toml``)
+     - SIGNOFF PASS
+     - 30 passed, 4 not applicable
+     - 18 of 18
+
+``signoff/pending`` was empty and ``tb/`` equalled the locked copy. Every fault trial of
+the own checks caught its bad input (19 in all), the slow ones included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Frozen
+     - ECO
+     - 1.1 GHz grade
+     - Compact derivative
+   * - setup slack at SS
+     - +65.5 ps
+     - +56.4 ps
+     - +37.6 ps
+     - +55.6 ps
+   * - hold slack at FF
+     - +7.0 ps
+     - +8.8 ps
+     - +8.4 ps
+     - +9.1 ps
+   * - port-register skew at SS
+     - 44.8 ps of 50
+     - 46.5 ps of 50
+     - 23.3 ps of 45.5
+     - 21.1 ps of 50
+   * - die
+     - 22,641.5 um2
+     - 22,641.5 um2
+     - 22,641.5 um2
+     - 19,947.0 um2
+   * - power on the workload
+     - 167.2 mW
+     - 167.9 mW
+     - 178.6 mW
+     - 168.4 mW
+   * - worst static IR drop
+     - 0.90%
+     - 0.90%
+     - 0.95%
+     - 0.86%
+
+Findings of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - Result
+     - Record
+   * - no single ``make release`` of release 1.1
+     - one ``make release`` of 6cc4cef covers all four levels, exit status 0
+     - ``runs/release-1.2.rst``
+   * - 16 router violations at R0 on the hand-off abstract
+     - every abstract is written without growth, and the R0 trial of the frozen, ECO and
+       grade levels ends with every net routed and no violation (was 15, 16 and 15)
+     - ``runs/pin-access.rst``
+   * - the worst-path query read FF hold 3.2 ps (grade) and 0.9 ps (frozen) below the
+       sign-off
+     - the query read its parasitics after the constraints, so the port budgets counted
+       from a reference register picked on bare wires; it now reads them first, and takes
+       a gate's inputs one at a time as the sign-off's timer does. In the release run it
+       reads 0.0, 0.7 and 0.5 ps below the sign-off on the frozen, ECO and grade levels,
+       where the two timers pick different registers within 0.02 ps of the mean
+     - ``runs/hold-correlation.rst``
+   * - the grade's patch was not proved against ``rtl/``
+     - proved register by register (9,902 registers paired by name) among the grade's own
+       checks, with a fault trial on a patch that drops the send
+     - ``make grade-patch-equivalence``, ``runs/release-1.2.rst``
+   * - every stage signature read all settings and the tools' include
+     - each stage's signature reads the values of the settings its scripts name and its
+       own command; the released netlists and final DEFs came out byte for byte, and a fill
+       setting reruns fill and final only
+     - ``runs/stage-signatures.rst``
+   * - CI time with a fourth level
+     - 11 steps in three lanes side by side, 22.8 minutes on a clean clone of 4458e13 with
+       the derivative's whole sign-off run beside it
+     - README
+
+Hand-off set of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make compact-views`` writes the derivative's set into
+``build/silvereye_hsr_compact/views/``, with the same files as the other levels' sets.
+Its outline, pin layers, allowed orientations (R0 and MY), origin rule and supply-strap
+positions are in the integration notes.
+
+Open items
+~~~~~~~~~~
+
+None of these fails a check of the sign-off, and none is on the pending list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Why it stays open
+   * - the derivative's start utilization
+     - 60.4% against the requirements' 52%
+     - No die within the derivative's 20,000 um2 ceiling gives its netlist 52% (the core
+       alone would be 22,329 um2). The derivative's own 60% target is set in its section
+       of the specification for the area recovery; the released levels keep 52%.
+   * - merged-layout DRC of the pin-access tops
+     - 2 to 10 new M4.S.5 and M5.S.5 markers at the block on every level's trial
+     - Where the top's router enters a pin from inside the block edge. The rules are
+       among those that the sign-off's block DRC lists as broken by stock blocks too. The
+       check stays in as a failing, listed check outside ``make signoff``; a routing
+       obstruction over the block in the top or a closed band around the pins would be
+       the fix, and neither was tried.
+   * - hold correlation on the ECO level
+     - the query reads +8.1 ps where the sign-off reads +8.8 ps
+     - The two timers count the port budgets from different reference registers, which
+       lie within 0.02 ps of the mean clock arrival; the register's early arrival was not
+       compared.
+   * - the flow's own hold repair
+     - counts port budgets from a register picked before the parasitics are read
+     - The same cause as the query's, in ``load_stage``; changing it would alter the
+       released layouts.
+   * - settings named at run time
+     - none in the flow today
+     - The stage signatures see a setting only where a script names it in full.
+   * - the derivative's slew
+     - 313 ps of 320 ps on one hold buffer's output at SS
+     - Met, with little room.
+   * - DRC sampling, surviving mutants, the bench's late synchronizer stage, model arcs
+       without derate, no top-level flow
+     - as in release 1.0 (the derivative's DRC ran on 44 of 216 windows)
+     - The same causes, on every level.
+   * - CI time
+     - 22.8 minutes with a whole sign-off run beside it
+     - Not measured on an idle machine with the fourth level.
+
 Release 1.1
 -----------
 

@@ -259,3 +259,15 @@ the cause and the fix for each run that decided something.
      - 53,024
      - 7,906
      - :doc:`compact`
+   * - release-1.2
+     - 8, reset release; the grade's patch
+     - ``make release`` from a clean checkout of 6cc4cef, the four levels with the
+       release bars, all passed
+     - +65.5 / +56.4 ECO / +37.6 grade / +55.6 compact
+     - 0
+     - +7.0 / +8.8 ECO / +8.4 grade / +9.1 compact
+     - 0
+     - 0
+     - 50,733 / 50,129 ECO / 49,733 grade / 53,042 compact
+     - 7,438 / 7,605 ECO / 7,622 grade / 7,906 compact
+     - :doc:`release-1.2`
