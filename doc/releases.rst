@@ -126,8 +126,8 @@ Findings of release 1.1
        setting reruns fill and final only
      - ``runs/stage-signatures.rst``
    * - CI time with a fourth level
-     - 11 steps in three lanes side by side, 22.8 minutes on a clean clone of 4458e13 with
-       the derivative's whole sign-off run beside it
+     - 11 steps in three lanes side by side, 16.8 minutes on a clean clone of 47c628c on
+       an idle machine (22.8 with the derivative's whole sign-off run beside it)
      - README
 
 Hand-off set of the derivative
@@ -180,9 +180,6 @@ None of these fails a check of the sign-off, and none is on the pending list.
        without derate, no top-level flow
      - as in release 1.0 (the derivative's DRC ran on 44 of 216 windows)
      - The same causes, on every level.
-   * - CI time
-     - 22.8 minutes with a whole sign-off run beside it
-     - Not measured on an idle machine with the fourth level.
 
 Release 1.1
 -----------
