@@ -47,16 +47,27 @@ ifeq ($(LEVEL),compact)
 SDC_FUNC := sdc/$(DESIGN).func.sdc
 TARGET_FLAGS := --start-utilization-pct 60
 endif
+
+# The low-power level keeps the released constraints, outline and pins, which it copies from the frozen
+# level's pin stage, with the macro clock gates of its own RTL patch
+ifeq ($(LEVEL),lowpower)
+SDC_FUNC := sdc/$(DESIGN).func.sdc
+LEVEL_PATCH := lowpower/$(LEVEL_NAME).patch
+LEVEL_PIN_SOURCE := build/$(DESIGN)/2_4_pins.def
+endif
 export PLATFORM_DIR LEVEL_SETTINGS
 export BUILD_DIR := $(BUILD)
 
-# A level's RTL is rtl/, or a copy of it with the level's patch applied
+# A level's RTL is rtl/, or a copy of it with the level's patch applied, which may add files
 RTL_SOURCES := $(sort $(wildcard rtl/*.sv))
 ifeq ($(LEVEL_PATCH),)
 RTL := $(RTL_SOURCES)
 else
-RTL := $(addprefix $(BUILD)/rtl/,$(notdir $(RTL_SOURCES)))
+PATCH_FILES := $(shell sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' $(LEVEL_PATCH))
+RTL := $(addprefix $(BUILD)/rtl/,$(sort $(notdir $(RTL_SOURCES)) $(PATCH_FILES)))
 endif
+# Models of the clock gate cells that the RTL instantiates, for the simulator
+GATE_MODELS := $(sort $(wildcard models/ICG*.v))
 SDC := $(wildcard sdc/*.sdc)
 LEVEL_SDC := $(sort sdc/$(DESIGN).common.sdc $(SDC_FUNC) sdc/$(DESIGN).shift.sdc)
 
@@ -245,15 +256,16 @@ early: $(BUILD)/3_3_place.odb
 	signoff run signoff/$(LEVEL_NAME).toml --early $(BUILD)/3_3_place.def --out build/signoff/$(LEVEL_NAME).early
 
 # SIGN-OFF
-# Whole runs of the frozen level, the kit-update ECO, the 1.1 GHz grade and the compact derivative, one
-# after the other, on the built hand-off views. The project's own checks run first, whatever their
-# verdict, so that the runs' fault trials find their reports, and the target fails if any of them
-# fails. make release adds the release bars and the slow fault trials.
-SIGNOFF_LEVELS := $(DESIGN) $(DESIGN)_eco $(DESIGN)_1100 $(DESIGN)_compact
-signoff: final eco views eco-views grade-final grade-views compact-final compact-views
+# Whole runs of the frozen level, the kit-update ECO, the 1.1 GHz grade, the compact derivative and
+# the low-power level, one after the other, on the built hand-off views. The project's own checks run
+# first, whatever their verdict, so that the runs' fault trials find their reports, and the target
+# fails if any of them fails. make release adds the release bars and the slow fault trials.
+SIGNOFF_LEVELS := $(DESIGN) $(DESIGN)_eco $(DESIGN)_1100 $(DESIGN)_compact $(DESIGN)_lowpower
+signoff: final eco views eco-views grade-final grade-views compact-final compact-views lowpower-final lowpower-views
 	$(MAKE) -k own-checks eco-check model-check eco-model-check pin-access eco-pin-access; echo $$? > $(BUILD)/own_checks.status
 	$(MAKE) -k grade-level-checks grade-pin-access; echo $$? > build/$(DESIGN)_1100/own_checks.status
 	$(MAKE) -k compact-level-checks compact-pin-access compact-pin-access-my; echo $$? > build/$(DESIGN)_compact/own_checks.status
+	$(MAKE) -k lowpower-level-checks lowpower-pin-access; echo $$? > build/$(DESIGN)_lowpower/own_checks.status
 	for level in $(SIGNOFF_LEVELS); do \
 		signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) --out build/signoff/$$level; echo $$? > build/$$level/signoff.status; \
 	done
@@ -327,9 +339,9 @@ scan-shift: $(CHECKS)/place/scan_shift.log
 scan-shift-final: $(CHECKS)/final/scan_shift.log
 
 # FOUR-STATE
-$(CHECKS)/four_state/rtl.log: $(RTL) models/ICGx2_ASAP7_75t_R.v $(MACRO_MODELS) tests/four_state/four_state_tb.sv
+$(CHECKS)/four_state/rtl.log: $(RTL) $(GATE_MODELS) $(MACRO_MODELS) tests/four_state/four_state_tb.sv
 	@mkdir -p $(@D)
-	$(call simulate_four_state,$(RTL) models/ICGx2_ASAP7_75t_R.v $(MACRO_MODELS) tests/four_state/four_state_tb.sv --top four_state_tb,$@.run) \
+	$(call simulate_four_state,$(RTL) $(GATE_MODELS) $(MACRO_MODELS) tests/four_state/four_state_tb.sv --top four_state_tb,$@.run) \
 		&& mv $@.run $@
 
 $(CHECKS)/four_state/synth.log: $(CHECKS)/synth/netlist.v $(CHECKS)/synth/cells.v $(MACRO_MODELS) tests/four_state/four_state_tb.sv
@@ -384,7 +396,7 @@ case-scan-shift: $(CHECKS)/place/chains.f
 case-four-state:
 	@mkdir -p $(CHECKS)/cases
 	$(call expect_failure,$(call simulate_four_state,$(filter-out rtl/hsr_reset_sync.sv,$(RTL)) tests/cases/four_state_reset_lost.sv \
-		models/ICGx2_ASAP7_75t_R.v $(MACRO_MODELS) tests/four_state/four_state_tb.sv --top four_state_tb,$(CHECKS)/cases/four_state_reset_lost.log))
+		$(GATE_MODELS) $(MACRO_MODELS) tests/four_state/four_state_tb.sv --top four_state_tb,$(CHECKS)/cases/four_state_reset_lost.log))
 
 case-equivalence: $(CHECKS)/place/netlist.v
 	@mkdir -p $(CHECKS)/cases
@@ -635,10 +647,16 @@ ifneq ($(LEVEL_PATCH),)
 
 # The patched RTL against rtl/, register by register. The proof reads the RTL copy and no stage of the
 # flow, so that a trial that plants another patch restarts no synthesis.
+# The low-power patch gates macro clock pins, which the proof holds open: every register and every
+# other macro pin must then be equal, and the macro-gates check ties each gate to its port's enable.
 PATCH_PROOF := $(CHECKS)/patch_equivalence
-$(PATCH_PROOF)/verdict.txt: $(RTL_SOURCES) $(RTL) tools/patch_equivalence.sh tools/tools.mk
+PATCH_PROOF_RTL := $(RTL)
+ifeq ($(LEVEL),lowpower)
+PATCH_PROOF_RTL := $(filter-out %/hsr_macro_clock_gate.sv,$(RTL)) tests/equivalence/hsr_macro_clock_gate_open.sv
+endif
+$(PATCH_PROOF)/verdict.txt: $(RTL_SOURCES) $(PATCH_PROOF_RTL) tools/patch_equivalence.sh tools/tools.mk
 	@mkdir -p $(@D)
-	$(call patch_equivalence,$(PATCH_PROOF)/run,$(RTL)) > $@.run; echo $$? > $@.status; cat $@.run
+	$(call patch_equivalence,$(PATCH_PROOF)/run,$(PATCH_PROOF_RTL)) > $@.run; echo $$? > $@.status; cat $@.run
 	@status=$$(cat $@.status); if [ $$status -ne 0 ] || [ ! -s $@.run ]; then \
 		echo "FAIL  patch equivalence of $(LEVEL_PATCH), status $$status"; exit 1; fi
 	mv $@.run $@
@@ -655,10 +673,24 @@ case-patch-equivalence: tests/cases/patch_credit_send_dropped.patch $(RTL_SOURCE
 	grep -qx 1 $(WRONG_PATCH)/status
 endif
 
+# MACRO CLOCK GATES
+# On the low-power level every macro clock pin but the depth read pins has a gate of its own, enabled
+# by that port's own enable and by scan_en, in the synthesized and in the final netlist
+ifeq ($(LEVEL),lowpower)
+.PHONY: macro-gates
+MACRO_GATE_FLAGS := --macros $(basename $(notdir $(MACRO_MODELS))) --gate 'ICGx8DC_*' --ungated 'u_depth.*/rclk'
+$(CHECKS)/macro_gates_%.txt: $(CHECKS)/%/netlist.v checks/macro_gates.py
+	python3 checks/macro_gates.py $< $(MACRO_GATE_FLAGS) > $@.run; status=$$?; grep -E '^(PASS|FAIL)' $@.run; \
+		[ $$status -eq 0 ] && mv $@.run $@
+
+macro-gates: $(CHECKS)/macro_gates_synth.txt $(CHECKS)/macro_gates_final.txt
+endif
+
 # The project's own checks on the level: scan shift, four-state, equivalence, targets, the floorplan,
 # the level check, the timing models and, on a patched level, the patch's equivalence
 level-checks:
-	status=0; for target in own-checks check-floorplan level-check model-check $(if $(LEVEL_PATCH),patch-equivalence); do \
+	status=0; for target in own-checks check-floorplan level-check model-check $(if $(LEVEL_PATCH),patch-equivalence) \
+		$(if $(filter lowpower,$(LEVEL)),macro-gates); do \
 		$(MAKE) --no-print-directory $$target || status=1; done; exit $$status
 endif
 
@@ -686,6 +718,17 @@ COMPACT_NAME := $(DESIGN)_compact
 ifeq ($(LEVEL),)
 compact-%:
 	$(MAKE) --no-print-directory LEVEL=compact $*
+endif
+
+# LOW-POWER LEVEL
+# make lowpower-TARGET runs TARGET of this Makefile for the low-power level (LEVEL=lowpower), once the
+# frozen level's pin stage, whose pins it copies, is built
+LOWPOWER_NAME := $(DESIGN)_lowpower
+ifeq ($(LEVEL),)
+lowpower-%:
+	$(MAKE) --no-print-directory LEVEL=lowpower $*
+
+$(addprefix lowpower-,$(GRADE_LAYOUT_TARGETS)): $(BUILD)/2_4_pins.odb
 endif
 
 # WORST PATHS FOR THE RELEASE RECORD

@@ -60,6 +60,15 @@ record flow $?
 } &
 grade_pid=$!
 
+# LOW-POWER LEVEL
+# It copies the frozen level's pins as the grade does, from its own patched RTL copy
+{
+  lane_step lowpower make --no-print-directory LEVEL=lowpower ci-flow
+  lane_step lowpower_early signoff run signoff/silvereye_hsr_lowpower.toml --early build/silvereye_hsr_lowpower/3_3_place.def \
+    --out build/signoff/ci-lowpower-early
+} &
+lowpower_pid=$!
+
 make equivalence > "$LOGS/equivalence.log" 2>&1
 record equivalence $?
 
@@ -79,8 +88,8 @@ signoff run signoff/silvereye_hsr_eco.toml --early build/silvereye_hsr_eco/final
   --out build/signoff/ci-eco-early > "$LOGS/eco_early.log" 2>&1
 record eco_early $?
 
-wait "$grade_pid" "$compact_pid"
-for name in grade grade_early compact compact_early; do
+wait "$grade_pid" "$compact_pid" "$lowpower_pid"
+for name in grade grade_early compact compact_early lowpower lowpower_early; do
   record "$name" "$(cat "$LOGS/$name.status" 2> /dev/null || echo 1)"
 done
 

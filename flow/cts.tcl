@@ -19,13 +19,34 @@ foreach inst [$block getInsts] {
 }
 puts "CTS [llength $macro_clock_pins] macro clock pins taken off the clock net"
 
+# MACRO CLOCK GATES
+# A gate that drives macro clock pins leaves the clock net as well. It is hung on the register tree
+# below as the macros' own leaf buffers are, so that the macro clock still arrives at the same time.
+set macro_gates {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set gated_net [[$inst findITerm GCLK] getNet]
+  if {$gated_net eq "NULL"} continue
+  set drives_macro 0
+  foreach iterm [$gated_net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} { set drives_macro 1 }
+  }
+  if {!$drives_macro} continue
+  lappend macro_gates $inst
+  [$inst findITerm CLK] disconnect
+}
+if {[llength $macro_gates]} {
+  puts "CTS [llength $macro_gates] macro clock gates taken off the clock net"
+}
+
 # CLOCK GATES
 # A level whose tree is built of cells of another Vt than the synthesized clock gates gives the gates
-# that Vt too, so that gated branches keep pace with the others
+# that Vt too, so that gated branches keep pace with the others. The macro gates keep their own drive.
 if {[info exists clock_gate_master]} {
   set gate_master [[ord::get_db] findMaster $clock_gate_master]
   set swapped 0
   foreach inst [$block getInsts] {
+    if {[lsearch -exact $macro_gates $inst] >= 0} continue
     if {[string match ICG* [[$inst getMaster] getName]]} {
       $inst swapMaster $gate_master
       incr swapped
@@ -152,6 +173,91 @@ dict for {name iterms} $pins_of {
   }
   [$buffer findITerm A] connect $best
   puts [format "CTS %s clocked by %s from %s at %.1f ps, beside %s" $name [$buffer getName] [$best getName] $best_arrival [$sibling getName]]
+}
+
+# Each macro gate stands beside the pin that it drives, behind a buffer of its own that stands beside
+# the driver of the branch that it hangs on. The upper branches then carry one small input and a short
+# stub for each gate, and the buffer drives the long wire to the gate's large clock pin. The buffer's
+# drive also steps the arrival more finely than the tree's levels do. Of the levels of the nearest
+# ungated leaf's branch and the drives, the pair whose arrival at the macro pin comes nearest to the
+# same target is kept.
+set gate_count 0
+foreach gate $macro_gates {
+  set pin ""
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} { set pin $iterm }
+  }
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set box [[$pin getInst] getBBox]
+
+  set sibling ""
+  set best_distance 1e18
+  foreach leaf $leaves {
+    lassign $leaf driver x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set sibling $driver
+      set best_distance $distance
+    }
+  }
+
+  set clear [ord::microns_to_dbu [expr {$macro_halo + 0.5}]]
+  set x [expr {$pin_x - [$box xMin] < [$box xMax] - $pin_x ? [$box xMin] - $clear - [[$gate getMaster] getWidth] : [$box xMax] + $clear}]
+  $gate setLocation $x $pin_y
+  $gate setPlacementStatus PLACED
+  set probe "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+
+  set front_masters [lmap name $macro_gate_buffers { [ord::get_db] findMaster $name }]
+  set front [odb::dbInst_create $block [lindex $front_masters 0] "clkbuf_macro_gate_[incr gate_count]"]
+  set front_net [odb::dbNet_create $block "clknet_macro_gate_$gate_count"]
+  $front_net setSigType CLOCK
+  [$front findITerm Y] connect $front_net
+  [$gate findITerm CLK] connect $front_net
+  $front setPlacementStatus PLACED
+
+  set best ""
+  set best_error 1e18
+  set branch [[$sibling findITerm A] getNet]
+  while {$branch ne "NULL"} {
+    set driver [clock_driver $branch]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+    lassign [$driver getLocation] driver_x driver_y
+    $front setLocation [expr {$driver_x + [[$driver getMaster] getWidth]}] $driver_y
+    [$front findITerm A] connect $branch
+    foreach master $front_masters {
+      $front swapMaster $master
+      estimate_parasitics -placement
+      set arrival [clock_arrival $probe]
+      if {abs($arrival - $target) < $best_error} {
+        set best [list $branch $master $driver_x $driver_y [[$driver getMaster] getWidth]]
+        set best_error [expr {abs($arrival - $target)}]
+        set best_arrival $arrival
+      }
+    }
+    [$front findITerm A] disconnect
+    set branch [[$driver findITerm A] getNet]
+  }
+  lassign $best branch master driver_x driver_y driver_width
+  $front swapMaster $master
+  $front setLocation [expr {$driver_x + $driver_width}] $driver_y
+  [$front findITerm A] connect $branch
+  puts [format "CTS %s gated by %s behind %s %s on %s at %.1f ps, beside %s" $probe [$gate getName] \
+    [$front getName] [$master getName] [$branch getName] $best_arrival [$sibling getName]]
+}
+
+# Later gates load the branches of earlier ones, so the arrivals are read again once all are hung
+if {[llength $macro_gates]} {
+  estimate_parasitics -placement
+  set errors {}
+  foreach gate $macro_gates {
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {![[[$iterm getInst] getMaster] isBlock]} continue
+      set arrival [clock_arrival "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      lappend errors [expr {$arrival - $target}]
+    }
+  }
+  puts [format "CTS gated macro clock pins from %.1f to %.1f ps off the target" \
+    [tcl::mathfunc::min {*}$errors] [tcl::mathfunc::max {*}$errors]]
 }
 global_connect
 detailed_placement

@@ -1,16 +1,28 @@
 source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
-load_stage 5_2_route
+
+# A level that sets constraints_after_parasitics reads its constraints only once the first extracted
+# parasitics are in, so that the port budgets count from the reference register of the routed clock
+# arrivals. The others read them with the database, as the released layouts were built.
+set late_constraints [info exists constraints_after_parasitics]
+if {$late_constraints} {
+  read_db $build_dir/5_2_route.odb
+  read_timing_views
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+} else {
+  load_stage 5_2_route
+}
 set reports $build_dir/reports
 file mkdir $reports
 set_thread_count $route_threads
 set block [ord::get_db_block]
 
 proc extracted_timing {name} {
-  global platform_dir extraction_rules build_dir
+  global platform_dir extraction_rules build_dir late_constraints
   extract_parasitics -ext_model_file $platform_dir/$extraction_rules
   write_spef $build_dir/$name.spef
   read_spef $build_dir/$name.spef
+  if {$late_constraints && [llength [all_clocks]] == 0} { read_constraints }
   set setup [worst_slack -max]
   set hold [worst_slack -min]
   puts [format "ECO %s setup %.1f ps (TNS %.1f), hold %.1f ps (TNS %.1f)" $name $setup [total_negative_slack -max] \

@@ -56,8 +56,13 @@ proc save_stage {name} {
 # Hold repair may use the kit's hold buffers, which the platform otherwise bars. A level on the
 # updated kit, which bans them, names none and repairs with the buffers that it allows.
 proc repair_hold {} {
-  global hold_buffers hold_margin
+  global hold_buffers hold_margin hold_slew_margin
   if {[llength $hold_buffers]} { unset_dont_use $hold_buffers }
   repair_timing -hold -hold_margin $hold_margin
   if {[llength $hold_buffers]} { set_dont_use $hold_buffers }
+
+  # Hold repair takes the smallest buffer that it may, and checks no slew margin. A level that sets
+  # hold_slew_margin mends the slews that it leaves near the limit, such as a BUFx2 in front of eight
+  # macro pins.
+  if {[info exists hold_slew_margin]} { repair_design -slew_margin $hold_slew_margin }
 }

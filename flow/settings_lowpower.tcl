@@ -1,0 +1,37 @@
+# THE LOW-POWER LEVEL
+# Read after settings.tcl when the level silvereye_hsr_lowpower is built. It keeps the released
+# outline, pins, supply pins and macro places, with the macro clock gates of its RTL patch, and is
+# built on the updated kit from synthesis on: PLATFORM_DIR is then the kit update's run-time copy,
+# with the raised wire capacitance and the list of banned cells.
+
+# OUTLINE
+set fixed_die {184.302 122.85}
+
+# CELL CHOICE
+# No banned cell is ever used, in synthesis or in any repair
+set banned_file [open $platform_dir/banned_cells.txt]
+set banned_cells [split [string trim [read $banned_file]] \n]
+close $banned_file
+set dont_use_cells [concat $dont_use_cells $banned_cells]
+
+# The kit's hold buffers are all banned, so hold repair uses the buffers that it allows
+set hold_buffers {}
+
+# PINS
+# Each pin is copied, layer and shape, from the frozen level's pin stage
+set pin_source_def build/silvereye_hsr/2_4_pins.def
+
+# ROUTING
+# The routed layout's repair reads the constraints again once the parasitics are in, so that the port
+# budgets count from the reference register that the extracted clock arrivals give
+set constraints_after_parasitics 1
+
+# CLOCK TREE
+# Each macro clock gate hangs behind a buffer of one of these drives, whichever brings the macro's
+# clock nearest to its target arrival
+set macro_gate_buffers {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+
+# HOLD REPAIR
+# Slews stay at least 20% under their limits after each hold repair, where the released levels kept no
+# margin (a hold buffer of the compact derivative ended at 313 of 320 ps)
+set hold_slew_margin 20

@@ -1,0 +1,147 @@
+include = "signoff/silvereye_hsr_lowpower.limits.toml"
+name = "silvereye_hsr_lowpower"
+design = "design_lowpower.json"
+
+# The low-power level: the released outline and pins on the updated kit, from the level's own RTL copy
+# with the macro clock gates
+[files]
+synth = "build/silvereye_hsr_lowpower/synth/synth.v"
+def = "build/silvereye_hsr_lowpower/final/final.def"
+gds = "build/silvereye_hsr_lowpower/final/final.gds"
+
+# CORNERS
+# Extraction reads the updated kit's scaled rules at every corner
+[[corner]]
+name = "SS"
+role = "slow"
+rcx = "build/silvereye_hsr_lowpower/platform/rcx_patterns.rules"
+
+[[corner]]
+name = "TT"
+role = "typical"
+rcx = "build/silvereye_hsr_lowpower/platform/rcx_patterns.rules"
+
+[[corner]]
+name = "FF"
+role = "fast"
+rcx = "build/silvereye_hsr_lowpower/platform/rcx_patterns.rules"
+
+# FROZEN LAYOUT
+# The level drops into the released slot of the GPU top, so it keeps the released outline and pins;
+# its macros' places are held by the project's own check
+[frozen]
+start = "build/silvereye_hsr/final/final.def"
+keep = ["outline", "pins", "pin_order"]
+reason = "the low-power level goes into the GPU top's release 1.0 slot, with the same outline and pin positions"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["sdc/silvereye_hsr.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/silvereye_hsr.shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["models/fakeregfile_32x46.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hresetn"]
+reason = "pin resets, asynchronous at the pins, each into its own domain's two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.access_request", "u_regs.access_acknowledge", "u_regs.core_active"]
+reason = "request and acknowledge of the four-phase register handshake, and the core's reset state seen from the fabric side"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.access_address", "u_ahb.access_write", "u_ahb.access_write_data"]
+reason = "held by the fabric side from the request's rise until the acknowledge; the core side uses them only once its request synchronizer shows the request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.access_read_data", "u_regs.access_error"]
+reason = "held by the core side from the acknowledge's rise until the request falls; the fabric side uses them only once its acknowledge synchronizer shows the acknowledge"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "AHB-Lite NONSEQ and SEQ transfers are served alike, so only htrans[1] decides whether a transfer starts"
+
+# GOALS
+# The block keeps 1% of the requirements' 3% static drop, as the released levels do
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.0
+
+# OWN CHECKS ON THEIR BAD INPUTS
+# The project's own checks of the level must fail on their cases from tests/cases/, planted in the
+# level's build. Each trial needs the level's stages and the frozen level's, whose pins it copies.
+[[fault]]
+name = "lowpower_scan_open_link"
+build = "make LEVEL=lowpower build/silvereye_hsr_lowpower/checks/place/cells.v && python3 checks/netlist_edit.py --models build/silvereye_hsr_lowpower/checks/place/cells.v models/fakeregfile_64x64.v models/fakeregfile_32x46.v models/fakeram_256x64.v --edits tests/cases/scan_open_link.edit build/silvereye_hsr_lowpower/checks/place/netlist.v build/silvereye_hsr_lowpower/checks/place/netlist.v"
+command = "make lowpower-scan-shift"
+says = "chains could not be traced"
+needs = ["build/silvereye_hsr/*.odb", "build/silvereye_hsr/2_4_pins.def", "build/silvereye_hsr/synth/synth.v", "build/silvereye_hsr_lowpower/*.odb", "build/silvereye_hsr_lowpower/synth/synth.v", "build/silvereye_hsr_lowpower/rtl/*", "build/silvereye_hsr_lowpower/checks/place/*"]
+release = true
+
+[[fault]]
+name = "lowpower_targets_slvt_heavy"
+build = "make lowpower-targets-final && cp tests/cases/targets_slvt_heavy.def build/silvereye_hsr_lowpower/final/final.def"
+command = "make lowpower-targets-final"
+says = "FAIL  slvt_share"
+needs = ["build/silvereye_hsr/*.odb", "build/silvereye_hsr/2_4_pins.def", "build/silvereye_hsr/synth/synth.v", "build/silvereye_hsr_lowpower/*.odb", "build/silvereye_hsr_lowpower/2_5_pdn.def", "build/silvereye_hsr_lowpower/synth/synth.v", "build/silvereye_hsr_lowpower/rtl/*", "build/silvereye_hsr_lowpower/final/*", "build/silvereye_hsr_lowpower/checks/final/*"]
+release = true
+
+[[fault]]
+name = "lowpower_floorplan_turned_macro"
+build = "make lowpower-plant-case CHECK_CASE=tests/cases/floorplan_turned_macro.tcl"
+command = "make lowpower-check-floorplan"
+says = "FAIL macro_orientation"
+needs = ["build/silvereye_hsr/*.odb", "build/silvereye_hsr/2_4_pins.def", "build/silvereye_hsr/synth/synth.v", "build/silvereye_hsr_lowpower/*.odb", "build/silvereye_hsr_lowpower/synth/synth.v", "build/silvereye_hsr_lowpower/rtl/*"]
+release = true
+
+[[fault]]
+name = "lowpower_model_edited_arc"
+build = "awk -f tests/cases/model_edited_arc.awk build/silvereye_hsr_lowpower/views/silvereye_hsr_ss.lib > build/silvereye_hsr_lowpower/views/edited.lib && mv build/silvereye_hsr_lowpower/views/edited.lib build/silvereye_hsr_lowpower/views/silvereye_hsr_ss.lib"
+command = "make lowpower-model-check"
+says = "FAIL  ss: rast_*, desc_* inputs: clk setup: desc_valid rise"
+needs = ["build/silvereye_hsr/*.odb", "build/silvereye_hsr/2_4_pins.def", "build/silvereye_hsr/synth/synth.v", "build/silvereye_hsr_lowpower/*.odb", "build/silvereye_hsr_lowpower/synth/synth.v", "build/silvereye_hsr_lowpower/rtl/*", "build/silvereye_hsr_lowpower/final/*", "build/silvereye_hsr_lowpower/views/*", "build/silvereye_hsr_lowpower/views_sdc/*/*"]
+
+# A macro gate that opens on scan_en alone leaves its port clocked on every edge
+[[fault]]
+name = "lowpower_macro_gate_test_enable"
+build = "make LEVEL=lowpower build/silvereye_hsr_lowpower/checks/synth/netlist.v && awk -f tests/cases/macro_gate_test_enable.awk build/silvereye_hsr_lowpower/checks/synth/netlist.v > build/silvereye_hsr_lowpower/checks/synth/edited.v && mv build/silvereye_hsr_lowpower/checks/synth/edited.v build/silvereye_hsr_lowpower/checks/synth/netlist.v"
+command = "make lowpower-macro-gates"
+says = "is enabled by scan_en"
+needs = ["build/silvereye_hsr/*.odb", "build/silvereye_hsr/2_4_pins.def", "build/silvereye_hsr/synth/synth.v", "build/silvereye_hsr_lowpower/*.odb", "build/silvereye_hsr_lowpower/synth/synth.v", "build/silvereye_hsr_lowpower/rtl/*", "build/silvereye_hsr_lowpower/final/*", "build/silvereye_hsr_lowpower/checks/final/*"]
+
+# A table that takes its enable from the write alone no longer reads: the patch proof, which holds the
+# macro gates open, must find the difference. The trial reads the level's RTL copy and no stage.
+[[fault]]
+name = "lowpower_patch_table_write_only"
+build = "sed -i 's/^+    .ce_in   (enable),/+    .ce_in   (write_enable),/' lowpower/silvereye_hsr_lowpower.patch && grep -q 'ce_in   (write_enable)' lowpower/silvereye_hsr_lowpower.patch"
+command = "make lowpower-patch-equivalence"
+says = "FAIL  patch equivalence of lowpower/silvereye_hsr_lowpower.patch, status 1"
