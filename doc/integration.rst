@@ -30,8 +30,8 @@ the frozen views serve only for comparison.
      - the full layout, with the 18 macros
      - merge into the top's GDS, DRC and LVS
    * - LEF
-     - outline, pins, M1 to M8 blocked over the block, with the shapes of a 2 um
-       band along the edges kept one by one, VDD and VSS as the M9 straps
+     - outline, pins, VDD and VSS as the M9 straps, and every layer in use closed over
+       the block but for a window at each pin
      - placement and routing
    * - Liberty, one for each of SS, TT and FF
      - timing model of the ports with the clock insertion delay, and the power
@@ -82,6 +82,37 @@ ECO level, and no file from ``sdc/``.
      - constraints of the two modes
    * - ``silvereye_hsr.odb``, ``.def``
      - routed database
+
+Abstract
+~~~~~~~~
+
+The abstract closes each routing layer that the block uses, M1 to M9, over the whole
+block, and opens a window at each pin. A signal pin's window is the pin grown by the
+layer's minimum spacing, 24 nm on M4 and M5 and 32 nm on M6 and M7. The top's router can
+therefore reach a signal pin only along the pin's own track from outside the edge, and
+none of its metal lies inside the block beside a pin or beyond the pin's inner end. We
+made this change because the earlier abstract showed the wiring of a 2 um band along the
+edges, and the trial tops' router used the gaps in that band to enter pins from inside
+the edge. The merged real layout then broke the kit's parallel-run rules M4.S.5 and
+M5.S.5 against the block's own wires, which the router does not model (Pin access through
+the abstract, section Hand-off abstract with a cover).
+
+- The cover on M4 to M7 carries the layer's minimum width as its design-rule width
+  (``DESIGNRULEWIDTH``). Without it the router asks 72 nm, the spacing of a wide shape,
+  from every window edge, and a trial top ended with violations at 512 of its 904 pins.
+  The block has no wide metal on these layers within 72 nm of its edge, so the minimum
+  spacing is the real one there.
+- On the layers without signal pins (M1 to M3, M8, M9, and M7 of the compact derivative)
+  the cover keeps its own width. A top wire that runs beside the block edge on M7 keeps
+  72 nm from it, and on M8 or M9 up to 1 um where the two run side by side for 1.8 um or
+  more.
+- On M9 each supply strap is open 1 um either side, the spacing of a wide M9 shape, and
+  the opening runs from the south edge to the north edge, past the ends of the strap.
+  The top's mesh can then come onto a strap on M9 from outside as well as from above.
+- The implant layers are closed over the whole block.
+
+The pins, the GDS, the netlist and the other views are as the layout tool wrote them
+before. Only the obstructions of the LEF changed.
 
 Clocks
 ------
@@ -337,13 +368,10 @@ signed off with the ECO level's set.
 - The capacitance of each output pin in the models is the block's own wire to the pin,
   up to 6.3 fF in the ECO level, and the clock-to-output tables count it as part of the
   load. The top's timer adds it to the top's own load, as OpenSTA does.
-- The LEF blocks M1 to M8 over the whole block except a 2 um band at the edges, where
-  the pins stand. In a scratch top at R0 with a buffer at each pin (``make
-  pin-access``), every one of the 904 nets was routed and every pin had access. The
-  router flagged spacing to the block's obstruction at 15 pins, which a DRC of the
-  merged real layout did not confirm, and the top shorted two of its own M7 wires on
-  the first M7 track, which lies half inside the block edge. The top keeps its wires
-  off that track. At MX, 42 to 171 pins had no access point.
+- In a scratch top at R0 with a buffer at each pin (``make pin-access``), the router
+  reached every one of the 904 pins along its track from outside the edge, with no
+  violation, and the merged real layout showed no marker made by the top and the block
+  together (``make pin-access-drc``).
 
 The 1.1 GHz speed grade
 -----------------------

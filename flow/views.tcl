@@ -8,15 +8,100 @@ set views_dir $build_dir/views
 file mkdir $views_dir
 
 # ABSTRACT AND COPIES
-# Every layer in use is closed beyond a band along the edges, where the shapes stay as they are, so
-# the top sees the real wiring next to its pins and only the supply straps on M9
-set abstract_edge_band 2.0          ;# um
+# Every layer in use is closed over the whole block, and the routing layers keep a window at each pin:
+# the pin grown by the layer's spacing. The top then reaches a signal pin only along its own track from
+# outside the edge, and its metal inside the block stays on the pin.
 if {$view eq "abstract"} {
   read_db $final_dir/final.odb
+  set tech [ord::get_db_tech]
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set die_side [expr {max([$die dx], [$die dy])}]
+  set occupied_file $build_dir/$design.occupied.lef
+  write_abstract_lef -bloat_occupied_layers $occupied_file
 
-  # The band's shapes are written without growth. Grown, they merged into obstructions wider than
-  # the pins, and the router then held the top's wires at wide-metal spacing from every pin.
-  write_abstract_lef -bloat_factor 0 -edge_detail $abstract_edge_band $views_dir/$design.lef
+  # Windows
+  # A supply strap is wide and runs the height of the block, so its window keeps the spacing of a wide
+  # shape and runs on to both ends of the block, where the strap stops short of the edge. The top's mesh
+  # can then come onto the strap on M9 from outside.
+  set windows [dict create]
+  set signal_layers [dict create]
+  foreach bterm [$block getBTerms] {
+    set supply [expr {[$bterm getSigType] in {POWER GROUND}}]
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set layer [$box getTechLayer]
+        set spacing [$layer getSpacing]
+        if {$supply && [$layer hasV55SpacingRules]} {
+          set spacing [$layer findV55Spacing $die_side $die_side]
+        }
+        set x0 [expr {max([$box xMin] - $spacing, [$die xMin])}]
+        set y0 [expr {max([$box yMin] - $spacing, [$die yMin])}]
+        set x1 [expr {min([$box xMax] + $spacing, [$die xMax])}]
+        set y1 [expr {min([$box yMax] + $spacing, [$die yMax])}]
+        if {$supply && [$box getDY] > [$box getDX]} {
+          set y0 [$die yMin]
+          set y1 [$die yMax]
+        } elseif {$supply} {
+          set x0 [$die xMin]
+          set x1 [$die xMax]
+        } elseif {[$box xMin] > [$die xMin] && [$box yMin] > [$die yMin]
+            && [$box xMax] < [$die xMax] && [$box yMax] < [$die yMax]} {
+          error "pin [$bterm getName] does not reach the block edge, and the cover would close it in"
+        } else {
+          dict set signal_layers [$layer getName] [$layer getWidth]
+        }
+        dict lappend windows [$layer getName] [odb::newSetFromRect $x0 $y0 $x1 $y1]
+      }
+    }
+  }
+
+  # Cover
+  # On a layer with signal pins the cover is given the layer's minimum width as its rule width.
+  # The router would otherwise ask the spacing of a wide shape, 72 nm on M4 to M7, from the edges of
+  # each window. The block's own metal within that distance of its edge is the pins and the wiring
+  # on their tracks, all of minimum width.
+  set dbu [$block getDbUnitsPerMicron]
+  set occupied [open $occupied_file]
+  set lines [split [string trimright [read $occupied] \n] \n]
+  close $occupied
+  set abstract [open $views_dir/$design.lef w]
+  set in_obstruction 0
+  set covered 0
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obstruction 1
+    } elseif {$in_obstruction && [regexp {^\s*END\s*$} $line]} {
+      set in_obstruction 0
+    } elseif {$in_obstruction && [regexp {^(\s*)LAYER\s+(\S+)} $line -> indent layer_name]} {
+      set covered [expr {[[$tech findLayer $layer_name] getType] eq "ROUTING"}]
+      if {$covered && [dict exists $signal_layers $layer_name]} {
+        set rule_width [expr {[dict get $signal_layers $layer_name] / double($dbu)}]
+        puts $abstract "${indent}LAYER $layer_name DESIGNRULEWIDTH $rule_width ;"
+      } else {
+        puts $abstract $line
+      }
+      if {$covered} {
+        set cover [odb::newSetFromRect [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+        if {[dict exists $windows $layer_name]} {
+          set cover [odb::subtractSet $cover [odb::orSets [dict get $windows $layer_name]]]
+        }
+        foreach rect [odb::getRectangles $cover] {
+          set corners {}
+          foreach corner [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]] {
+            lappend corners [expr {$corner / double($dbu)}]
+          }
+          puts $abstract "     RECT  [join $corners] ;"
+        }
+      }
+      continue
+    } elseif {$in_obstruction && $covered} {
+      continue
+    }
+    puts $abstract $line
+  }
+  close $abstract
+  file delete $occupied_file
 
   foreach suffix {gds v spef odb def} {
     file copy -force $final_dir/final.$suffix $views_dir/$design.$suffix

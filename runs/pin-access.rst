@@ -621,3 +621,159 @@ Not covered by these runs
   holds the released abstracts until the levels' views are rebuilt.
 - A real top mesh. The supply check compares strap centres only, and nothing joins
   the straps.
+
+Hand-off abstract with a cover
+------------------------------
+
+The markers at the block all came from top wiring inside the block edge, where the
+abstract's 2 um band showed gaps between the block's shapes. ``flow/views.tcl`` now
+closes each routing layer that the block uses over the whole block and opens a window at
+each pin. The layout tool writes the abstract with every layer in use closed over the
+die (``write_abstract_lef -bloat_occupied_layers``), and the script then cuts the
+windows into the obstructions of the routing layers:
+
+- A signal pin's window is the pin grown by the layer's minimum spacing (24 nm on M4 and
+  M5, 32 nm on M6 and M7).
+- A supply strap's window is the strap grown by 1 um, the M9 spacing of a wide shape on
+  a long parallel run, and it runs from the south edge to the north edge.
+- The obstruction of each layer with signal pins has the layer's minimum width as its
+  ``DESIGNRULEWIDTH``, so that the router asks the minimum spacing from the window edges.
+
+The pin section of every new abstract is identical to that of the abstract before it,
+and the implant layers are closed over the whole block. The router can reach a signal pin
+only along its own track from outside the edge, and no top shape inside the block may
+leave the pin.
+
+Two other covers came first, written by scratch copies of the script that are not kept.
+With windows grown by 72 nm, the spacing of a wide shape, the windows of pins 96 nm apart
+merged and opened the free track between them. The router put via pads with a patch
+there that ended 1 nm inside the edge, 36 nm from the end of a block wire on the same
+track, and the merged layout broke M4.S.2 at the block (4 markers on the frozen level, 2
+on the ECO level, 4 on the grade and 6 on the derivative at R0). With the block's own
+shapes in the windows kept as obstructions, the frozen, ECO and grade levels were clean
+at the block, but the derivative at R0 broke M4.S.3 and M4.S.4 once, where such a pad
+ended 36 nm from a block line end on the next track. The deck asks 40 nm there, and the
+router does not model the rule. Windows grown by the minimum spacing leave no room
+beside a pin. Without the rule width, though, the router asked 72 nm from each window
+edge, and the derivative's R0 trial ended with 870 violations at 512 pins.
+
+The rule width is safe because no shape on M4 to M7 within 72 nm of the block edge is
+wide (25 nm or more on M4 and M5, 33 nm or more on M6 and M7) on any of the four levels.
+A script that is not in the repository counted 3,605 to 4,045 such shapes per level in
+the layout tool, none of them wide. With a 3 um band the same script lists the
+derivative's M5 straps, 2.088 um inside the south edge, as the nearest wide metal.
+
+Runs
+~~~~
+
+``make compact-views`` rebuilt the derivative's views and ran the views stage alone.
+``make compact-pin-access``, ``make compact-pin-access-my`` and ``make
+compact-pin-access-drc`` then ran on them.
+
+``make views``, ``make eco-views`` and ``make grade-views`` were not run. The signatures
+in ``build/`` for the frozen level, the grade and the ECO stage predate the signatures
+that hash the settings' values and the stage's command (commit 2e239ef), and the frozen
+level's synthesis signature equals the hash of its inputs under the earlier scheme. The
+current ``Makefile`` therefore counts every stage of these levels as changed, and would
+rebuild the frozen level and the grade from synthesis and run the ECO stage again. For
+these three levels the layout tool ran ``flow/views.tcl`` with ``VIEW=abstract`` on each
+level's ``final/final.odb``, with the level's platform and settings, into a scratch
+folder. ``make pin-access pin-access-drc`` then ran with ``PIN_ACCESS_VIEWS`` and
+``PIN_ACCESS`` set to that folder, with ``PIN_ACCESS_PLATFORM`` set to the ECO level's
+platform for the ECO level, and with ``LEVEL=1100`` for the grade.
+
+The figures before the change come from the same targets on abstracts written the same
+way by the views script of commit 622aeb5, and for the derivative from ``make
+compact-pin-access-drc`` on its trials as they stood. They repeat the earlier tables of
+this note.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Router violations
+     - Pins reached with a via
+     - Deepest top metal inside the block
+     - New markers at the block
+     - New markers that the top alone has too
+   * - frozen, R0
+     - 0, now 0
+     - 5, now 0
+     - 245 nm, now 34 nm
+     - 6 (4 M4.S.5, 2 M5.S.5), now 0
+     - 263, now 249
+   * - ECO, R0
+     - 0, now 0
+     - 5, now 0
+     - 209 nm, now 34 nm
+     - 10 (2 M4.S.5, 8 M5.S.5), now 0
+     - 271, now 249
+   * - 1.1 GHz grade, R0
+     - 0, now 0
+     - 1, now 0
+     - 179 nm, now 34 nm
+     - 2 (M5.S.5), now 0
+     - 264, now 249
+   * - derivative, R0
+     - 0, now 0
+     - 5, now 0
+     - 209 nm, now 42 nm
+     - 4 (2 M4.S.5, 2 M5.S.5), now 0
+     - 230, now 225
+   * - derivative, MY
+     - 0, now 0
+     - 3, now 0
+     - 191 nm, now 42 nm
+     - 2 (M4.S.5), now 0
+     - 259, now 228
+
+Every trial routed all 904 nets with no pin off the top's tracks and no pin without
+access, and the derivative's MY trial kept all 31 straps on the top's mesh. In every
+trial the top has 904 shapes inside the block, and each lies within the pin of its own
+net, which a scratch script confirmed on the routed DEFs. None reaches deeper than 42 nm,
+where the pins reach 69 to 84 nm into the block. The derivative's R0 report, from the
+check as it stood, which also failed on the top's own markers:
+
+.. code-block:: text
+
+   MARKERS PER RULE IN THE WINDOWS
+   rule               merged    block      top    new  at block   gone
+   M4.S.5                 72       44       28     28         0      0
+   M5.S.5                 24       24        0      0         0      0
+   V5.M6.AUX.2           423      226      197    197         0      0
+   all                   519      294      225    225         0      0
+   258 rules run, 255 without a marker
+   FAIL  merged_drc    225 new markers, 0 at the block, in 4 strips, 258 rules, 519 merged, 294 block alone: 28 M4.S.5, 197 V5.M6.AUX.2
+
+No marker at the block remains. Every trial still shows markers that the top alone also
+has: V5.M6.AUX.2 on nearly every V5 (197 to 221 a trial), and M4.S.5 and M5.S.5 between
+two top wires outside the block (28 to 30 a trial). They are the kinds described under
+Merged-layout DRC, made by the trial top's router against the deck, and no abstract can
+remove them. The check now judges the markers at the block alone and lists the top's
+own, so it passes where the table shows no marker at the block. ``make signoff`` runs
+``pin-access-drc`` after the pin-access trials of each level.
+
+Bad inputs
+~~~~~~~~~~
+
+- ``make compact-case-pin-access``, and ``make case-pin-access`` on the frozen level's
+  scratch trial, failed on the unrouted net as they must.
+- ``make compact-case-pin-access-drc`` failed with six markers at the block (2 M4.S.1,
+  2 M4.S.2, 2 M4.S.5), and ``make case-pin-access-drc`` on the frozen level's scratch
+  trial with four (2 M4.S.1, 2 M4.S.5).
+- ``make case-pin-access-my`` was not run, since it would rebuild the ECO level's views.
+  Its trial, ``make pin-access-my`` on the ECO level's scratch abstract with the ECO
+  level's platform, failed the supply check as it must (34 of 34 straps off the mesh).
+  With the cover the router also found no access point for at least 21 pins, among the
+  north and south pins that lie off the top's tracks at MY, and stopped without a layout.
+
+Not covered
+~~~~~~~~~~~
+
+- ``build/`` still holds the earlier abstracts of the frozen, ECO and grade levels, and
+  their trials in ``build/`` were not rerun.
+- ``make signoff`` and ``make release`` were not run.
+- MX, and MY on the frozen, ECO and grade levels.
+- A real top. On the layers without signal pins the cover keeps its own width, so a top
+  wire beside the block edge keeps 72 nm from it on M7 of the derivative and up to 1 um
+  on M8 and M9. The trials route on M2 to M7 and have no mesh.

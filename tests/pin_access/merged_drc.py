@@ -456,14 +456,19 @@ def main():
             print(f"{rule:16}  {edge:5}  {box.center().x:9.3f}  {box.center().y:9.3f}  {made_by:9}  {named}")
         print()
 
+    # VERDICT
+    # The check judges the markers at the block. Those that the trial top also has alone come from its
+    # own router against the deck (a V5 against M6, line ends of two top wires), whatever the block
+    # hands off, and are listed.
     print(f"elapsed {time.time() - started:.0f} s")
-    figure = (f"{len(new)} new markers, {sum(block_new.values())} at the block, in {len(strips)} "
+    at_block = sum(block_new.values())
+    figure = (f"{at_block} new markers at the block, {len(new) - at_block} of the top alone, in {len(strips)} "
               f"strip{'' if len(strips) == 1 else 's'}, "
               f"{len(rules)} rules, {len(found['merged'])} merged, {len(found['block'])} block alone")
-    if new:
-        figure += ": " + ", ".join(f"{new_count[rule]} {rule}" for rule in sorted(new_count, key=natural))
-    print(f"{'FAIL' if new else 'PASS':4}  merged_drc    {figure}")
-    sys.exit(1 if new else 0)
+    if at_block:
+        figure += ": " + ", ".join(f"{block_new[rule]} {rule}" for rule in sorted(block_new, key=natural))
+    print(f"{'FAIL' if at_block else 'PASS':4}  merged_drc    {figure}")
+    sys.exit(1 if at_block else 0)
 
 
 if __name__ == "__main__":
