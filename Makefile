@@ -259,13 +259,16 @@ early: $(BUILD)/3_3_place.odb
 # Whole runs of the frozen level, the kit-update ECO, the 1.1 GHz grade, the compact derivative and
 # the low-power level, one after the other, on the built hand-off views. The project's own checks run
 # first, whatever their verdict, so that the runs' fault trials find their reports, and the target
-# fails if any of them fails. make release adds the release bars and the slow fault trials.
+# fails if any of them fails. Each level's merged-layout DRC follows its pin-access trials, which it
+# reads, so the goals keep that order. make release adds the release bars and the slow fault trials.
 SIGNOFF_LEVELS := $(DESIGN) $(DESIGN)_eco $(DESIGN)_1100 $(DESIGN)_compact $(DESIGN)_lowpower
 signoff: final eco views eco-views grade-final grade-views compact-final compact-views lowpower-final lowpower-views
-	$(MAKE) -k own-checks eco-check model-check eco-model-check pin-access eco-pin-access; echo $$? > $(BUILD)/own_checks.status
-	$(MAKE) -k grade-level-checks grade-pin-access; echo $$? > build/$(DESIGN)_1100/own_checks.status
-	$(MAKE) -k compact-level-checks compact-pin-access compact-pin-access-my; echo $$? > build/$(DESIGN)_compact/own_checks.status
-	$(MAKE) -k lowpower-level-checks lowpower-pin-access; echo $$? > build/$(DESIGN)_lowpower/own_checks.status
+	$(MAKE) -k own-checks eco-check model-check eco-model-check pin-access eco-pin-access pin-access-drc eco-pin-access-drc; \
+		echo $$? > $(BUILD)/own_checks.status
+	$(MAKE) -k grade-level-checks grade-pin-access grade-pin-access-drc; echo $$? > build/$(DESIGN)_1100/own_checks.status
+	$(MAKE) -k compact-level-checks compact-pin-access compact-pin-access-my compact-pin-access-drc; \
+		echo $$? > build/$(DESIGN)_compact/own_checks.status
+	$(MAKE) -k lowpower-level-checks lowpower-pin-access lowpower-pin-access-drc; echo $$? > build/$(DESIGN)_lowpower/own_checks.status
 	for level in $(SIGNOFF_LEVELS); do \
 		signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) --out build/signoff/$$level; echo $$? > build/$$level/signoff.status; \
 	done

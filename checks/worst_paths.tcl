@@ -56,6 +56,40 @@ if {$corner eq "ss"} {
     [find_timing_paths -from [all_registers -clock clk -clock_pins] -to [all_registers -clock clk -data_pins] \
       -path_delay min -group_path_count 5 -endpoint_path_count 1 -sort_by_slack]
 }
+
+# MACRO PATHS
+# Hold into the inputs of the macros whose clock pins are gated, at both corners, and setup from the
+# depth macros' read clocks, which launch the D2 cycle, at SS
+set gated_inputs {}
+foreach macro [get_cells * -filter "ref_name =~ fake*"] {
+  set gated 0
+  set inputs {}
+  foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
+    if {[get_property $pin is_clock]} {
+      foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        if {[string match ICG* [get_property [get_cells -of_objects $driver] ref_name]]} { set gated 1 }
+      }
+    } else {
+      lappend inputs $pin
+    }
+  }
+  if {$gated} { lappend gated_inputs {*}$inputs }
+}
+if {[llength $gated_inputs]} {
+  list_paths $out "worst hold into the inputs of macros with gated clock pins ([llength $gated_inputs] pins)" \
+    [find_timing_paths -to $gated_inputs -path_delay min -group_path_count 5 -endpoint_path_count 1 -sort_by_slack]
+} else {
+  puts $out "no macro has a gated clock pin"
+}
+if {$corner eq "ss"} {
+  set depth_reads {}
+  foreach pin [get_pins -of_objects [get_cells * -filter "ref_name == fakeregfile_64x64"] -filter "name == rclk"] {
+    if {[string match u_depth.* [get_full_name $pin]]} { lappend depth_reads $pin }
+  }
+  if {[llength $depth_reads] != 8} { error "[llength $depth_reads] depth macro read clocks, not 8" }
+  list_paths $out "worst setup from the depth macros' read clocks (D2)" \
+    [find_timing_paths -from $depth_reads -path_delay max -group_path_count 5 -endpoint_path_count 1 -sort_by_slack]
+}
 close $out
 
 # WORST PATH OF EACH GROUP
