@@ -29,15 +29,19 @@ def read_instances(path):
 
 
 def source(net, drivers, instances):
-    # Follow plain buffers back to the net they repeat
+    # Follow buffers and inverters back to the net they repeat; an odd number of inverters gives the
+    # net with a "!" before it
     seen = set()
+    inverted = False
     while net in drivers and net not in seen:
         seen.add(net)
         master, pins = instances[drivers[net]]
-        if not master.startswith("BUF"):
+        if master.startswith("INV"):
+            inverted = not inverted
+        elif not master.startswith("BUF"):
             break
         net = pins["A"]
-    return net
+    return "!" + net if inverted else net
 
 
 def main():
@@ -85,7 +89,7 @@ def main():
             if source(gate_pins["ENA"], drivers, instances) != source(pins[enable_pin], drivers, instances):
                 failures.append(f"{label}: gate {gate} is enabled by {gate_pins['ENA']}, "
                                 f"and the port's {enable_pin} by {pins[enable_pin]}")
-            if gate_pins["SE"] != arguments.test_enable:
+            if source(gate_pins["SE"], drivers, instances) != arguments.test_enable:
                 failures.append(f"{label}: gate {gate} has test enable {gate_pins['SE']}")
             if source(gate_pins["CLK"], drivers, instances) != "clk":
                 failures.append(f"{label}: gate {gate} is clocked by {gate_pins['CLK']}")

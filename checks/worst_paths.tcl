@@ -82,6 +82,20 @@ if {[llength $gated_inputs]} {
   puts $out "no macro has a gated clock pin"
 }
 if {$corner eq "ss"} {
+  set gate_enables {}
+  foreach gate [get_cells * -filter "ref_name =~ ICG*"] {
+    set gated_net [get_nets -of_objects [get_pins -of_objects $gate -filter "name == GCLK"]]
+    foreach load [get_pins -of_objects $gated_net -filter "direction == input"] {
+      if {[string match fake* [get_property [get_cells -of_objects $load] ref_name]]} {
+        lappend gate_enables [get_pins -of_objects $gate -filter "name == ENA"]
+        break
+      }
+    }
+  }
+  if {[llength $gate_enables]} {
+    list_paths $out "worst setup into the enables of the macro clock gates ([llength $gate_enables] gates)" \
+      [find_timing_paths -to $gate_enables -path_delay max -group_path_count 5 -endpoint_path_count 1 -sort_by_slack]
+  }
   set depth_reads {}
   foreach pin [get_pins -of_objects [get_cells * -filter "ref_name == fakeregfile_64x64"] -filter "name == rclk"] {
     if {[string match u_depth.* [get_full_name $pin]]} { lappend depth_reads $pin }

@@ -283,7 +283,8 @@ if {$stage ne "3_3_place"} {
   }
   verdict scan_chains $problems "lengths $lengths of $scan_total flops"
 
-  # scan_en must reach every scan enable through a buffer tree of even inversion
+  # scan_en must reach every scan enable through a buffer tree of even inversion. Repair may use the
+  # clock inverters (CKINVDC) there too.
   set problems {}
   set port_net [[$block findBTerm scan_en] getNet]
   set reached 0
@@ -299,8 +300,8 @@ if {$stage ne "3_3_place"} {
       if {$pin eq "SE"} {
         incr reached
         if {$parity} { lappend problems "[$inst getName]/SE is inverted" }
-      } elseif {[string match BUF* $master] || [string match INV* $master]} {
-        lappend pending [list [net_of $inst Y] [expr {$parity ^ [string match INV* $master]}]]
+      } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
+        lappend pending [list [net_of $inst Y] [expr {$parity ^ [regexp {^(INV|CKINV)} $master]}]]
       } else {
         lappend problems "scan_en reaches [$inst getName]/$pin"
       }

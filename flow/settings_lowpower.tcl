@@ -17,21 +17,32 @@ set dont_use_cells [concat $dont_use_cells $banned_cells]
 # The kit's hold buffers are all banned, so hold repair uses the buffers that it allows
 set hold_buffers {}
 
+# The timing model does not follow the full adder's arc from its CON output to its SN output. Where
+# such an adder lay on the path from desc_valid, the model's setup at that port came out 15 ps under
+# the block's own timing, so the level maps its adders without FAx1.
+lappend dont_use_cells FAx1_ASAP7_75t_*
+
+# SYNTHESIS
+# At medium effort the netlist started at 53.2% of the released core, over the 52% target's one-point
+# band; high effort maps 0.8% less area and starts at about 52.8%
+set synth_effort high
+
 # PINS
 # Each pin is copied, layer and shape, from the frozen level's pin stage
 set pin_source_def build/silvereye_hsr/2_4_pins.def
 
-# ROUTING
-# The routed layout's repair reads the constraints again once the parasitics are in, so that the port
-# budgets count from the reference register that the extracted clock arrivals give
-set constraints_after_parasitics 1
-
 # CLOCK TREE
 # Each macro clock gate hangs behind a buffer of one of these drives, whichever brings the macro's
-# clock nearest to its target arrival
-set macro_gate_buffers {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# clock nearest to its target arrival. The buffer drives the long wire to the gate's clock pin, which
+# must keep a clock pin's slew, so BUFx2 is left out.
+set macro_gate_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
 # HOLD REPAIR
 # Slews stay at least 20% under their limits after each hold repair, where the released levels kept no
 # margin (a hold buffer of the compact derivative ended at 313 of 320 ps)
 set hold_slew_margin 20
+
+# ROUTING
+# The routed layout's repair reads the constraints again once the parasitics are in, so that the port
+# budgets count from the reference register that the extracted clock arrivals give
+set constraints_after_parasitics 1
