@@ -377,3 +377,139 @@ was done:
      - Terms from other sections are used undefined, and M5 and M6 carry straps.
      - They are defined in the plan's earlier sections; the power grid section gives
        the straps on M5 to M7.
+
+Low-power level
+---------------
+
+The plan's low-power section was read against the requirements, the plan and the
+released design's figures and sources before the RTL patch and the clock tree script were
+written. Its findings are entered here with the run or check that covers each on the
+level (``silvereye_hsr_lowpower``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - Finding
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-24
+     - serious
+     - An ICGx2 drives a 25.2 fF macro clock pin at about 113 ps of slew at TT, against
+       60 ps at a clock pin, so all gated pins would fail the clock check, and the
+       flow's repair works to the macro's own 227 ps limit.
+     - The macro gates are ICGx8DC (``hsr_macro_clock_gate``), and the tree's Vt swap
+       of clock gates leaves them alone.
+     - the sign-off's clock-pin slew at TT on the level (``clocks`` and ``electrical``
+       in its whole run)
+   * - DR-25
+     - serious
+     - With the macro pins behind gates, the released leaf-buffer step finds no pins,
+       the macro clocks arrive 20 ps or a gate delay late, and hold into FIFO macro 3
+       (+10.1 ps at FF on the ECO level) falls to about -9.9 ps on 948 inputs at once.
+     - Each gate is taken off the clock net before the tree is built and hung behind a
+       buffer of its own at the registers' mean less 20 ps; its enable is timed from
+       its own earlier arrival, and hold on the gated macros' inputs is repaired with
+       the allowed buffers.
+     - placed and routed hold at SS and FF; worst hold paths into gated macros in the
+       release record
+   * - DR-26
+     - serious
+     - The breakdown left out the 60 mW that the limits add to the macros, so the cells
+       seemed to take 74 mW; they take about 14 mW, and the 17.9 mW to save must come
+       from the macro clocks.
+     - Breakdown restated from the ECO level's report (60.0 + 91.45 + 2.41 + 14.1 mW);
+       the tag, FIFO and table gates are the lever, the depth write gates the reserve,
+       and the gates' own power is counted.
+     - the sign-off's power groups of the level beside the ECO level's
+   * - DR-27
+     - minor
+     - The depth slices and the tag buffers share one 64x64 wrapper, so gating in the
+       wrapper would also gate the eight depth read clocks, which launch the D2 cycle.
+     - Wrapper parameters ``GATE_READ`` and ``GATE_WRITE``; the depth read ports stay
+       on the clock.
+     - D2 worst paths at SS on the level; ``make lowpower-macro-gates``
+   * - DR-28
+     - minor
+     - The depth macros write only on a beat with a passing sample, and their write
+       enable comes from D3 registers, outside the D2 path, yet their write clocks were
+       left ungated.
+     - The depth write ports are gated like the tag write ports.
+     - power groups; the locked bench on the patched RTL
+
+Reading of the low-power section
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Once written, the specification's low-power section was given, with the requirements and
+nothing else, to a reader who had not written it, to break. The findings and what was
+done:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 50
+
+   * - Finding
+     - Severity
+     - Finding as raised
+     - What was done
+   * - L-1
+     - serious
+     - The saving rests on the macro model, which charges a full clock-pin energy to an
+       idle port, and no figure is marked as an estimate.
+     - The section now says that the figures are the kit's macro model, typical view
+       only, which the sign-off itself notes as an estimate, and that the limits' fixed
+       macro power comes on top of the Liberty internal power. No other macro data
+       exists in the kit.
+   * - L-2
+     - serious
+     - A gated clock leaves the tree higher up than the released leaf, so its unshared
+       path and the OCV on hold into the macro and setup out of it grow; the section
+       called hold "the released problem".
+     - The claim is gone. The section states the longer unshared path, and the release
+       record gives the worst hold into the gated macros at SS and FF and the D2 and
+       gate-enable setup at SS, on the sign-off's parasitics, beside the ECO level.
+   * - L-3
+     - minor
+     - The buffer's drive is chosen for arrival alone, and a BUFx2 on a long wire can
+       break the 60 ps clock-pin slew at the gate's clock input.
+     - BUFx2 is no longer among the drives (BUFx4, BUFx6f, BUFx12f), and the sign-off's
+       clock-pin slew covers every gate input; the record gives the level's worst slews.
+   * - L-4
+     - minor
+     - Setup on the 26 gate enables is asserted but not shown.
+     - The worst-path query lists the worst setup into the macro gates' enables at SS,
+       in the release record; the sign-off's gating check times them.
+   * - L-5
+     - minor
+     - The port-register spread is not held to a limit in the section.
+     - The section gives the project's 30 ps and the sign-off's 50 ps bounds and the
+       level's measured spread.
+   * - L-6
+     - minor
+     - The reason for leaving the depth read ports ungated contradicted the arrival
+       scheme (no gate delay enters the cycle).
+     - Restated: the enable's lost gate delay and the longer unshared launch clock, for
+       about 5 mW that the goal does not need.
+   * - L-7
+     - minor
+     - The power tables mixed clock power with leakage without saying so, and quoted
+       macro leakage as the cells'.
+     - Columns labelled, leakage split out, cell leakage (0.06 mW at TT) given.
+   * - L-8
+     - minor
+     - "Each macro gate held open" could mean scan_en held high, which would hide a
+       change to a register gate's enable; the bench on the level is not stated.
+     - The section says the proof replaces each macro gate by a wire with scan_en free,
+       and that the level's sign-off runs the bench, coverage and mutants on its RTL and
+       netlists.
+   * - L-9
+     - minor
+     - The level's hand-off views are not listed.
+     - A hand-off paragraph lists them and their make target.
+   * - L-10
+     - minor
+     - References to the grade, the derivative and DR-27 cannot be resolved from the
+       section alone.
+     - Each is cited by its section of this specification or of the design review.

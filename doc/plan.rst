@@ -1374,3 +1374,161 @@ Hand-off
 The derivative's views come from ``make compact-views`` into its build folder's
 ``views/``, as the released levels' do. The pin-access trial places its abstract at R0
 and at MY in a top with a buffer on every signal pin and a supply mesh every 10.8 um.
+
+Low-power level
+---------------
+
+The GPU top's release 1.0 slot gets a level that draws less power in the same outline.
+The level ``silvereye_hsr_lowpower`` keeps the released function, outline, pins, supply
+pins and macro places, the ECO level's clocks, modes, constraints and targets, and
+draws at most 150 mW on the bench's workload at TT, against 167.9 mW for the ECO level
+in its sign-off run. It is a new implementation on the updated kit from synthesis on,
+as the grade is (1.1 GHz speed grade), with its own RTL copy: ``rtl/`` with the patch
+``lowpower/silvereye_hsr_lowpower.patch`` applied at build time. Its settings are
+``flow/settings_lowpower.tcl``, and its sign-off configuration
+``signoff/silvereye_hsr_lowpower.toml`` includes the level's locked limits, which add
+the power goal on the released workload, mode and corner.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's power groups of the ECO level, on the workload (2,015 ns at 1 GHz,
+func mode, TT):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - mW
+   * - macros, fixed power that the limits add (3 mW for each 64x64 and 32x46, 6 mW for
+       each table)
+     - 60.00
+   * - macros, clock pins (internal power)
+     - 91.45
+   * - macros, leakage (2.32) and output switching (0.09)
+     - 2.41
+   * - clock tree cells
+     - 3.80
+   * - registers
+     - 7.24
+   * - other logic
+     - 3.05
+   * - total, as the report gives it
+     - 167.94
+
+The per-instance list shows the macro model at work. Every two-port macro takes 5.379 mW
+of internal power and every table 2.690 mW, the same for each instance whatever its
+ports do: the kit's macro views charge 1.345 pJ on each edge of each of the 34 clock
+pins and have no state-dependent power. The fixed power of the limits comes on top of
+that. The kit's macros have a typical view only, and the sign-off marks their power as
+an estimate, so every macro figure here, and the saving, are the model's. The cells take
+14.1 mW in all, of which leakage is 0.06 mW at TT, so the 17.9 mW to save must come
+from the macro clocks and a Vt swap is no lever.
+
+Gating plan
+~~~~~~~~~~~
+
+A port's clock is stopped while the port is idle. The gated ports, their enables and
+what the workload asks of them, from the first layout's per-instance power (lowpower-1
+in the run records). The power columns count each group's macro clock pins, leakage and
+output switching, but not the fixed power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Pins
+     - Gate enable
+     - Active on the workload
+     - ECO level, mW
+     - Low-power level, mW
+   * - tag macros, read and write
+     - 8
+     - the port's read or write enable
+     - a buffer is written or resolved, never both: 32% of the pin-cycles
+     - 22.0
+     - 7.4
+   * - FIFO macros, read and write
+     - 8
+     - ``read_issue`` and ``fifo_write``
+     - one wave every 7.3 cycles, 14% of the cycles
+     - 22.1
+     - 3.5
+   * - primitive tables
+     - 2
+     - ``enable`` (write or read)
+     - written once a primitive, read while a window loads: 2% of the cycles
+     - 5.6
+     - 0.4
+   * - depth macros, write and read
+     - 8 and 8
+     - ``d3_write``; the read pins are not gated
+     - a beat with a passing sample writes: 76% of the cycles
+     - 44.1
+     - 39.0
+
+The depth read ports launch the D2 cycle, the block's tightest path. A gate there keeps
+the macro's clock arrival, as every macro gate does below, but its enable would have a
+gate delay less than the macro's own read enable, and the longer unshared clock path
+would take more of the D2 cycle's OCV. They are read on about three beats in four, so
+their gates would save about 5 mW, and the four gated groups leave the level well under
+its goal without them. The read ports therefore stay on the clock (DR-27).
+
+- The gates sit in the wrappers. ``hsr_rf2p_64x64`` has the parameters ``GATE_READ``
+  and ``GATE_WRITE``, so that the tag buffers gate both ports and the depth slices the
+  write port alone; ``hsr_rf2p_32x46`` and ``hsr_ram1p_256x64`` gate every port. Each
+  wrapper gains a ``test_enable`` input, and ``hsr_prim`` gains ``scan_en`` for the
+  tables' gates.
+- Each gate opens on the enable that the macro itself samples at that edge, and on
+  ``scan_en``. A port whose clock is stopped does nothing, as it would with the enable
+  low, and holds its last read word. The design uses read data only in the cycle after
+  its own read, so the held word is never used.
+- The patch is proved equal to ``rtl/`` register by register with each macro gate
+  replaced by a wire from its clock input to its output and ``scan_en`` left free, so
+  that the register gates and every macro pin but the clock pins are compared as they
+  are (``make lowpower-patch-equivalence``). ``make lowpower-macro-gates`` then ties
+  each gate, in the synthesized and in the final netlist, to the enable pin of its own
+  port and to ``scan_en``, and lists the 26 gated and 8 ungated pins.
+- The level's sign-off runs the locked testbench, coverage and mutants on the patched
+  RTL and the testbench on its synthesized and final netlists, as for every level.
+
+Gate cells
+~~~~~~~~~~
+
+A gate drives one macro clock pin of 25.2 fF plus a short wire, and the sign-off allows
+60 ps of slew at a clock pin at TT. The kit's ICGx2 gives about 113 ps there, so the
+macro gates are ``hsr_macro_clock_gate``, an ICGx8DC (24 to 31 ps at that load). The
+register gates keep ``hsr_clock_gate`` (ICGx2). The tree's Vt swap of clock gates, which
+the 1.1 GHz speed grade uses, leaves the macro gates alone.
+
+Clock arrival
+~~~~~~~~~~~~~
+
+The released tree hangs each macro clock pin on a BUFx12f leaf at the registers' mean
+arrival less 20 ps (``macro_clock_advance``), which gives the macros' read paths the
+time that the D2 budget counts on and sets hold on their inputs. The low-power level
+keeps that arrival at every macro clock pin, gated or not:
+
+- The ungated depth read pins hang on leaf buffers as released.
+- Each gate stands beside the pin that it drives and is taken off the clock net before
+  the tree is built. It then hangs behind a buffer of its own, which stands beside the
+  driver of the tree branch that it hangs on. The script tries each level of the
+  nearest ungated leaf's branch and three drives of that buffer (BUFx4, BUFx6f,
+  BUFx12f) and keeps the pair whose arrival at the macro pin comes nearest to the
+  target. The buffer drives the long wire to the gate's clock pin, which must keep a
+  clock pin's slew, so BUFx2 is not among the drives.
+- The buffer keeps the gate's clock pin (5.6 fF, against 2.3 fF for a BUFx12f) and the
+  long wire to the macro off the upper branches. The first layout hung the gates there
+  directly: 15 of them landed on one second-level branch, whose extra load made the
+  port registers below it late, up to 403 ps against a mean of 257 ps before repair
+  (lowpower-1). With the buffer beside the gate instead of the driver they still
+  reached 341 ps (lowpower-2).
+- The gate's enable is timed from the gate's own clock arrival, about one gate delay
+  ahead of the macro's, so the enable has that much less time than the macro's own
+  enable pin. Both come from the same logic.
+- A gated macro's clock leaves the register tree higher up than a released leaf did,
+  behind a buffer, a long wire and the gate, so more of its path is unshared with the
+  registers that it exchanges data with, and the 5% OCV takes more from hold into the
+  macro and from setup out of it. The sign-off times both with that OCV at SS and FF on
+  extracted wires, and the release record lists the worst hold paths into the gated
+  macros at both corners beside the ECO level's.
