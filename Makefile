@@ -744,6 +744,19 @@ worst-paths:
 	$(call worst_paths,$(FINAL)/final.odb,build/signoff/$(LEVEL_NAME)/parasitics/FF.spef,ff,$(REPORTS)/worst_paths_ff.txt)
 	@cat $(REPORTS)/worst_paths_ss.txt $(REPORTS)/worst_paths_ff.txt
 
+# Worst slew and capacitance margins of each level's last whole sign-off run, and the script's case: a
+# slew report cut short must stop it
+.PHONY: worst-slews case-worst-slews
+worst-slews:
+	python3 checks/worst_slews.py
+
+case-worst-slews:
+	rm -rf $(CHECKS)/cases/worst_slews && mkdir -p $(CHECKS)/cases/worst_slews
+	rsync -am --include='*/' --include='report.json' --include='max_*.rpt' --exclude='*' build/signoff/$(DESIGN) \
+		$(CHECKS)/cases/worst_slews/
+	head -c 200 build/signoff/$(DESIGN)/timing/func/SS/max_slew.rpt > $(CHECKS)/cases/worst_slews/$(DESIGN)/timing/func/SS/max_slew.rpt
+	$(call expect_failure,python3 checks/worst_slews.py --root $(CHECKS)/cases/worst_slews $(DESIGN))
+
 eco-worst-paths:
 	@mkdir -p $(ECO)/reports
 	BUILD_DIR=$(ECO) PLATFORM_DIR=$(ECO_PLATFORM) \
