@@ -352,6 +352,26 @@ dict for {name pin_names} $late_leaves {
 set arrivals [port_arrivals $port_pins]
 puts [format "CTS clk port registers now from %.1f to %.1f ps" [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 
+# PORT BUFFERS
+# A level that sets keep_port_buffers holds the buffer behind each input port. Setup repair at this
+# stage once removed the one on rst_n, which left the port on a flop's D pin (lowpower-6).
+if {[info exists keep_port_buffers]} {
+  set kept 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 1
+        incr kept
+      }
+    }
+  }
+  puts "CTS $kept input port buffers kept"
+}
+
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_hold

@@ -37,6 +37,10 @@ set pin_source_def build/silvereye_hsr/2_4_pins.def
 # must keep a clock pin's slew, so BUFx2 is left out.
 set macro_gate_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
+# Setup repair at the clock tree stage removed the buffer behind rst_n once, so the input port buffers
+# are held from there on
+set keep_port_buffers 1
+
 # HOLD REPAIR
 # Slews stay at least 20% under their limits after each hold repair, where the released levels kept no
 # margin (a hold buffer of the compact derivative ended at 313 of 320 ps)

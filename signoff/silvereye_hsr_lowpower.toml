@@ -138,10 +138,10 @@ command = "make lowpower-macro-gates"
 says = "is enabled by scan_en"
 needs = ["build/silvereye_hsr/*.odb", "build/silvereye_hsr/2_4_pins.def", "build/silvereye_hsr/synth/synth.v", "build/silvereye_hsr_lowpower/*.odb", "build/silvereye_hsr_lowpower/synth/synth.v", "build/silvereye_hsr_lowpower/rtl/*", "build/silvereye_hsr_lowpower/final/*", "build/silvereye_hsr_lowpower/checks/final/*"]
 
-# A table that takes its enable from the write alone no longer reads: the patch proof, which holds the
-# macro gates open, must find the difference. The trial reads the level's RTL copy and no stage.
+# A table that takes its chip enable from the write alone no longer reads: the patch proof, which holds
+# the macro gates open, must find the difference. The trial reads the level's RTL copy and no stage.
 [[fault]]
 name = "lowpower_patch_table_write_only"
-build = "sed -i 's/^+    .ce_in   (enable),/+    .ce_in   (write_enable),/' lowpower/silvereye_hsr_lowpower.patch && grep -q 'ce_in   (write_enable)' lowpower/silvereye_hsr_lowpower.patch"
+build = "cat tests/cases/lowpower_table_write_only.patch >> lowpower/silvereye_hsr_lowpower.patch"
 command = "make lowpower-patch-equivalence"
 says = "FAIL  patch equivalence of lowpower/silvereye_hsr_lowpower.patch, status 1"
