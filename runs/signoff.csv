@@ -63,3 +63,19 @@ silvereye_hsr_eco,setup_slack_ns,0.05638
 silvereye_hsr_eco,synth_cells,41458
 silvereye_hsr_eco,timed_endpoints,52954
 silvereye_hsr_eco,wire_length_um,337584
+silvereye_hsr_lowpower,bench_samples_per_cycle,16
+silvereye_hsr_lowpower,bench_small_tile_resolve_cycles,155
+silvereye_hsr_lowpower,bench_small_tile_scans,2
+silvereye_hsr_lowpower,cell_area_um2,7666.65
+silvereye_hsr_lowpower,core_area_um2,21982.7
+silvereye_hsr_lowpower,die_area_um2,22641.5
+silvereye_hsr_lowpower,excepted_endpoints,1292
+silvereye_hsr_lowpower,exceptions,7
+silvereye_hsr_lowpower,hold_slack_ns,0.009081
+silvereye_hsr_lowpower,max_delays_ns,11
+silvereye_hsr_lowpower,period_ns,1
+silvereye_hsr_lowpower,power_mw,124.273
+silvereye_hsr_lowpower,setup_slack_ns,0.04917
+silvereye_hsr_lowpower,synth_cells,41347
+silvereye_hsr_lowpower,timed_endpoints,53032
+silvereye_hsr_lowpower,wire_length_um,334565
