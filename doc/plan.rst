@@ -1532,3 +1532,42 @@ keeps that arrival at every macro clock pin, gated or not:
   macro and from setup out of it. The sign-off times both with that OCV at SS and FF on
   extracted wires, and the release record lists the worst hold paths into the gated
   macros at both corners beside the ECO level's.
+
+Hold budget and port registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Hold on the 948 inputs of the gated tag, FIFO and table macros and on the depth write
+inputs is budgeted as on the released levels: the macros' 50 ps of hold, the 8 ps of
+uncertainty and the 10 ps that the block keeps for a top's flat timing, repaired with
+the buffers that the updated kit allows. The gated clocks' longer unshared path adds the
+OCV difference described above. Two flow settings of this level serve the repair:
+
+- Hold repair mends any slew that it leaves within 20% of its limit
+  (``hold_slew_margin``). A hold buffer of the compact derivative ended at 313 ps
+  against 320 ps at SS: hold repair had put a BUFx2 (regular Vt) in front of eight tag
+  macro data pins, 40 fF of pin load on a 7.7 um wire, and checks no slew margin.
+- The routed layout's repair reads the constraints only once the extracted parasitics
+  are in (``constraints_after_parasitics``), so that the port budgets count from the
+  register that the routed clock arrivals put nearest the mean, as the sign-off does.
+
+The released levels set neither, and their layouts are as released.
+
+The port registers must lie within 30 ps of their mean clock arrival by the project's
+target script, inside the sign-off's bound of 5% of the period or 30 ps from the
+reference, 50 ps. The macro gates' buffers hang beside branch drivers, not on the leaves
+of port registers, and the tree script moves a late port-register leaf up its branch as
+on the released levels.
+
+Hand-off
+~~~~~~~~
+
+``make lowpower-views`` writes the level's views into
+``build/silvereye_hsr_lowpower/views``, as for the released levels: the LEF abstract
+with its cover, a Liberty timing model for each of SS, TT and FF from a session of its
+own, the GDS, netlist, SPEF, plain constraints of both modes and the routed database
+with its DEF. The timing models are held to the block's own timing by ``make
+lowpower-model-check``, and the abstract is placed at R0 in a pin-access top and
+routed, with the merged-layout DRC across the edge (``make lowpower-pin-access
+lowpower-pin-access-drc``). The outline, pins and supply pins are the released ones, so
+the level drops into the release 1.0 slot; the top must take the new timing models and
+the level's own power figure.
