@@ -61,6 +61,7 @@ if {$corner eq "ss"} {
 # Hold into the inputs of the macros whose clock pins are gated, at both corners, and setup from the
 # depth macros' read clocks, which launch the D2 cycle, at SS
 set gated_inputs {}
+set macro_inputs {}
 foreach macro [get_cells * -filter "ref_name =~ fake*"] {
   set gated 0
   set inputs {}
@@ -73,8 +74,11 @@ foreach macro [get_cells * -filter "ref_name =~ fake*"] {
       lappend inputs $pin
     }
   }
+  lappend macro_inputs {*}$inputs
   if {$gated} { lappend gated_inputs {*}$inputs }
 }
+list_paths $out "worst hold into the inputs of every macro ([llength $macro_inputs] pins)" \
+  [find_timing_paths -to $macro_inputs -path_delay min -group_path_count 5 -endpoint_path_count 1 -sort_by_slack]
 if {[llength $gated_inputs]} {
   list_paths $out "worst hold into the inputs of macros with gated clock pins ([llength $gated_inputs] pins)" \
     [find_timing_paths -to $gated_inputs -path_delay min -group_path_count 5 -endpoint_path_count 1 -sort_by_slack]
