@@ -767,6 +767,25 @@ Bad inputs
   With the cover the router also found no access point for at least 21 pins, among the
   north and south pins that lie off the top's tracks at MY, and stopped without a layout.
 
+
+Release run of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make release`` on commit 825daa4 rebuilt every level's views with the cover and ran
+the R0 trials of the five levels, the derivative's MY trial and the merged-layout DRC
+of each, with the check judging the markers at the block (``runs/release-1.3.rst``).
+Every trial routed all 904 nets with no router violation and no pin off the top's
+tracks, and none had a new marker at the block:
+
+.. code-block:: text
+
+   frozen      R0  PASS  merged_drc    0 new markers at the block, 249 of the top alone
+   ECO         R0  PASS  merged_drc    0 new markers at the block, 249 of the top alone
+   grade       R0  PASS  merged_drc    0 new markers at the block, 249 of the top alone
+   compact     R0  PASS  merged_drc    0 new markers at the block, 225 of the top alone
+   compact     MY  PASS  merged_drc    0 new markers at the block, 228 of the top alone
+   low-power   R0  PASS  merged_drc    0 new markers at the block, 249 of the top alone
+
 Not covered
 ~~~~~~~~~~~
 

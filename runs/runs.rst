@@ -271,3 +271,74 @@ the cause and the fix for each run that decided something.
      - 50,733 / 50,129 ECO / 49,733 grade / 53,042 compact
      - 7,438 / 7,605 ECO / 7,622 grade / 7,906 compact
      - :doc:`release-1.2`
+   * - lowpower-1
+     - 8 with the low-power patch
+     - first routed layout of the low-power level, macro gates hung on the tree
+       directly; sign-off of power, slack and electrical only (125.0 mW)
+     - +3.9
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - 56,141
+     - 8,118
+     - :doc:`lowpower`
+   * - lowpower-2
+     - 8 with the low-power patch
+     - a buffer beside each gate; port registers still up to 335 ps
+     - +32.0
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 53,001
+     - 7,892
+     - :doc:`lowpower`
+   * - lowpower-3
+     - 8 with the low-power patch
+     - the gate's buffer beside its branch driver; own checks failed on the start
+       utilization (53.2%) and the timing model at ``wave_credit``
+     - +33.7
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 51,754
+     - 7,799
+     - :doc:`lowpower`
+   * - lowpower-5
+     - 8 with the low-power patch
+     - synthesis at high effort (lowpower-4), no BUFx2 in front of a gate; the timing
+       model missed ``desc_valid`` by 15 ps through an FAx1
+     - +51.6
+     - 0
+     - +13.3
+     - 0
+     - 0
+     - 50,679
+     - 7,684
+     - :doc:`lowpower`
+   * - lowpower-6
+     - 8 with the low-power patch
+     - no FAx1; own checks passed; whole sign-off run, ``--record``, failed on the
+       port buffer of ``rst_n`` and two fault trials (124.27 mW)
+     - +49.2 (sign-off)
+     - 0
+     - +9.1 (sign-off)
+     - 0
+     - 0
+     - 50,665
+     - 7,667
+     - :doc:`lowpower`
+   * - release-1.3
+     - 8, reset release; the grade's and the low-power patches
+     - ``make release`` from a clean checkout of 825daa4, the five levels with the
+       release bars, all passed; the low-power level's layout is lowpower-7 (124.47 mW)
+     - +65.5 / +56.4 ECO / +37.6 grade / +55.6 compact / +39.7 low-power
+     - 0
+     - +7.0 / +8.8 ECO / +8.4 grade / +9.1 compact / +9.7 low-power
+     - 0
+     - 0
+     - 50,733 / 50,129 ECO / 49,733 grade / 53,024 compact / 51,226 low-power
+     - 7,438 / 7,605 ECO / 7,622 grade / 7,906 compact / 7,743 low-power
+     - :doc:`release-1.3`
