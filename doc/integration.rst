@@ -430,3 +430,25 @@ the top's M9 mesh must put VSS at 5.508 um and VDD at 10.908 um (modulo 10.8 um)
 the placed block's west edge: the straps are symmetric about the die's centre line, so
 the same rule holds at MY. The block is never placed at MX or R180, since no origin keeps
 both its M4 and its M6 pins on the top's tracks there.
+
+The low-power level
+-------------------
+
+The release 1.0 slot of the GPU top can take the level ``silvereye_hsr_lowpower``
+instead of the ECO level. ``make lowpower-views`` writes its hand-off set into
+``build/silvereye_hsr_lowpower/views/``, with the same files and names as the other
+levels. What stays and what changes for the top:
+
+- The outline, the pins (layer, shape and place), the 18 macros' places and the M9
+  supply straps are those of the released levels, and the level is placed R0 only, as
+  they are.
+- The clocks, modes, port budgets and constraints are the ECO level's. The hand-off SDC
+  names the level's own reference registers for the port budgets, and its Liberty
+  views carry its own insertion delays, which the top's tree must be balanced to again.
+- The level is built on the updated kit from synthesis on: no banned cell, and the
+  raised wire capacitance in its SPEF and models.
+- The tag, FIFO and table macros and the depth macros' write ports are clock-gated, so
+  the block draws less on the same workload: the top's power and IR analysis takes the
+  level's own figure from its sign-off run (``doc/releases.rst``), with the same 60 mW
+  of fixed macro power. The gates open with ``scan_en``, so scan shift and its power are
+  as before.

@@ -1571,3 +1571,44 @@ routed, with the merged-layout DRC across the edge (``make lowpower-pin-access
 lowpower-pin-access-drc``). The outline, pins and supply pins are the released ones, so
 the level drops into the release 1.0 slot; the top must take the new timing models and
 the level's own power figure.
+
+Results
+~~~~~~~
+
+The released layout of the level is lowpower-7, signed off with the release bars in the
+release run of release 1.3 (run records, ``runs/lowpower.rst`` and
+``runs/release-1.3.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ECO level
+     - Low-power level
+   * - power on the workload at TT
+     - 167.94 mW
+     - 124.47 mW, of which the macro gates 0.18 mW and their buffers 0.29 mW
+   * - setup at SS, hold at FF
+     - +56.4 ps, +8.8 ps
+     - +39.7 ps, +9.7 ps
+   * - worst hold into a macro input at FF
+     - +10.1 ps
+     - +16.5 ps
+   * - D2 setup at SS, from a depth read clock
+     - +95.3 ps
+     - +121.1 ps
+   * - gated macro clock pins against their target (clock tree stage)
+     - 
+     - -8.3 to +9.8 ps
+   * - port registers from their mean at SS (target script, of 30 ps)
+     - 
+     - 23.0 ps
+   * - largest clock slew at a register or macro pin
+     - 36.3 ps
+     - 36.0 ps
+   * - worst slew at SS, of 320 ps
+     - 218.5 ps
+     - 195.8 ps
+   * - static IR drop
+     - 0.90%
+     - 0.76%

@@ -5,6 +5,195 @@ Each release names the commit whose checkout was built and signed off, the run t
 signed it off, the hand-off set of each level and the items that stay open. A later
 release adds a section above the earlier ones.
 
+Release 1.3
+-----------
+
+Release 1.3 is commit 825daa4. It adds the low-power level, ``silvereye_hsr_lowpower``:
+the released RTL with a clock gate on each tag, FIFO and table macro port and each
+depth write port (``lowpower/silvereye_hsr_lowpower.patch``), on the updated kit in the
+released outline with the released pins, supply pins and macro places, so that it drops
+into the GPU top's release 1.0 slot. On the bench's workload at TT it draws 124.47 mW,
+against 167.94 mW for the ECO level and the goal of at most 150 mW. The four levels of
+release 1.2 keep their RTL, netlists and layouts, which came out byte for byte as
+released. Their hand-off abstracts changed: every level's LEF now closes each routing
+layer over the whole block with a window at each pin.
+
+``make release`` on a clean checkout of 825daa4 built the five levels, wrote their
+hand-off sets, ran the project's own checks, pin-access trials and merged-layout DRC of
+every level, and signed each level off with the release bars in one run of 182 minutes
+(``runs/release-1.3.rst``). The commits after 825daa4 add records and documents and a
+list of hold into every macro in the worst-path query; none of them changes a built
+file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Checks
+     - Record
+   * - frozen (``signoff/silvereye_hsr.toml``)
+     - SIGNOFF PASS
+     - 30 passed, 4 not applicable
+     - 18 of 18
+   * - ECO (``signoff/silvereye_hsr_eco.toml``)
+     - SIGNOFF PASS
+     - 31 passed, 3 not applicable
+     - 18 of 18
+   * - 1.1 GHz grade (``signoff/silvereye_hsr_1100.toml``)
+     - SIGNOFF PASS
+     - 31 passed, 3 not applicable
+     - 18 of 18
+   * - compact derivative (``signoff/silvereye_hsr_compact.toml``)
+     - SIGNOFF PASS
+     - 30 passed, 4 not applicable
+     - 18 of 18
+   * - low-power level (``signoff/silvereye_hsr_lowpower.toml``)
+     - SIGNOFF PASS
+     - 31 passed, 3 not applicable
+     - 18 of 18
+
+``signoff/pending`` was empty and ``tb/`` equalled the locked copy. Every fault trial of
+the own checks caught its bad input (25 in all), the slow ones included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Frozen
+     - ECO
+     - 1.1 GHz grade
+     - Compact
+     - Low-power
+   * - setup slack at SS
+     - +65.5 ps
+     - +56.4 ps
+     - +37.6 ps
+     - +55.6 ps
+     - +39.7 ps
+   * - hold slack at FF
+     - +7.0 ps
+     - +8.8 ps
+     - +8.4 ps
+     - +9.1 ps
+     - +9.7 ps
+   * - port-register skew at SS
+     - 44.8 ps of 50
+     - 46.5 ps of 50
+     - 23.3 ps of 45.5
+     - 21.1 ps of 50
+     - 24.0 ps of 50
+   * - die
+     - 22,641.5 um2
+     - 22,641.5 um2
+     - 22,641.5 um2
+     - 19,947.0 um2
+     - 22,641.5 um2
+   * - power on the workload
+     - 167.2 mW
+     - 167.9 mW
+     - 178.6 mW
+     - 168.4 mW
+     - 124.5 mW
+   * - worst static IR drop
+     - 0.90%
+     - 0.90%
+     - 0.95%
+     - 0.86%
+     - 0.76%
+   * - worst slew at SS, of 320 ps
+     - 202.1 ps
+     - 218.5 ps
+     - 217.1 ps
+     - 313.4 ps
+     - 195.8 ps
+
+Findings of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - Result
+     - Record
+   * - merged-layout DRC: 2 to 10 new M4.S.5 and M5.S.5 markers at the block on every
+       level, where the top's router entered a pin from inside the edge
+     - every level's abstract now closes each routing layer over the whole block with a
+       window at each pin; no R0 trial of the five levels and no MY trial of the
+       derivative has a new marker at the block, and ``make release`` runs the check on
+       every level. The trial tops' own markers (a V5 against M6, line ends of two top
+       wires) are listed, not judged. The released layouts are unchanged; their
+       abstracts are not
+     - ``runs/pin-access.rst``, ``runs/release-1.3.rst``
+   * - the flow's hold repair counted port budgets from a register picked before the
+       parasitics were read
+     - the low-power level's routed repair reads the constraints after the extracted
+       parasitics (``constraints_after_parasitics``), a setting that the released
+       levels do not set, so their layouts stay byte for byte
+     - ``flow/route_eco.tcl``, ``runs/release-1.3.rst``
+   * - a hold buffer of the derivative at 313 of 320 ps of slew at SS
+     - a BUFx2 (regular Vt) that hold repair put in front of eight tag macro data pins,
+       40 fF of pin load on a 7.7 um wire; the low-power level mends slews within 20% of
+       the limit after each hold repair, and the release record gives every level's
+       worst slew
+     - ``runs/release-1.3.rst``
+   * - CI with a fifth level
+     - the low-power level's placed flow and early run form a fourth lane beside the
+       others; 13 steps passed in 18.4 minutes on a clean clone of eaf1123 on an idle
+       machine
+     - README
+
+Hand-off set of the low-power level
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make lowpower-views`` writes the level's set into
+``build/silvereye_hsr_lowpower/views/``, with the same files as the other levels' sets.
+The top takes the level's own timing models, SDC and power figure; its outline, pins and
+supply pins are those of release 1.0 (integration notes, The low-power level).
+
+Open items
+~~~~~~~~~~
+
+None of these fails a check of the sign-off, and none is on the pending list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Why it stays open
+   * - the low-power figures rest on the kit's macro model
+     - 43.5 mW saved, all of it macro clock-pin power
+     - The kit's macros have a typical view only, which charges 1.345 pJ on every clock
+       edge whatever the port does; the sign-off notes macro power and IR drop as
+       estimates. No other macro data exists in the kit.
+   * - surviving mutants on the low-power RTL
+     - 10 and 15 (a gate's test enable inverted), 97 (a tag read enable held)
+     - An inverted test enable opens a gate in function mode and changes only the
+       power, which the locked bench does not measure; the macro-gate check catches the
+       macro gate's form on the netlists. Number 97 is the released levels' survivor.
+   * - the flow's own hold repair on the released levels
+     - counts port budgets from a register picked before the parasitics are read
+     - The low-power level reads them first; the released levels keep their layouts.
+   * - the derivative's slew
+     - 313 ps of 320 ps on one hold buffer's output at SS
+     - Its cause is stated in the release record; the derivative is not rebuilt, and the
+       low-power level carries the fix.
+   * - the timing model and FAx1
+     - the model read ``desc_valid``'s setup 15 ps short where an FAx1's CON-to-SN arc
+       lay on the port's path
+     - The low-power level maps no FAx1. The released levels have FAx1 cells, none on a
+       port's worst path, and their models pass; the model writer's handling of the arc
+       was not traced further.
+   * - the derivative's start utilization
+     - 60.4% against the requirements' 52%
+     - As in release 1.2.
+   * - DRC sampling, the bench's late synchronizer stage, model arcs without derate, no
+       top-level flow
+     - as in release 1.0 (the low-power level's DRC ran on 50 of 247 windows)
+     - The same causes, on every level.
+
 Release 1.2
 -----------
 
