@@ -252,6 +252,39 @@ the sign-off's hold at FF, the query reads the same on the frozen level, 0.7 ps 
 on the ECO level, 0.5 ps below on the grade, 0.1 ps above on the derivative and 0.5 ps
 below on the low-power level.
 
+Hold into the macros
+~~~~~~~~~~~~~~~~~~~~
+
+The five worst hold paths into a macro input at FF and SS, on the low-power level, where
+every macro has a gated clock pin, and on the ECO level:
+
+.. code-block:: text
+
+   low-power, FF
+         16.5 ps  u_wave.fifo_write_data[79]$_SDFF_PP0_/QN -> u_wave_out.g_macro[1].u_fifo.u_macro/wdata_in[33]
+         17.0 ps  u_wave.tag_read_address[3]$_DFFE_PP_/QN -> u_tagbuf.g_buffer[0].g_half[0].u_tag_ram.u_macro/raddr_in[3]
+         17.8 ps  u_depth.g_slice[7].u_slice.d3_word[23]$_DFF_P_/QN -> u_depth.g_slice[7].u_slice.u_depth_ram.u_macro/wdata_in[23]
+         18.1 ps  u_depth.g_slice[7].u_slice.d3_word[36]$_DFF_P_/QN -> u_depth.g_slice[7].u_slice.u_depth_ram.u_macro/wdata_in[36]
+         18.4 ps  u_depth.g_slice[6].u_slice.d3_word[62]$_DFF_P_/QN -> u_depth.g_slice[6].u_slice.u_depth_ram.u_macro/wdata_in[62]
+   low-power, SS
+         68.7 ps  u_wave.tag_read_address[3]$_DFFE_PP_/QN -> u_tagbuf.g_buffer[0].g_half[0].u_tag_ram.u_macro/raddr_in[3]
+         73.4 ps  u_wave.fifo_write_data[79]$_SDFF_PP0_/QN -> u_wave_out.g_macro[1].u_fifo.u_macro/wdata_in[33]
+         77.5 ps  u_wave.tag_read_address[3]$_DFFE_PP_/QN -> u_tagbuf.g_buffer[0].g_half[1].u_tag_ram.u_macro/raddr_in[3]
+         78.8 ps  u_wave.tag_read_address[0]$_DFFE_PP_/QN -> u_tagbuf.g_buffer[1].g_half[0].u_tag_ram.u_macro/raddr_in[0]
+         78.9 ps  u_wave.fifo_write_data[87]$_SDFF_PP0_/QN -> u_wave_out.g_macro[1].u_fifo.u_macro/wdata_in[41]
+   ECO, FF
+         10.1 ps  u_wave.fifo_write_data[149]$_SDFF_PP0_/QN -> u_wave_out.g_macro[3].u_fifo.u_macro/wdata_in[11]
+         13.0 ps  u_wave.fifo_write_data[91]$_SDFF_PP0_/QN -> u_wave_out.g_macro[1].u_fifo.u_macro/wdata_in[45]
+         13.0 ps  u_wave.fifo_write_data[148]$_SDFF_PP0_/QN -> u_wave_out.g_macro[3].u_fifo.u_macro/wdata_in[10]
+         13.2 ps  u_depth.g_slice[3].u_slice.d3_word[30]$_DFF_P_/QN -> u_depth.g_slice[3].u_slice.u_depth_ram.u_macro/wdata_in[30]
+         13.7 ps  u_depth.g_slice[3].u_slice.d3_word[48]$_DFF_P_/QN -> u_depth.g_slice[3].u_slice.u_depth_ram.u_macro/wdata_in[48]
+   ECO, SS
+         79.5 ps  u_wave.fifo_write_data[149]$_SDFF_PP0_/QN -> u_wave_out.g_macro[3].u_fifo.u_macro/wdata_in[11]
+         82.9 ps  u_wave.fifo_write_data[35]$_SDFF_PP0_/QN -> u_wave_out.g_macro[0].u_fifo.u_macro/wdata_in[35]
+         84.0 ps  u_wave.fifo_write_data[34]$_SDFF_PP0_/QN -> u_wave_out.g_macro[0].u_fifo.u_macro/wdata_in[34]
+         85.7 ps  u_wave.fifo_write_data[21]$_SDFF_PP0_/QN -> u_wave_out.g_macro[0].u_fifo.u_macro/wdata_in[21]
+         86.2 ps  u_wave.fifo_write_data[44]$_SDFF_PP0_/QN -> u_wave_out.g_macro[0].u_fifo.u_macro/wdata_in[44]
+
 Worst slews
 -----------
 
