@@ -1599,7 +1599,7 @@ release run of release 1.3 (run records, ``runs/lowpower.rst`` and
      - +121.1 ps
    * - gated macro clock pins against their target (clock tree stage)
      - 
-     - -8.3 to +9.8 ps
+     - -7.4 to +12.2 ps
    * - port registers from their mean at SS (target script, of 30 ps)
      - 
      - 23.0 ps

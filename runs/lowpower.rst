@@ -181,7 +181,7 @@ else changed. The layout is that of ``make release`` on commit 825daa4, and its 
 are from that run's sign-off with the release bars (``runs/release-1.3.rst``), which
 passed 31 checks with 3 not applicable::
 
-   CTS gated macro clock pins from -8.3 to 9.8 ps off the target
+   CTS gated macro clock pins from -7.4 to 12.2 ps off the target
    SIGNOFF PASS silvereye_hsr_lowpower: 31 passed; not applicable: antenna, rebuilt, levels
 
 .. list-table::
