@@ -8,6 +8,9 @@ synthesize = $(SYNTH_TOOL) tools/synth.tcl $(SYNTH_DIR) $(DESIGN) $(SDC_FUNC) $(
 LAYOUT_TOOL := laypnr
 layout = $(LAYOUT_TOOL) -exit -no_splash flow/$(1).tcl > $(LOGS)/$(1)$(2).log 2>&1 \
 	|| { tail -20 $(LOGS)/$(1)$(2).log; exit 1; }
+# A script outside flow/, such as the revision's ECO stage, logged under its own name
+layout_script = $(LAYOUT_TOOL) -exit -no_splash $(1) > $(LOGS)/$(basename $(notdir $(1))).log 2>&1 \
+	|| { tail -20 $(LOGS)/$(basename $(notdir $(1))).log; exit 1; }
 
 # PICTURES
 # The layout tool draws none, so OpenROAD reads the DEF for them
@@ -63,7 +66,7 @@ simulate_four_state = $(call simulate,$(1),$(2))
 equivalence = tools/equivalence.sh $(1) $(DESIGN) $(2) $(SYNTH_DIR)/stages "$(EQUIVALENCE_LIBERTY)" $(RTL)
 
 # gatesyn writes rtl/ and a level's patched copy as references, and eqcheck pairs their registers by name
-patch_equivalence = tools/patch_equivalence.sh $(1) $(DESIGN) "$(EQUIVALENCE_LIBERTY)" "$(RTL_SOURCES)" $(2)
+patch_equivalence = tools/patch_equivalence.sh $(1) $(DESIGN) "$(EQUIVALENCE_LIBERTY)" "$(or $(3),$(PATCH_REFERENCE))" $(2)
 
 # Worst paths of a routed database for a release record, for one corner
 worst_paths = PATHS_DB=$(1) PATHS_SPEF=$(2) PATHS_CORNER=$(3) PATHS_REPORT=$(4) PATHS_TIMER_HOOK=tools/worst_paths_timer.tcl \
