@@ -55,10 +55,27 @@ SDC_FUNC := sdc/$(DESIGN).func.sdc
 LEVEL_PATCH := lowpower/$(LEVEL_NAME).patch
 LEVEL_PIN_SOURCE := build/$(DESIGN)/2_4_pins.def
 endif
+# The spare-cell base keeps the low-power level's constraints, outline, pins and settings, and adds
+# its own patch after the low-power patch, which puts the ID's revision field behind tie cells; its
+# own settings add the spare modules
+ifeq ($(LEVEL),spare)
+SDC_FUNC := sdc/$(DESIGN).func.sdc
+LEVEL_PATCH := lowpower/$(DESIGN)_lowpower.patch spare/$(LEVEL_NAME).patch
+LEVEL_PIN_SOURCE := build/$(DESIGN)/2_4_pins.def
+LEVEL_SETTINGS := flow/settings_lowpower.tcl flow/settings_spare.tcl $(if $(TRIAL),$(TRIAL_SETTINGS))
+endif
+
+# Revision 2 of the base adds its own patch after the base's. Its RTL is synthesized with the base's
+# settings; its layout is the base's, changed in metal alone by the stage in eco/
+ifeq ($(LEVEL),metalfix)
+SDC_FUNC := sdc/$(DESIGN).func.sdc
+LEVEL_PATCH := lowpower/$(DESIGN)_lowpower.patch spare/$(DESIGN)_spare.patch eco/$(LEVEL_NAME).patch
+LEVEL_SETTINGS := flow/settings_lowpower.tcl flow/settings_spare.tcl
+endif
 export PLATFORM_DIR LEVEL_SETTINGS
 export BUILD_DIR := $(BUILD)
 
-# A level's RTL is rtl/, or a copy of it with the level's patch applied, which may add files
+# A level's RTL is rtl/, or a copy of it with the level's patches applied in order, which may add files
 RTL_SOURCES := $(sort $(wildcard rtl/*.sv))
 ifeq ($(LEVEL_PATCH),)
 RTL := $(RTL_SOURCES)
@@ -66,8 +83,8 @@ else
 PATCH_FILES := $(shell sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' $(LEVEL_PATCH))
 RTL := $(addprefix $(BUILD)/rtl/,$(sort $(notdir $(RTL_SOURCES)) $(PATCH_FILES)))
 endif
-# Models of the clock gate cells that the RTL instantiates, for the simulator
-GATE_MODELS := $(sort $(wildcard models/ICG*.v))
+# Models of the clock gate and tie cells that the RTL instantiates, for the simulator
+GATE_MODELS := $(sort $(wildcard models/ICG*.v models/TIE*.v))
 SDC := $(wildcard sdc/*.sdc)
 LEVEL_SDC := $(sort sdc/$(DESIGN).common.sdc $(SDC_FUNC) sdc/$(DESIGN).shift.sdc)
 
@@ -89,11 +106,14 @@ sign = @mkdir -p $(@D) $(LOGS); { sha256sum $(sort $(filter-out FORCE,$^)); prin
 SETTINGS := $(BUILD)/settings
 STAGE_KIT := $(if $(LEVEL),$(PLATFORM_DIR)/setRC.tcl)
 STAGE_RCX := $(if $(LEVEL),$(PLATFORM_DIR)/rcx_patterns.rules)
-stage_inputs = flow/$(1).tcl flow/setup.tcl $(SETTINGS)/$(1).tcl $(LEVEL_SDC) $(STAGE_KIT)
+stage_inputs = flow/$(1).tcl flow/setup.tcl $(STAGE_EXTRA_$(1)) $(SETTINGS)/$(1).tcl $(LEVEL_SDC) $(STAGE_KIT)
 
-# Synthesis and the pictures read the settings without the flow's setup
+# Synthesis and the pictures read the settings without the flow's setup. The first placement sources
+# the spare cells' script on a level that has them.
 STAGE_SCRIPTS_synth := tools/synth.tcl
 STAGE_SCRIPTS_image := flow/image.tcl
+STAGE_EXTRA_place_initial := flow/spares.tcl
+STAGE_SCRIPTS_place_initial := flow/setup.tcl flow/place_initial.tcl flow/spares.tcl
 $(SETTINGS)/%.tcl: $(LEVEL_PLATFORM) FORCE
 	@tclsh flow/stage_settings.tcl $@ $(or $(STAGE_SCRIPTS_$*),flow/setup.tcl flow/$*.tcl)
 
@@ -110,7 +130,7 @@ ifneq ($(LEVEL_PATCH),)
 $(BUILD)/rtl.sig: $(RTL_SOURCES) $(LEVEL_PATCH) FORCE ; $(sign)
 $(RTL) &: $(BUILD)/rtl.sig
 	rm -rf $(BUILD)/rtl && mkdir -p $(BUILD)/rtl && cp $(RTL_SOURCES) $(BUILD)/rtl/ \
-		&& patch --quiet --no-backup-if-mismatch -p1 -d $(BUILD)/rtl < $(LEVEL_PATCH)
+		&& for file in $(LEVEL_PATCH); do patch --quiet --no-backup-if-mismatch -p1 -d $(BUILD)/rtl < $$file || exit 1; done
 endif
 
 # SYNTHESIS
@@ -179,8 +199,11 @@ route: $(BUILD)/5_4_fill.odb
 
 # FINAL VIEWS
 # The database, DEF, netlist and SPEF come from one stage; the GDS merges the cells' layouts into the DEF
+# The metal-only revision writes its final views from its own ECO stage
+ifneq ($(LEVEL),metalfix)
 $(BUILD)/final.sig: $(BUILD)/5_4_fill.odb $(call stage_inputs,final) $(STAGE_RCX) FORCE ; $(call sign,$(call layout,final))
 $(FINAL)/final.def: $(BUILD)/final.sig ; $(call layout,final)
+endif
 
 KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -652,12 +675,25 @@ ifneq ($(LEVEL_PATCH),)
 # flow, so that a trial that plants another patch restarts no synthesis.
 # The low-power patch gates macro clock pins, which the proof holds open: every register and every
 # other macro pin must then be equal, and the macro-gates check ties each gate to its port's enable.
+# The base patch is proved against the low-power level's RTL, with the macro gates held open on both
+# sides, as a copy of rtl/ with the low-power patch alone.
 PATCH_PROOF := $(CHECKS)/patch_equivalence
 PATCH_PROOF_RTL := $(RTL)
-ifeq ($(LEVEL),lowpower)
+PATCH_REFERENCE := $(RTL_SOURCES)
+ifneq ($(filter lowpower spare,$(LEVEL)),)
 PATCH_PROOF_RTL := $(filter-out %/hsr_macro_clock_gate.sv,$(RTL)) tests/equivalence/hsr_macro_clock_gate_open.sv
 endif
-$(PATCH_PROOF)/verdict.txt: $(RTL_SOURCES) $(PATCH_PROOF_RTL) tools/patch_equivalence.sh tools/tools.mk
+ifeq ($(LEVEL),spare)
+REFERENCE_PATCH := lowpower/$(DESIGN)_lowpower.patch
+REFERENCE_RTL := $(addprefix $(BUILD)/reference_rtl/,$(sort $(notdir $(RTL_SOURCES)) \
+	$(shell sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' $(REFERENCE_PATCH))))
+PATCH_REFERENCE := $(filter-out %/hsr_macro_clock_gate.sv,$(REFERENCE_RTL)) tests/equivalence/hsr_macro_clock_gate_open.sv
+$(BUILD)/reference_rtl.sig: $(RTL_SOURCES) $(REFERENCE_PATCH) FORCE ; $(sign)
+$(REFERENCE_RTL) &: $(BUILD)/reference_rtl.sig
+	rm -rf $(BUILD)/reference_rtl && mkdir -p $(BUILD)/reference_rtl && cp $(RTL_SOURCES) $(BUILD)/reference_rtl/ \
+		&& patch --quiet --no-backup-if-mismatch -p1 -d $(BUILD)/reference_rtl < $(REFERENCE_PATCH)
+endif
+$(PATCH_PROOF)/verdict.txt: $(RTL_SOURCES) $(PATCH_PROOF_RTL) $(PATCH_REFERENCE) tools/patch_equivalence.sh tools/tools.mk
 	@mkdir -p $(@D)
 	$(call patch_equivalence,$(PATCH_PROOF)/run,$(PATCH_PROOF_RTL)) > $@.run; echo $$? > $@.status; cat $@.run
 	@status=$$(cat $@.status); if [ $$status -ne 0 ] || [ ! -s $@.run ]; then \
@@ -671,15 +707,16 @@ WRONG_PATCH := $(CHECKS)/cases/patch_credit_send_dropped
 case-patch-equivalence: tests/cases/patch_credit_send_dropped.patch $(RTL_SOURCES) tools/patch_equivalence.sh
 	rm -rf $(WRONG_PATCH) && mkdir -p $(WRONG_PATCH)/rtl && cp $(RTL_SOURCES) $(WRONG_PATCH)/rtl/ \
 		&& patch --quiet --no-backup-if-mismatch -p1 -d $(WRONG_PATCH)/rtl < $<
-	$(call expect_failure,$(call patch_equivalence,$(WRONG_PATCH)/run,$(addprefix $(WRONG_PATCH)/rtl/,$(notdir $(RTL_SOURCES)))) \
+	$(call expect_failure,$(call patch_equivalence,$(WRONG_PATCH)/run,$(addprefix $(WRONG_PATCH)/rtl/,$(notdir $(RTL_SOURCES))),$(RTL_SOURCES)) \
 		> $(WRONG_PATCH)/verdict.txt; echo $$? > $(WRONG_PATCH)/status; cat $(WRONG_PATCH)/verdict.txt; exit $$(cat $(WRONG_PATCH)/status))
 	grep -qx 1 $(WRONG_PATCH)/status
 endif
 
 # MACRO CLOCK GATES
-# On the low-power level every macro clock pin but the depth read pins has a gate of its own, enabled
-# by that port's own enable and by scan_en, in the synthesized and in the final netlist
-ifeq ($(LEVEL),lowpower)
+# On the low-power level and the spare-cell base every macro clock pin but the depth read pins has a
+# gate of its own, enabled by that port's own enable and by scan_en, in the synthesized and in the
+# final netlist
+ifneq ($(filter lowpower spare,$(LEVEL)),)
 .PHONY: macro-gates
 MACRO_GATE_FLAGS := --macros $(basename $(notdir $(MACRO_MODELS))) --gate 'ICGx8DC_*' --ungated 'u_depth.*/rclk'
 $(CHECKS)/macro_gates_%.txt: $(CHECKS)/%/netlist.v checks/macro_gates.py
@@ -693,7 +730,7 @@ endif
 # the level check, the timing models and, on a patched level, the patch's equivalence
 level-checks:
 	status=0; for target in own-checks check-floorplan level-check model-check $(if $(LEVEL_PATCH),patch-equivalence) \
-		$(if $(filter lowpower,$(LEVEL)),macro-gates); do \
+		$(if $(filter lowpower spare,$(LEVEL)),macro-gates) $(if $(filter spare,$(LEVEL)),spare-check); do \
 		$(MAKE) --no-print-directory $$target || status=1; done; exit $$status
 endif
 
@@ -732,6 +769,90 @@ lowpower-%:
 	$(MAKE) --no-print-directory LEVEL=lowpower $*
 
 $(addprefix lowpower-,$(GRADE_LAYOUT_TARGETS)): $(BUILD)/2_4_pins.odb
+endif
+
+# METAL-ONLY REVISION
+# make metalfix-TARGET runs TARGET of this Makefile for revision 2 of the base (LEVEL=metalfix). Its
+# RTL and bench are copies with the revision's patches from eco/ applied; sources builds both.
+METALFIX_NAME := $(DESIGN)_metalfix
+ifeq ($(LEVEL),)
+metalfix-%:
+	$(MAKE) --no-print-directory LEVEL=metalfix $*
+endif
+
+ifeq ($(LEVEL),metalfix)
+.PHONY: sources
+BENCH_PATCH := eco/$(LEVEL_NAME)_tb.patch
+BENCH_SOURCES := tb/hsr_ref_model.sv tb/silvereye_hsr_tb.sv
+BENCH := $(addprefix $(BUILD)/,$(BENCH_SOURCES))
+$(BUILD)/tb.sig: $(BENCH_SOURCES) $(wildcard $(BENCH_PATCH)) FORCE ; $(sign)
+$(BENCH) &: $(BUILD)/tb.sig
+	rm -rf $(BUILD)/tb && mkdir -p $(BUILD)/tb && cp $(BENCH_SOURCES) $(BUILD)/tb/ \
+		&& patch --quiet --no-backup-if-mismatch -p1 -d $(BUILD)/tb < $(BENCH_PATCH)
+
+sources: $(RTL) $(BENCH)
+
+# THE ECO STAGE
+# The revision starts from the base's final layout as its digest records it, and stops before any
+# change when the base differs. The mapping table is committed; make map writes it again from the
+# base and the revision's synthesized netlist. The stage rewires the spares, routes the new wiring
+# in a scratch session and splices it into the patched DEF, whose final views it then writes.
+BASE := build/$(DESIGN)_spare
+BASE_DIGEST := eco/$(DESIGN)_spare.digest
+ECO_MAP := eco/$(LEVEL_NAME).map.tsv
+ECO_WORK := $(BUILD)/eco
+.PHONY: base-digest map eco-stage
+
+base-digest:
+	python3 eco/digest.py --check $(BASE_DIGEST)
+
+map: $(SYNTH_DIR)/synth.v
+	python3 eco/digest.py --check $(BASE_DIGEST)
+	python3 eco/metalfix_map.py --base-synth $(BASE)/synth/synth.v --revision-synth $(SYNTH_DIR)/synth.v \
+		--base-netlist $(BASE)/final/final.v --base-def $(BASE)/final/final.def --output $(ECO_MAP)
+
+$(BUILD)/eco.sig: $(BASE_DIGEST) $(ECO_MAP) eco/metalfix.tcl eco/metalfix_final.tcl eco/splice_def.py eco/digest.py \
+	flow/setup.tcl $(SETTINGS)/eco.tcl $(LEVEL_SDC) $(LEVEL_PLATFORM) FORCE ; $(sign)
+$(SETTINGS)/eco.tcl: $(LEVEL_PLATFORM) FORCE
+	@tclsh flow/stage_settings.tcl $@ flow/setup.tcl eco/metalfix.tcl eco/metalfix_final.tcl
+$(FINAL)/final.def: $(BUILD)/eco.sig
+	python3 eco/digest.py --check $(BASE_DIGEST)
+	rm -rf $(ECO_WORK) && mkdir -p $(ECO_WORK) $(LOGS)
+	ECO_BASE_DEF=$(BASE)/final/final.def ECO_MAP=$(ECO_MAP) ECO_OUT=$(ECO_WORK) $(call layout_script,eco/metalfix.tcl)
+	python3 eco/splice_def.py --patched $(ECO_WORK)/patched.def --routed $(ECO_WORK)/scratch_routed.def \
+		--nets $(ECO_WORK)/nets.tsv --branches $(ECO_WORK)/branches.tsv --output $(ECO_WORK)/spliced.def
+	ECO_DEF=$(ECO_WORK)/spliced.def $(call layout_script,eco/metalfix_final.tcl)
+
+eco-stage: $(FINAL)/final.def
+endif
+
+# SPARE-CELL BASE
+# make spare-TARGET runs TARGET of this Makefile for the base (LEVEL=spare), once the frozen level's
+# pin stage, whose pins it copies, is built
+SPARE_NAME := $(DESIGN)_spare
+ifeq ($(LEVEL),)
+spare-%:
+	$(MAKE) --no-print-directory LEVEL=spare $*
+
+$(addprefix spare-,$(GRADE_LAYOUT_TARGETS)): $(BUILD)/2_4_pins.odb
+endif
+
+# The spare modules' reach and count by kind, and the revision group's place, on the final layout
+ifeq ($(LEVEL),spare)
+.PHONY: spare-check case-spare-check
+SPARE_CHECK = python3 checks/spares.py --lef $(KIT_LEFS) --reach-um 20 --revision 'u_regs.u_revision.*'
+$(REPORTS)/spare_check.rpt: $(FINAL)/final.def checks/spares.py
+	$(SPARE_CHECK) --def $< > $@.run; status=$$?; cat $@.run; [ $$status -eq 0 ] && mv $@.run $@
+
+spare-check: $(REPORTS)/spare_check.rpt
+
+# A layout with the module nearest the core's centre taken out must fail on reach
+case-spare-check: $(FINAL)/final.def
+	@mkdir -p $(CHECKS)/cases
+	python3 checks/spares.py --lef $(KIT_LEFS) --drop-nearest-centre --def $< --write-def $(CHECKS)/cases/spare_module_dropped.def
+	$(call expect_failure,$(SPARE_CHECK) --def $(CHECKS)/cases/spare_module_dropped.def > $(CHECKS)/cases/spare_check.txt; \
+		status=$$?; cat $(CHECKS)/cases/spare_check.txt; exit $$status)
+	grep -q '^FAIL  reach' $(CHECKS)/cases/spare_check.txt
 endif
 
 # WORST PATHS FOR THE RELEASE RECORD

@@ -1,0 +1,8 @@
+// Behavioural model of the kit's TIELOx1 tie-low cell for RTL simulation.
+module TIELOx1_ASAP7_75t_R (
+  output wire L
+);
+
+  assign L = 1'b0;
+
+endmodule
