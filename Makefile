@@ -820,7 +820,8 @@ $(FINAL)/final.def: $(BUILD)/eco.sig
 	rm -rf $(ECO_WORK) && mkdir -p $(ECO_WORK) $(LOGS)
 	ECO_BASE_DEF=$(BASE)/final/final.def ECO_MAP=$(ECO_MAP) ECO_OUT=$(ECO_WORK) $(call layout_script,eco/metalfix.tcl)
 	python3 eco/splice_def.py --patched $(ECO_WORK)/patched.def --routed $(ECO_WORK)/scratch_routed.def \
-		--nets $(ECO_WORK)/nets.tsv --branches $(ECO_WORK)/branches.tsv --output $(ECO_WORK)/spliced.def
+		--nets $(ECO_WORK)/nets.tsv --branches $(ECO_WORK)/branches.tsv --drc $(ECO_WORK)/route_drc.rpt \
+		--output $(ECO_WORK)/spliced.def
 	ECO_DEF=$(ECO_WORK)/spliced.def $(call layout_script,eco/metalfix_final.tcl)
 
 eco-stage: $(FINAL)/final.def

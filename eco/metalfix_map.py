@@ -1,0 +1,344 @@
+#!/usr/bin/env python3
+"""Maps revision 2 onto the spare cells of the base's final netlist, and writes the mapping table.
+
+The changed registers are taken from the revision RTL's synthesized netlist: those that are new, and
+those whose next-state logic reads a register, port or tie cell that the base's does not. They must be
+exactly CREDIT_ERROR (new) and the two read-data bits that the change reaches. Their logic is then
+built from the base's own nets, found by tracing from named registers and ports, and from spare
+gates of the kinds that each module holds, each taken from the free module nearest to its inputs.
+"""
+import argparse
+import math
+import re
+import sys
+from collections import defaultdict
+
+INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
+PIN = re.compile(r"\.(\w+)\s*\(\s*(\{[^}]*\}|\\\S+\s|[^()\s]+)\s*\)")
+OUTPUTS = {"Y", "QN", "Q", "H", "L", "CON", "SN", "GCLK"}
+
+
+def clean(name):
+    return name.strip().lstrip("\\").strip()
+
+
+class Netlist:
+    def __init__(self, path):
+        text = open(path).read()
+        self.cells = {}
+        self.driver = {}
+        self.loads = defaultdict(list)
+        for cell, name, body in INSTANCE.findall(text):
+            if cell in ("module", "input", "output", "wire"):
+                continue
+            name = clean(name)
+            pins = {}
+            for pin, net in PIN.findall(body):
+                if net.startswith("{"):
+                    bits = [clean(bit) for bit in net.strip("{}").split(",")]
+                    for index, bit in enumerate(reversed(bits)):
+                        pins["%s[%d]" % (pin, index)] = bit
+                else:
+                    pins[pin] = clean(net)
+            self.cells[name] = (cell, pins)
+            for pin, net in pins.items():
+                if pin in OUTPUTS or pin.startswith(("rdata_out[", "rd_out[")):
+                    self.driver[net] = (name, pin)
+                else:
+                    self.loads[net].append((name, pin))
+
+    def kind(self, name):
+        return re.sub(r"_ASAP7_75t_\w+$", "", self.cells[name][0])
+
+    def is_register(self, name):
+        """Registers, macros, clock gates and tie cells end a cone, each known by its name."""
+        kind = self.kind(name)
+        return kind.startswith(("DFF", "SDF", "ICG", "fake", "TIE"))
+
+    def leaves(self, net, seen=None):
+        """Registers, tie cells and ports that a net's combinational cone reads."""
+        seen = set() if seen is None else seen
+        if net in seen:
+            return set()
+        seen.add(net)
+        source = self.driver.get(net)
+        if source is None:
+            return {"port:" + net}
+        name, _ = source
+        if self.kind(name).startswith("TIE") and "u_revision" not in name:
+            return {"constant:" + self.kind(name)}
+        if self.is_register(name):
+            return {name}
+        found = set()
+        for pin, other in self.cells[name][1].items():
+            if pin not in OUTPUTS:
+                found |= self.leaves(other, seen)
+        return found
+
+    def register(self, pattern):
+        found = [n for n in self.cells if re.fullmatch(pattern, n) and self.is_register(n)]
+        if len(found) != 1:
+            raise SystemExit("FAIL  %d registers match %s" % (len(found), pattern))
+        return found[0]
+
+    def through_buffers(self, net):
+        """The net behind any chain of buffers, and the number of inverters passed."""
+        inversions = 0
+        while net in self.driver:
+            name, _ = self.driver[net]
+            kind = self.kind(name)
+            if kind.startswith("BUF"):
+                net = self.cells[name][1]["A"]
+            elif kind.startswith("INV"):
+                net = self.cells[name][1]["A"]
+                inversions += 1
+            else:
+                break
+        return net, inversions
+
+
+def changed_registers(base, revision):
+    """Registers of the revision that are new, or whose logic reads a register, port or tie that the
+    base's does not."""
+    def cones(netlist):
+        result = {}
+        for name, (cell, pins) in netlist.cells.items():
+            if netlist.kind(name).startswith(("DFF", "SDF")) and "D" in pins:
+                result[name] = frozenset(netlist.leaves(pins["D"]))
+        return result
+    base_cones = cones(base)
+    revision_cones = cones(revision)
+    # Synthesis may drop a redundant read in either netlist, so only a new leaf marks a change
+    return sorted(name for name, leaves in revision_cones.items()
+                  if name not in base_cones or leaves - base_cones[name])
+
+
+def read_places(path):
+    places = {}
+    units = 1000.0
+    section = False
+    for line in open(path):
+        if line.startswith("UNITS DISTANCE MICRONS"):
+            units = float(line.split()[3])
+        elif line.startswith("COMPONENTS "):
+            section = True
+        elif line.startswith("END COMPONENTS"):
+            break
+        elif section:
+            match = re.match(r"\s*- (\S+) (\S+) .*?\( (-?\d+) (-?\d+) \)", line)
+            if match:
+                places[match.group(1).replace("\\", "")] = (int(match.group(3)) / units, int(match.group(4)) / units)
+    return places
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--base-synth", required=True)
+    parser.add_argument("--revision-synth", required=True)
+    parser.add_argument("--base-netlist", required=True, help="the base's final netlist")
+    parser.add_argument("--base-def", required=True, help="the base's final DEF, for the cells' places")
+    parser.add_argument("--output", required=True)
+    args = parser.parse_args()
+
+    # CHANGED REGISTERS
+    base_synth = Netlist(args.base_synth)
+    revision_synth = Netlist(args.revision_synth)
+    changed = changed_registers(base_synth, revision_synth)
+    expected = [r"u_regs\.access_read_data\[0\].*", r"u_regs\.access_read_data\[1\].*", r"u_regs\.credit_error.*"]
+    if len(changed) != 3 or not all(re.fullmatch(p, n) for p, n in zip(expected, changed)):
+        print("FAIL  %d changed registers in the revision: %s" % (len(changed), ", ".join(changed[:8])))
+        return 1
+    new_register = changed[2]
+    new_leaves = revision_synth.leaves(revision_synth.cells[new_register][1]["D"])
+    print("INFO  changed registers: %s" % ", ".join(changed))
+    print("INFO  %s reads %s" % (new_register, ", ".join(sorted(new_leaves))))
+
+    # BASE NETS
+    final = Netlist(args.base_netlist)
+    places = read_places(args.base_def)
+
+    def qn(pattern):
+        return final.cells[final.register(pattern)][1]["QN"]
+
+    tag_error = final.register(r"u_regs\.tag_error\$.*")
+    tag_nor = final.driver[final.cells[tag_error][1]["D"]][0]
+    if final.kind(tag_nor) != "NOR2x1" and not final.kind(tag_nor).startswith("NOR2"):
+        print("FAIL  the driver of tag_error is a %s, not a NOR2" % final.kind(tag_nor))
+        return 1
+    core_reset = final.register(r"u_core_reset\.u_sync\.second_stage\$.*")
+    reset_net = None
+    hold_net = None
+    for pin, net in final.cells[tag_nor][1].items():
+        if pin in OUTPUTS:
+            continue
+        if final.leaves(net) == {core_reset}:
+            reset_net = net
+        else:
+            hold_net = net
+    tag_gate = final.driver[hold_net][0]
+    write_reg = final.register(r"u_ahb\.access_write\$.*")
+    request = {final.register(r"u_regs\.u_request_sync\.second_stage\$.*"), final.register(r"u_regs\.access_acknowledge\$.*")}
+    request_net = None
+    clear_gate = None
+    for pin, net in final.cells[tag_gate][1].items():
+        if pin in OUTPUTS:
+            continue
+        leaves = final.leaves(net)
+        if leaves == request:
+            request_net = net
+        elif any("access_address" in leaf for leaf in leaves):
+            clear_gate = final.driver[net][0]
+    if request_net is None or clear_gate is None:
+        print("FAIL  the request or clear term of tag_error not found at %s" % tag_gate)
+        return 1
+    write_net = None
+    decode_nets = []
+    for pin, net in final.cells[clear_gate][1].items():
+        if pin in OUTPUTS:
+            continue
+        leaves = final.leaves(net)
+        if leaves == {write_reg} and final.through_buffers(net)[1] % 2 == 1:
+            write_net = net
+        elif leaves and all("access_address" in leaf for leaf in leaves):
+            decode_nets.append(net)
+    if write_net is None or len(decode_nets) != 2:
+        print("FAIL  the write and address terms of the STATUS clear not found at %s" % clear_gate)
+        return 1
+
+    # The positive value of a register: an existing inverter on its QN, else a spare one
+    def positive(pattern):
+        net = qn(pattern)
+        for name, pin in final.loads[net]:
+            if final.kind(name).startswith("INV"):
+                return final.cells[name][1]["Y"], None
+        return None, net
+
+    credit_qn = qn(r"u_wave_out\.credit_count\[5\]\$.*")
+    data_qn = qn(r"u_ahb\.access_write_data\[1\]\$.*")
+    credit_net, credit_inverter = positive(r"u_wave_out\.credit_count\[5\]\$.*")
+    data_net, data_inverter = positive(r"u_ahb\.access_write_data\[1\]\$.*")
+    port_buffers = [name for name, pin in final.loads["wave_credit"] if final.kind(name).startswith("BUF")]
+    if len(port_buffers) != 1:
+        print("FAIL  wave_credit reaches %d buffers, not one" % len(port_buffers))
+        return 1
+    credit_pulse = final.cells[port_buffers[0]][1]["Y"]
+    read_register = final.register(r"u_regs\.access_read_data\[1\]\$.*")
+    read_next = final.cells[read_register][1]["D"]
+
+    # SPARES
+    spares = defaultdict(list)
+    for name, (cell, pins) in final.cells.items():
+        match = re.match(r"spare_(?:\d+_\d+|x\d+)_(\w+?)(?:_\d+)?$", name)
+        if match and name in places:
+            spares[final.kind(name)].append(name)
+    used = set()
+
+    def near(kind, points):
+        x = sum(p[0] for p in points) / len(points)
+        y = sum(p[1] for p in points) / len(points)
+        free = [s for s in spares[kind] if s not in used]
+        if not free:
+            raise SystemExit("FAIL  no free spare %s" % kind)
+        best = min(free, key=lambda s: (math.hypot(places[s][0] - x, places[s][1] - y), s))
+        used.add(best)
+        return best
+
+    def place_of(net):
+        source = final.driver.get(net)
+        if source and source[0] in places:
+            return places[source[0]]
+        if net in made:
+            return places_made[net]
+        loads = [places[n] for n, _ in final.loads.get(net, []) if n in places]
+        return loads[0]
+
+    made = {}
+    places_made = {}
+    rows = []
+    connects = []
+
+    def gate(kind, function, output, **inputs):
+        spare = near(kind, [place_of(net) for net in inputs.values()])
+        made[output] = spare
+        places_made[output] = places[spare]
+        rows.append((spare, kind, function, ";".join("%s=%s" % item for item in sorted(inputs.items())) + ";Y=" + output))
+        for pin, net in sorted(inputs.items()):
+            connects.append((spare, pin, net))
+        connects.append((spare, "Y", output))
+        return output
+
+    flop = near("SDFHx1", [places[tag_error]])
+    error_qn = final.cells[flop][1]["QN"]
+    made[error_qn] = flop
+    places_made[error_qn] = places[flop]
+
+    # NEXT STATE OF CREDIT_ERROR
+    if credit_inverter:
+        credit_net = gate("INVx2", "credit_count[5]", "eco_credit_count_5", A=credit_inverter)
+    if data_inverter:
+        data_net = gate("INVx2", "access_write_data[1]", "eco_write_data_1", A=data_inverter)
+    event_n = gate("NAND2x1", "~(wave_credit & credit_count[5]): no credit error event", "eco_credit_event_n",
+                   A=credit_pulse, B=credit_net)
+    decode_n = gate("NAND2x1", "~(access_address == STATUS)", "eco_status_decode_n", A=decode_nets[0], B=decode_nets[1])
+    request_write_n = gate("NAND2x1", "~(request_new & access_write)", "eco_request_write_n", A=request_net, B=write_net)
+    status_write = gate("NOR2x1", "request_new & access_write & access_address == STATUS", "eco_status_write",
+                        A=decode_n, B=request_write_n)
+    clear = gate("AND2x2", "write_status & access_write_data[1]: CREDIT_ERROR clear", "eco_credit_error_clear",
+                 A=status_write, B=data_net)
+    keep = gate("OR2x2", "~credit_error | clear", "eco_credit_error_keep_n", A=error_qn, B=clear)
+    gate("AOI21x1", "~reset & (event | (credit_error & ~clear)): CREDIT_ERROR next state",
+         "eco_credit_error_next", A1=keep, A2=event_n, B=reset_net)
+    connects.append((flop, "D", "eco_credit_error_next"))
+    rows.append((flop, "SDFHx1", "CREDIT_ERROR register (QN = ~credit_error, on its scan chain as before)",
+                 "D=eco_credit_error_next;QN=%s" % error_qn))
+
+    # READ DATA BIT 1
+    idle = gate("NOR2x1", "~reset & ~access_write", "eco_read_enable", A=reset_net, B=write_net)
+    read_n = gate("NAND2x1", "~(request_new & ~reset & ~access_write)", "eco_read_request_n", A=idle, B=request_net)
+    status_n = gate("OR2x2", "~(access_address == STATUS & credit_error)", "eco_status_credit_error_n",
+                    A=decode_n, B=error_qn)
+    term = gate("NOR2x1", "read of STATUS with CREDIT_ERROR set", "eco_read_credit_error", A=read_n, B=status_n)
+    gate("OR2x2", "access_read_data[1] next state with STATUS bit 1", "eco_read_data_1_next", A=read_next, B=term)
+    connects.append((read_register, "D", "eco_read_data_1_next"))
+
+    # REVISION FIELD
+    for bit, (old, new) in ((0, ("u_high", "u_low")), (1, ("u_low", "u_high"))):
+        old_tie = "u_regs.u_revision.g_bit[%d].%s" % (bit, old)
+        new_tie = "u_regs.u_revision.g_bit[%d].%s" % (bit, new)
+        old_net = [net for pin, net in final.cells[old_tie][1].items() if pin in OUTPUTS][0]
+        new_net = [net for pin, net in final.cells[new_tie][1].items() if pin in OUTPUTS][0]
+        readers = final.loads[old_net]
+        if len(readers) != 1:
+            print("FAIL  %s drives %d pins, not one" % (old_tie, len(readers)))
+            return 1
+        reader, pin = readers[0]
+        connects.append((reader, pin, new_net))
+        rows.append((new_tie, final.kind(new_tie), "ID bit %d, now %s" % (bit, "1" if new == "u_high" else "0"),
+                     "%s/%s moves from %s to %s" % (reader, pin, old_net, new_net)))
+
+    # The branch of the write data bit from its nearest pin met the held wiring of a neighbour at the
+    # end of line on M2 (_11935_, three markers that the router could not clear), so it starts at the
+    # next pin along the same net
+    taps = [(data_net, "_44540_", "B1")]
+
+    with open(args.output, "w") as table:
+        table.write("# Generated by eco/metalfix_map.py from the base's final netlist and DEF and the revision's\n")
+        table.write("# synthesized netlist; the ECO stage applies the CONNECT rows.\n")
+        table.write("spare\tkind\tfunction\tnets\n")
+        for row in rows:
+            table.write("\t".join(row) + "\n")
+        table.write("#\n# CONNECT instance pin net\n")
+        for spare, pin, net in connects:
+            table.write("CONNECT\t%s\t%s\t%s\n" % (spare, pin, net))
+        table.write("#\n# TAP net instance pin\n")
+        for net, inst, pin in taps:
+            table.write("TAP\t%s\t%s\t%s\n" % (net, inst, pin))
+    print("MAPPED %d cells, %d connections; base nets: reset %s, request %s, write %s, status decode %s, "
+          "credit pulse %s, credit_count[5] %s, write data %s" % (len(rows), len(connects), reset_net, request_net,
+                                                                  write_net, " ".join(decode_nets), credit_pulse,
+                                                                  credit_net, data_net))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,94 @@
+include = "signoff/silvereye_hsr_metalfix.limits.toml"
+name = "silvereye_hsr_metalfix"
+design = "design_metalfix.json"
+
+# Revision 2 of the spare-cell base: the base's routed layout, changed in metal alone. Its synthesized
+# netlist is the revision RTL's, which the final netlist must equal.
+[files]
+synth = "build/silvereye_hsr_metalfix/synth/synth.v"
+def = "build/silvereye_hsr_metalfix/final/final.def"
+gds = "build/silvereye_hsr_metalfix/final/final.gds"
+
+# CORNERS
+# Extraction reads the updated kit's scaled rules at every corner
+[[corner]]
+name = "SS"
+role = "slow"
+rcx = "build/silvereye_hsr_spare/platform/rcx_patterns.rules"
+
+[[corner]]
+name = "TT"
+role = "typical"
+rcx = "build/silvereye_hsr_spare/platform/rcx_patterns.rules"
+
+[[corner]]
+name = "FF"
+role = "fast"
+rcx = "build/silvereye_hsr_spare/platform/rcx_patterns.rules"
+
+# FROZEN LAYOUT
+# The base's final layout, as its digest in eco/ records it; the locked limits say what is kept
+[frozen]
+start = "build/silvereye_hsr_spare/final/final.def"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["sdc/silvereye_hsr.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/silvereye_hsr.shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["models/fakeregfile_32x46.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hresetn"]
+reason = "pin resets, asynchronous at the pins, each into its own domain's two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.access_request", "u_regs.access_acknowledge", "u_regs.core_active"]
+reason = "request and acknowledge of the four-phase register handshake, and the core's reset state seen from the fabric side"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.access_address", "u_ahb.access_write", "u_ahb.access_write_data"]
+reason = "held by the fabric side from the request's rise until the acknowledge; the core side uses them only once its request synchronizer shows the request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.access_read_data", "u_regs.access_error"]
+reason = "held by the core side from the acknowledge's rise until the request falls; the fabric side uses them only once its acknowledge synchronizer shows the acknowledge"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "AHB-Lite NONSEQ and SEQ transfers are served alike, so only htrans[1] decides whether a transfer starts"
+
+# GOALS
+# The block keeps 1% of the requirements' 3% static drop, as the released levels do
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.0
