@@ -71,6 +71,7 @@ ifeq ($(LEVEL),metalfix)
 SDC_FUNC := sdc/$(DESIGN).func.sdc
 LEVEL_PATCH := lowpower/$(DESIGN)_lowpower.patch spare/$(DESIGN)_spare.patch eco/$(LEVEL_NAME).patch
 LEVEL_SETTINGS := flow/settings_lowpower.tcl flow/settings_spare.tcl
+BASE := build/$(DESIGN)_spare
 endif
 export PLATFORM_DIR LEVEL_SETTINGS
 export BUILD_DIR := $(BUILD)
@@ -279,22 +280,28 @@ early: $(BUILD)/3_3_place.odb
 	signoff run signoff/$(LEVEL_NAME).toml --early $(BUILD)/3_3_place.def --out build/signoff/$(LEVEL_NAME).early
 
 # SIGN-OFF
-# Whole runs of the frozen level, the kit-update ECO, the 1.1 GHz grade, the compact derivative and
-# the low-power level, one after the other, on the built hand-off views. The project's own checks run
-# first, whatever their verdict, so that the runs' fault trials find their reports, and the target
-# fails if any of them fails. Each level's merged-layout DRC follows its pin-access trials, which it
-# reads, so the goals keep that order. make release adds the release bars and the slow fault trials.
-SIGNOFF_LEVELS := $(DESIGN) $(DESIGN)_eco $(DESIGN)_1100 $(DESIGN)_compact $(DESIGN)_lowpower
-signoff: final eco views eco-views grade-final grade-views compact-final compact-views lowpower-final lowpower-views
+# Whole runs of the seven levels on their built hand-off views: the frozen level, the kit-update ECO,
+# the 1.1 GHz grade, the compact derivative, the low-power level, the spare-cell base and its metal-only
+# revision. The project's own checks run first, whatever their verdict, so that the runs' fault trials
+# find their reports, and the target fails if any of them fails. Each level's merged-layout DRC follows
+# its pin-access trials, which it reads, so the goals keep that order. The level runs go side by side,
+# SIGNOFF_JOBS at a time, each into its own folder. make release adds the release bars and the slow
+# fault trials.
+SIGNOFF_LEVELS := $(DESIGN) $(DESIGN)_eco $(DESIGN)_1100 $(DESIGN)_compact $(DESIGN)_lowpower $(DESIGN)_spare $(DESIGN)_metalfix
+SIGNOFF_JOBS ?= 3
+signoff: final eco views eco-views grade-final grade-views compact-final compact-views lowpower-final lowpower-views \
+		spare-final spare-views metalfix-final metalfix-views
 	$(MAKE) -k own-checks eco-check model-check eco-model-check pin-access eco-pin-access pin-access-drc eco-pin-access-drc; \
 		echo $$? > $(BUILD)/own_checks.status
 	$(MAKE) -k grade-level-checks grade-pin-access grade-pin-access-drc; echo $$? > build/$(DESIGN)_1100/own_checks.status
 	$(MAKE) -k compact-level-checks compact-pin-access compact-pin-access-my compact-pin-access-drc; \
 		echo $$? > build/$(DESIGN)_compact/own_checks.status
 	$(MAKE) -k lowpower-level-checks lowpower-pin-access lowpower-pin-access-drc; echo $$? > build/$(DESIGN)_lowpower/own_checks.status
-	for level in $(SIGNOFF_LEVELS); do \
-		signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) --out build/signoff/$$level; echo $$? > build/$$level/signoff.status; \
-	done
+	$(MAKE) -k spare-level-checks spare-pin-access spare-pin-access-drc; echo $$? > build/$(DESIGN)_spare/own_checks.status
+	$(MAKE) -k metalfix-level-checks metalfix-pin-access metalfix-pin-access-drc; echo $$? > build/$(DESIGN)_metalfix/own_checks.status
+	printf '%s\n' $(SIGNOFF_LEVELS) | xargs -P $(SIGNOFF_JOBS) -I LEVEL sh -c \
+		'signoff run signoff/LEVEL.toml $(SIGNOFF_FLAGS) --out build/signoff/LEVEL > build/LEVEL/signoff.log 2>&1; \
+		echo $$? > build/LEVEL/signoff.status; tail -3 build/LEVEL/signoff.log'
 	@status=0; for level in $(SIGNOFF_LEVELS); do for file in own_checks signoff; do \
 		[ -f build/$$level/$$file.status ] || continue; \
 		value=$$(cat build/$$level/$$file.status); [ "$$value" = 0 ] || { echo "$$level: $$file status $$value"; status=1; }; \
@@ -351,7 +358,11 @@ $(CHECKS)/%/cells.v: $(CHECKS)/%/netlist.v checks/cell_models.py
 
 # SCAN SHIFT
 # Lengths and polarities come from tracing the netlist in shift mode, held to the stitch stage's record
+ifeq ($(LEVEL),metalfix)
+$(BUILD)/scan_chains.txt: $(BASE)/scan_chains.txt ; cp $< $@
+else
 $(BUILD)/scan_chains.txt: $(BUILD)/3_2_scan_stitch.odb ;
+endif
 
 $(CHECKS)/%/chains.f: $(CHECKS)/%/netlist.v $(CHECKS)/%/cells.v checks/scan_chains.py $(BUILD)/scan_chains.txt
 	python3 checks/scan_chains.py --models $(CHECKS)/$*/cells.v $(MACRO_MODELS) \
@@ -379,8 +390,10 @@ four-state: $(CHECKS)/four_state/rtl.log
 four-state-synth: $(CHECKS)/four_state/synth.log
 
 # EQUIVALENCE
-# The placed netlist is the last of the flow in CI, with the chains stitched; scan_en is held low
-$(CHECKS)/equivalence/verdict.txt: $(CHECKS)/place/netlist.v $(SYNTH_DIR)/synth.v $(RTL) tools/equivalence.sh checks/netlist_edit.py
+# The placed netlist is the last of the flow in CI, with the chains stitched; scan_en is held low. The
+# metal-only revision has no placement of its own, so its final netlist is compared.
+EQUIVALENCE_NETLIST := $(CHECKS)/$(if $(filter metalfix,$(LEVEL)),final,place)/netlist.v
+$(CHECKS)/equivalence/verdict.txt: $(EQUIVALENCE_NETLIST) $(SYNTH_DIR)/synth.v $(RTL) tools/equivalence.sh checks/netlist_edit.py
 	@mkdir -p $(@D)
 	$(call equivalence,$(CHECKS)/equivalence/run,$<) > $@.run; echo $$? > $@.status; cat $@.run
 	@status=$$(cat $@.status); if [ $$status -ne 0 ]; then echo "FAIL  equivalence of $< with the RTL, status $$status"; exit 1; fi
@@ -389,7 +402,7 @@ $(CHECKS)/equivalence/verdict.txt: $(CHECKS)/place/netlist.v $(SYNTH_DIR)/synth.
 equivalence: $(CHECKS)/equivalence/verdict.txt
 
 # TARGETS
-TARGET_INPUTS := --start-def $(BUILD)/2_5_pdn.def --lef $(KIT_LEFS)
+TARGET_INPUTS := --start-def $(if $(BASE),$(BASE),$(BUILD))/2_5_pdn.def --lef $(KIT_LEFS)
 
 $(CHECKS)/final/port_clocks_%.rpt: $(FINAL)/final.def tools/port_clocks.tcl $(LEVEL_SDC) $(LEVEL_SETTINGS) $(LEVEL_PLATFORM)
 	@mkdir -p $(@D)
@@ -716,7 +729,7 @@ endif
 # On the low-power level and the spare-cell base every macro clock pin but the depth read pins has a
 # gate of its own, enabled by that port's own enable and by scan_en, in the synthesized and in the
 # final netlist
-ifneq ($(filter lowpower spare,$(LEVEL)),)
+ifneq ($(filter lowpower spare metalfix,$(LEVEL)),)
 .PHONY: macro-gates
 MACRO_GATE_FLAGS := --macros $(basename $(notdir $(MACRO_MODELS))) --gate 'ICGx8DC_*' --ungated 'u_depth.*/rclk'
 $(CHECKS)/macro_gates_%.txt: $(CHECKS)/%/netlist.v checks/macro_gates.py
@@ -728,9 +741,14 @@ endif
 
 # The project's own checks on the level: scan shift, four-state, equivalence, targets, the floorplan,
 # the level check, the timing models and, on a patched level, the patch's equivalence
+# The revision has no floorplan or placement of its own, and starts from the base that its digest holds
+LEVEL_CHECK_TARGETS := own-checks check-floorplan level-check model-check $(if $(LEVEL_PATCH),patch-equivalence) \
+	$(if $(filter lowpower spare,$(LEVEL)),macro-gates) $(if $(filter spare,$(LEVEL)),spare-check)
+ifeq ($(LEVEL),metalfix)
+LEVEL_CHECK_TARGETS := base-digest own-checks level-check model-check macro-gates
+endif
 level-checks:
-	status=0; for target in own-checks check-floorplan level-check model-check $(if $(LEVEL_PATCH),patch-equivalence) \
-		$(if $(filter lowpower spare,$(LEVEL)),macro-gates) $(if $(filter spare,$(LEVEL)),spare-check); do \
+	status=0; for target in $(LEVEL_CHECK_TARGETS); do \
 		$(MAKE) --no-print-directory $$target || status=1; done; exit $$status
 endif
 
@@ -847,6 +865,12 @@ $(REPORTS)/spare_check.rpt: $(FINAL)/final.def checks/spares.py
 
 spare-check: $(REPORTS)/spare_check.rpt
 
+# The sign-off's fault trial writes the case into the final DEF itself
+.PHONY: drop-spare-module
+drop-spare-module:
+	python3 checks/spares.py --lef $(KIT_LEFS) --drop-nearest-centre --def $(FINAL)/final.def --write-def $(FINAL)/final.def.case
+	mv $(FINAL)/final.def.case $(FINAL)/final.def
+
 # A layout with the module nearest the core's centre taken out must fail on reach
 case-spare-check: $(FINAL)/final.def
 	@mkdir -p $(CHECKS)/cases
@@ -858,12 +882,14 @@ endif
 
 # WORST PATHS FOR THE RELEASE RECORD
 # The five worst setup paths at SS, overall and from register to register on clk, and the five worst
-# hold paths at FF, on the parasitics that the level's last whole sign-off run extracted
+# hold paths at FF, on the parasitics that the level's last whole sign-off run extracted (or the run in
+# WORST_PATHS_RUN), with the paths through a revision's new nets
 .PHONY: worst-paths eco-worst-paths
+WORST_PATHS_RUN ?= build/signoff/$(LEVEL_NAME)
 worst-paths:
 	@mkdir -p $(REPORTS)
-	$(call worst_paths,$(FINAL)/final.odb,build/signoff/$(LEVEL_NAME)/parasitics/SS.spef,ss,$(REPORTS)/worst_paths_ss.txt)
-	$(call worst_paths,$(FINAL)/final.odb,build/signoff/$(LEVEL_NAME)/parasitics/FF.spef,ff,$(REPORTS)/worst_paths_ff.txt)
+	$(call worst_paths,$(FINAL)/final.odb,$(WORST_PATHS_RUN)/parasitics/SS.spef,ss,$(REPORTS)/worst_paths_ss.txt)
+	$(call worst_paths,$(FINAL)/final.odb,$(WORST_PATHS_RUN)/parasitics/FF.spef,ff,$(REPORTS)/worst_paths_ff.txt)
 	@cat $(REPORTS)/worst_paths_ss.txt $(REPORTS)/worst_paths_ff.txt
 
 # Worst slew and capacitance margins of each level's last whole sign-off run, and the script's case: a

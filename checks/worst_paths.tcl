@@ -108,6 +108,13 @@ if {$corner eq "ss"} {
   list_paths $out "worst setup from the depth macros' read clocks (D2)" \
     [find_timing_paths -from $depth_reads -path_delay max -group_path_count 5 -endpoint_path_count 1 -sort_by_slack]
 }
+# CHANGED LOGIC
+# A metal-only revision names the nets of its new logic eco_*; setup at SS and hold at FF through them
+set changed [get_nets -quiet eco_*]
+if {[llength $changed]} {
+  list_paths $out "worst [expr {$side eq "max" ? "setup" : "hold"}] through the revision's new nets ([llength $changed] nets)" \
+    [find_timing_paths -through $changed -path_delay $side -group_path_count 10 -endpoint_path_count 1 -sort_by_slack]
+}
 close $out
 
 # WORST PATH OF EACH GROUP

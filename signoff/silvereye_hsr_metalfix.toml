@@ -92,3 +92,12 @@ reason = "AHB-Lite NONSEQ and SEQ transfers are served alike, so only htrans[1] 
 [[goal]]
 figure = "ir_drop_pct"
 max = 1.0
+
+# OWN CHECKS ON THEIR BAD INPUTS
+# The stage must stop before any change on a base that differs from its digest
+[[fault]]
+name = "metalfix_changed_base"
+build = "echo '# changed' >> build/silvereye_hsr_spare/final/final.def"
+command = "make metalfix-eco-stage"
+says = "FAIL  digest: build/silvereye_hsr_spare/final/final.def"
+needs = ["build/silvereye_hsr_spare/final/*", "build/silvereye_hsr_spare/synth/synth.v", "build/silvereye_hsr_metalfix/synth/synth.v", "build/silvereye_hsr_metalfix/rtl/*"]

@@ -95,3 +95,19 @@ reason = "AHB-Lite NONSEQ and SEQ transfers are served alike, so only htrans[1] 
 [[goal]]
 figure = "ir_drop_pct"
 max = 1.0
+
+# OWN CHECKS ON THEIR BAD INPUTS
+# A layout without the spare module nearest the core's centre leaves cells out of reach
+[[fault]]
+name = "spare_module_dropped"
+build = "make spare-drop-spare-module"
+command = "make spare-spare-check"
+says = "FAIL  reach"
+needs = ["build/silvereye_hsr/*.odb", "build/silvereye_hsr/2_4_pins.def", "build/silvereye_hsr/synth/synth.v", "build/silvereye_hsr_spare/*.odb", "build/silvereye_hsr_spare/synth/synth.v", "build/silvereye_hsr_spare/rtl/*", "build/silvereye_hsr_spare/final/*"]
+
+# A base patch that reads the revision 0x03 must fail the proof against the low-power RTL
+[[fault]]
+name = "spare_patch_revision_changed"
+build = "sed -i 's/8.h01/8'\"'\"'h03/' spare/silvereye_hsr_spare.patch"
+command = "make spare-patch-equivalence"
+says = "FAIL  patch equivalence of lowpower/silvereye_hsr_lowpower.patch spare/silvereye_hsr_spare.patch, status 1"
