@@ -739,6 +739,20 @@ $(CHECKS)/macro_gates_%.txt: $(CHECKS)/%/netlist.v checks/macro_gates.py
 macro-gates: $(CHECKS)/macro_gates_synth.txt $(CHECKS)/macro_gates_final.txt
 endif
 
+# GATED MACRO CLOCKS IN SIMULATION
+# The locked testbench on the level's RTL copy with the macro models' gated-clock check on, as the
+# level's extra bench runs it in the sign-off: it fails when a gated macro clock pin rises while its
+# port's enable is low. The sign-off's fault trial plants a depth write gate with its test enable
+# inverted in the RTL copy.
+MACRO_CLOCK_ARGS := +test=workload +macro_clock_check +macro_clock_ungated=u_depth_ram.u_macro.rclk +period_ns=1
+.PHONY: macro-clock-check
+macro-clock-check:
+	@mkdir -p $(CHECKS)
+	$(call simulate,$(RTL) $(GATE_MODELS) $(MACRO_MODELS) tb/hsr_ref_model.sv tb/silvereye_hsr_tb.sv \
+		--top silvereye_hsr_tb $(MACRO_CLOCK_ARGS),$(CHECKS)/macro_clock_check.log) \
+		&& ! grep -q '^ERROR' $(CHECKS)/macro_clock_check.log \
+		|| { grep -m3 -A1 '^ERROR' $(CHECKS)/macro_clock_check.log; exit 1; }
+
 # The project's own checks on the level: scan shift, four-state, equivalence, targets, the floorplan,
 # the level check, the timing models and, on a patched level, the patch's equivalence
 # The revision has no floorplan or placement of its own, and starts from the base that its digest holds

@@ -56,6 +56,28 @@ model = ["models/fakeregfile_32x46.v"]
 name = "fakeram_256x64"
 model = ["models/fakeram_256x64.v"]
 
+# EXTRA BENCH
+# The locked bench again with the macro models' gated-clock check on (models/fake*.v, +macro_clock_check,
+# scan_en held low): a gated macro clock pin may rise only while its port's enable is high, and a gated read
+# port never to read the word written on the same edge. The depth read pins stay on the clock and are left out.
+[[extra_bench]]
+top = "silvereye_hsr_tb"
+files = ["tb/hsr_ref_model.sv", "tb/silvereye_hsr_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+  "+test=workload +macro_clock_check +macro_clock_ungated=u_depth_ram.u_macro.rclk",
+  "+test=small_tile +macro_clock_check +macro_clock_ungated=u_depth_ram.u_macro.rclk",
+  "+test=bypass +macro_clock_check +macro_clock_ungated=u_depth_ram.u_macro.rclk",
+  "+test=flush +macro_clock_check +macro_clock_ungated=u_depth_ram.u_macro.rclk",
+  "+test=edge_cases +macro_clock_check +macro_clock_ungated=u_depth_ram.u_macro.rclk",
+  "+test=registers +macro_clock_check +macro_clock_ungated=u_depth_ram.u_macro.rclk",
+  "+test=core_reset +macro_clock_check +macro_clock_ungated=u_depth_ram.u_macro.rclk",
+  "+test=fabric_reset +macro_clock_check +macro_clock_ungated=u_depth_ram.u_macro.rclk",
+  "+test=random +seed=1 +macro_clock_check +macro_clock_ungated=u_depth_ram.u_macro.rclk",
+  "+test=random +seed=2 +macro_clock_check +macro_clock_ungated=u_depth_ram.u_macro.rclk",
+  "+test=random +seed=3 +macro_clock_check +macro_clock_ungated=u_depth_ram.u_macro.rclk",
+]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
@@ -145,3 +167,12 @@ name = "lowpower_patch_table_write_only"
 build = "cat tests/cases/lowpower_table_write_only.patch >> lowpower/silvereye_hsr_lowpower.patch"
 command = "make lowpower-patch-equivalence"
 says = "FAIL  patch equivalence of lowpower/silvereye_hsr_lowpower.patch, status 1"
+
+# A depth write gate whose test enable is inverted (sign-off mutant 15) stays open in functional mode: the
+# locked bench still passes, and the macro models' gated-clock check of the extra bench must fail
+[[fault]]
+name = "lowpower_macro_clock_gate_open"
+build = "patch -p1 --batch -d build/silvereye_hsr_lowpower/rtl < tests/macro_clocks/depth_write_gate_test_enable.patch"
+command = "make lowpower-macro-clock-check"
+says = "wclk rose with wen_in low"
+needs = ["build/silvereye_hsr_lowpower/rtl/*"]
