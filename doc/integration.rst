@@ -452,3 +452,25 @@ levels. What stays and what changes for the top:
   level's own figure from its sign-off run (``doc/releases.rst``), with the same 60 mW
   of fixed macro power. The gates open with ``scan_en``, so scan shift and its power are
   as before.
+
+The spare-cell base and revision 2
+----------------------------------
+
+The base ``silvereye_hsr_spare`` is the next tape-out of the release 1.0 slot. It has the
+low-power level's function, the released outline, pins and supply straps, and 46 spare
+modules with a metal-programmable revision field. Its revision 2,
+``silvereye_hsr_metalfix``, changes the base in M1 to M5 and the vias below V5 alone, so
+the two share every base-layer mask and M6 to M9. ``make spare-views`` and ``make
+metalfix-views`` write their hand-off sets into ``build/silvereye_hsr_spare/views/`` and
+``build/silvereye_hsr_metalfix/views/``, with the same files and names as the other
+levels. For the top:
+
+- The outline, pins, macro places and M9 straps are the released ones, and both levels
+  are placed R0 only.
+- The clocks, modes, port budgets and constraints are the low-power level's. Each level's
+  hand-off SDC and Liberty views carry its own reference registers and insertion delays,
+  and revision 2 keeps the base's clock tree whole, so its views differ from the base's
+  only where the new logic's wiring loads a net.
+- Revision 2 reads 0x5E7E0002 in ``ID`` and has ``STATUS.CREDIT_ERROR``
+  (``doc/interface.rst``). Its ports, timing budgets and waves are the base's.
+- The top's power and IR analysis takes each level's own figure from its sign-off run.

@@ -394,6 +394,40 @@ value. A write in the same core cycle as a count event wins, and that event is
 lost. A read returns the value before the event of the same cycle. A write of 1 to
 a ``STATUS`` bit in the same cycle as the event that sets it leaves it set.
 
+Revision 2
+~~~~~~~~~~
+
+Revision 2 of the spare-cell base (level ``silvereye_hsr_metalfix``) differs in two
+registers, and in nothing else:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Revision 2
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x5E7E0002
+     - the low byte is the revision, 0x01 on every earlier level
+   * - 0x008
+     - ``STATUS``
+     - RW1C
+     - 0
+     - bit 1 ``CREDIT_ERROR``: a ``wave_credit`` pulse was counted while the credit
+       count was 32 or more
+
+``CREDIT_ERROR`` is set at the end of any cycle in which a ``wave_credit`` pulse is
+counted while ``CREDITS`` is 32 or more, whether or not a wave is sent in that cycle.
+At a count of 32 the shader cluster holds no wave of this block, so such a pulse is a
+credit that it never had, even when a send keeps the count at 32. The count itself
+behaves as on the base: it is six bits wide and wraps after 63. A core reset clears the
+bit, and a fabric reset leaves it. A write of 1 clears it, and a write of 1 in the same
+cycle as the event leaves it set, as for ``TAG_ERROR``.
+
 Resets of one domain
 --------------------
 

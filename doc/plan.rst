@@ -1612,3 +1612,159 @@ release run of release 1.3 (run records, ``runs/lowpower.rst`` and
    * - static IR drop
      - 0.90%
      - 0.76%
+
+Spare-cell base and metal-only revision
+---------------------------------------
+
+A block most often meets a functional change after tape-out, and the cheapest one is
+made in metal alone. None of the released levels has spare cells, so release 1.4 adds
+two levels beside them, which stay as they are:
+
+- ``silvereye_hsr_spare``, the base for the next tape-out of the release 1.0 slot: the
+  low-power level's function with spare cells and a metal-programmable revision field,
+  implemented anew on the updated kit at 1.0 GHz in the released outline, pins and supply
+  pins. Its RTL is ``rtl/`` with the low-power patch and ``spare/silvereye_hsr_spare.patch``,
+  its settings ``flow/settings_lowpower.tcl`` and ``flow/settings_spare.tcl``, and every
+  target and limit of the low-power level holds, 150 mW on the workload included.
+- ``silvereye_hsr_metalfix``, revision 2 of the base: the base's routed layout with a
+  functional change made by rewiring its spare cells in M1 to M5 and the vias below V5.
+  Its cells, their places, the fill, the clock tree, pins and outline, and every wire
+  and via from V5 to M9 are the base's, which the sign-off's frozen check holds with no
+  exception.
+
+Revision field
+~~~~~~~~~~~~~~
+
+The low byte of ``ID`` comes from ``hsr_revision``: each of its eight bits has a TIEHIx1
+and a TIELOx1 of its own, and reads the one that the parameter ``REVISION`` names (0x01
+on the base). The cells carry ``keep``, so synthesis leaves both of every pair, and the
+read logic reads the tie cell's output, not a constant. The first placement stage puts
+the sixteen cells side by side in two rows of eight, each bit's pair abutting, at the
+mean place of the eight cells that read them, and places them firm, so that no later
+step moves them. A revision then
+changes a bit by moving one reader pin from one tie to its neighbour, in M1 and M2.
+
+The base patch adds only this field, and ``make spare-patch-equivalence`` proves the
+base RTL equal to the low-power RTL register by register, with the macro gates held open
+on both sides as in the low-power level's proof.
+
+Spare plan
+~~~~~~~~~~
+
+A spare module holds the kinds that small changes need, all of them allowed by the
+updated kit, which bans the three-input AOI and OAI kinds and the hold buffers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - For
+   * - INVx2, BUFx2, BUFx4f
+     - polarity, drive and hold delay; a BUFx4f drives a long new branch
+   * - NAND2x1, NOR2x1, AND2x2, OR2x2
+     - two-input terms and decodes, in either polarity
+   * - XOR2x1, XNOR2x1
+     - compares and parity
+   * - AOI21x1, OAI21x1, AOI22x1, OAI22x1
+     - a register's next state (set, hold, clear) and a two-way select in one cell
+   * - two SDFHx1
+     - a new register, of the chains' own kind, so that it is scanned
+   * - TIELOx1
+     - holds every input of the module low until a revision uses it
+
+That is 16 cells a module, dealt into three rows so that a module (2.97 by 0.81 um)
+fits the 4.3 um of free row between two depth macros' halos. Modules stand on a square
+grid of 24 um over the core, each at the nearest free place on the rows; a grid point on
+a macro is dropped, and modules are then added where a cell is still more than 17 um
+from every module, 3 um inside the 20 um reach for the moves of later placement steps.
+On the base this gives 40 grid modules and 6 added ones, 736 cells in all.
+
+- Spares are created in the first placement stage, after the first global placement
+  and before the chains are stitched (``flow/spares.tcl``). Gates and ties are placed
+  firm and marked don't-touch, so no later repair moves, sizes or removes them, and
+  they are counted in area and power.
+- Spare flops are clocked by ``clk``, ungated, with SE on ``scan_en`` and D on the
+  module's tie. They are left free, since the tree builder cannot hang a don't-touch
+  flop, and the stitcher puts them on the chains as any other flop, so a used spare
+  flop is scanned. A spare flop has no reset: a revision gives it one through spare
+  gates, as the design's synchronous resets are built.
+- ``make spare-spare-check`` reads the final DEF and gives the largest distance from a
+  standard cell to its nearest module, the count by kind, the spares' share of the cells
+  and the revision group's place. It fails on a layout with the module nearest the
+  core's centre taken out (fault trial ``spare_module_dropped``).
+
+Revision 2
+~~~~~~~~~~
+
+``ID`` reads 0x5E7E0002, and ``STATUS`` bit 1 is ``CREDIT_ERROR``, set by a
+``wave_credit`` pulse counted while the count is 32 or more, with or without a send in
+that cycle (DR-33). The interface specification gives the register. The revision's RTL
+patch ``eco/silvereye_hsr_metalfix.patch`` adds the register in ``hsr_regs``, which now
+reads ``wave_credit``, swaps the revision field's bits 0 and 1, and drops the simulation
+assertion that the count stays at most 32. Its bench patch
+``eco/silvereye_hsr_metalfix_tb.patch`` changes the ``ID`` value and the bench's credit
+check, and adds the over-crediting test (DR-29). ``tb/`` stays as locked and judges the
+base.
+
+ECO stage
+~~~~~~~~~
+
+``make metalfix-final`` runs the stage on the base's final layout:
+
+1. ``eco/digest.py`` compares the base's final DEF, GDS and netlists with the digest that
+   the base's release committed, ``eco/silvereye_hsr_spare.digest`` (the GDS with its
+   time stamps cleared), and stops on any difference before anything changes (DR-31).
+2. The mapping table ``eco/silvereye_hsr_metalfix.map.tsv``, written by ``make
+   metalfix-map`` and committed, gives each spare, its function and its nets.
+   ``eco/metalfix_map.py`` takes the changed registers from the revision's synthesized
+   netlist, those that are new or whose logic reads a register, port or tie that the
+   base's does not: ``CREDIT_ERROR`` and the read-data bits 0 and 1. It checks that
+   ``CREDIT_ERROR`` reads exactly the registers and ports that the mapping uses, builds
+   its logic and the read path's from the base's own nets, traced from named registers
+   and ports, and takes each gate from the free module nearest to its inputs.
+3. ``eco/metalfix.tcl`` cuts the used spares' inputs from their ties and connects the new
+   nets. A net that loses a pin is routed again whole, which the stage allows only when
+   its base wiring has nothing above M5. A net that only gains pins (a tapped net) keeps
+   every base shape, and only a branch from its base pin nearest to the new ones is
+   routed. In a scratch session every other net is made special, its wiring copied into
+   special wires, so that the routers hold it, and the new, cut and branch nets are
+   routed in M2 to M5 with pin access on M1.
+4. ``eco/splice_def.py`` adds the routed wiring to the patched DEF, a branch after its
+   net's base wiring, and fails on any marker of the router's check that does not lie
+   between a tapped net's base wiring and its own branch, which are one net once spliced.
+5. ``eco/metalfix_final.tcl`` writes the database, DEF, netlist and parasitics, and the
+   GDS is merged as for every level. The fill and every cell stay as they are.
+
+The logic, in 14 spares:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Spares
+   * - ``credit_count[5]``, and the event ``wave_credit & credit_count[5]`` (inverted)
+     - INVx2, NAND2x1
+   * - STATUS decode, and a write of STATUS by a new request (inverted and plain)
+     - NAND2x1 (twice), NOR2x1
+   * - the clear: that write with data bit 1
+     - AND2x2
+   * - next state ``~reset & (event | (credit_error & ~clear))``
+     - OR2x2, AOI21x1
+   * - the register, QN on its chain as before
+     - SDFHx1
+   * - read term: a new read request, not reset, of STATUS with the flag set
+     - NOR2x1 (twice), NAND2x1, OR2x2
+   * - read-data bit 1: the base's next state or the read term
+     - OR2x2
+
+The revision's hold at FF through the new nets is +30.2 ps, so no spare buffer is
+needed for hold, and its setup at SS through them is +97.4 ps (metalfix-1 in the run
+records).
+
+Masks changed
+~~~~~~~~~~~~~
+
+Revision 2 changes wiring on M2, M3, M4 and M5 and the vias V1 to V4, and M1 only by the
+lower enclosures of its V1 vias: 536.4 um of new wiring with 466 vias, and 55.6 um of M2
+and M3 with 273 vias taken out of the nine nets routed again (metalfix-1). Every base
+layer and every shape from V5 to M9 are the base's.
