@@ -827,8 +827,9 @@ sources: $(RTL) $(BENCH)
 # THE ECO STAGE
 # The revision starts from the base's final layout as its digest records it, and stops before any
 # change when the base differs. The mapping table is committed; make map writes it again from the
-# base and the revision's synthesized netlist. The stage rewires the spares, routes the new wiring
-# in a scratch session and splices it into the patched DEF, whose final views it then writes.
+# base and the revision's synthesized netlist, and the stage stops when the committed table differs
+# from the one that they give. The stage rewires the spares, routes the new wiring in a scratch
+# session and splices it into the patched DEF, whose final views it then writes.
 BASE := build/$(DESIGN)_spare
 BASE_DIGEST := eco/$(DESIGN)_spare.digest
 ECO_MAP := eco/$(LEVEL_NAME).map.tsv
@@ -843,13 +844,16 @@ map: $(SYNTH_DIR)/synth.v
 	python3 eco/metalfix_map.py --base-synth $(BASE)/synth/synth.v --revision-synth $(SYNTH_DIR)/synth.v \
 		--base-netlist $(BASE)/final/final.v --base-def $(BASE)/final/final.def --output $(ECO_MAP)
 
-$(BUILD)/eco.sig: $(BASE_DIGEST) $(ECO_MAP) eco/metalfix.tcl eco/metalfix_final.tcl eco/splice_def.py eco/digest.py \
-	flow/setup.tcl $(SETTINGS)/eco.tcl $(LEVEL_SDC) $(LEVEL_PLATFORM) FORCE ; $(sign)
+$(BUILD)/eco.sig: $(BASE_DIGEST) $(ECO_MAP) $(SYNTH_DIR)/synth.v eco/metalfix.tcl eco/metalfix_final.tcl eco/splice_def.py \
+	eco/digest.py eco/metalfix_map.py flow/setup.tcl $(SETTINGS)/eco.tcl $(LEVEL_SDC) $(LEVEL_PLATFORM) FORCE ; $(sign)
 $(SETTINGS)/eco.tcl: $(LEVEL_PLATFORM) FORCE
 	@tclsh flow/stage_settings.tcl $@ flow/setup.tcl eco/metalfix.tcl eco/metalfix_final.tcl
 $(FINAL)/final.def: $(BUILD)/eco.sig
 	python3 eco/digest.py --check $(BASE_DIGEST)
 	rm -rf $(ECO_WORK) && mkdir -p $(ECO_WORK) $(LOGS)
+	python3 eco/metalfix_map.py --base-synth $(BASE)/synth/synth.v --revision-synth $(SYNTH_DIR)/synth.v \
+		--base-netlist $(BASE)/final/final.v --base-def $(BASE)/final/final.def --output $(ECO_WORK)/map.tsv
+	cmp $(ECO_WORK)/map.tsv $(ECO_MAP) || { echo "FAIL  the committed $(ECO_MAP) is not the table that the base and the revision give"; exit 1; }
 	ECO_BASE_DEF=$(BASE)/final/final.def ECO_MAP=$(ECO_MAP) ECO_OUT=$(ECO_WORK) $(call layout_script,eco/metalfix.tcl)
 	python3 eco/splice_def.py --patched $(ECO_WORK)/patched.def --routed $(ECO_WORK)/scratch_routed.def \
 		--nets $(ECO_WORK)/nets.tsv --branches $(ECO_WORK)/branches.tsv --drc $(ECO_WORK)/route_drc.rpt \
@@ -857,6 +861,15 @@ $(FINAL)/final.def: $(BUILD)/eco.sig
 	ECO_DEF=$(ECO_WORK)/spliced.def $(call layout_script,eco/metalfix_final.tcl)
 
 eco-stage: $(FINAL)/final.def
+
+# The splice's reading of the router's check, again on the stage's work folder; the sign-off's fault
+# trial adds a marker of the stage's first run (an end-of-line keep-out on M2 between a branch and a
+# neighbour) to the report, which must then fail
+.PHONY: splice-check
+splice-check:
+	python3 eco/splice_def.py --patched $(ECO_WORK)/patched.def --routed $(ECO_WORK)/scratch_routed.def \
+		--nets $(ECO_WORK)/nets.tsv --branches $(ECO_WORK)/branches.tsv --drc $(ECO_WORK)/route_drc.rpt \
+		--output $(ECO_WORK)/spliced_check.def
 endif
 
 # SPARE-CELL BASE

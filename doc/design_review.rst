@@ -513,3 +513,134 @@ done:
      - References to the grade, the derivative and DR-27 cannot be resolved from the
        section alone.
      - Each is cited by its section of this specification or of the design review.
+
+Spare-cell base and metal-only revision
+---------------------------------------
+
+The plan's section on the base and its revision was read against the requirements, the
+plan and the released design's sources and figures before the base patch, the spare
+script and the ECO stage were written. Its findings are entered here with the run or
+check that covers each on the base (``silvereye_hsr_spare``) and the revision
+(``silvereye_hsr_metalfix``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - Finding
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-29
+     - serious
+     - The locked testbench fails as soon as its own credit count passes 32, so an
+       over-crediting test fails before it can read ``CREDIT_ERROR``, and past 63 the
+       6-bit count wraps to 0 while the testbench's count says 64.
+     - In the over-crediting test alone the 33rd credit is the expected event, whose
+       result is ``CREDIT_ERROR`` set, and the test stays below 64. The bench patch
+       changes the ``ID`` value and that check, and adds the model's flag and the test;
+       each hunk is listed below.
+     - the revision's testbench on its RTL (``over_credit`` run) and netlists in its
+       sign-off; the patched testbench fails on the base's RTL
+   * - DR-30
+     - serious
+     - A tapped net that runs on M6 or M7 (``credit_count[5]``, the reset) would lose its
+       V5 to M9 shapes if it were routed again in M2 to M5.
+     - A tapped net keeps its base wiring, held as special wire, and only a branch from
+       its base pin nearest to the new pins is routed. The stage refuses to route again
+       a cut net with wiring above M5, and lists each tapped net's base layers. The
+       reset net ``_11916_`` has wiring on M6 and M7 and kept it.
+     - the revision's frozen check (layers V5 to M9, 14 of 14 items)
+   * - DR-31
+     - serious
+     - A later change to a shared flow setting moves the base, so the mapping table's
+       net names vanish, or the revision passes ``[frozen]`` against a base whose masks
+       were never made.
+     - The base's digest (final DEF, GDS with its time stamps cleared, final and
+       synthesized netlists) is committed, and the stage stops on any difference before
+       it changes anything.
+     - fault trial ``metalfix_changed_base`` of the revision's sign-off
+   * - DR-32
+     - serious
+     - The sign-off's DRC checks 50 of the 247 windows, drawn with a fixed seed, so most
+       changed windows go undrawn.
+     - Sign-off DRC runs with other draws (``--only drc --seed N``) and the router's
+       report on every changed net; the record names the draw that checked each changed
+       window.
+     - ``runs/metalfix.rst``, changed windows (``eco/changed_windows.py``)
+   * - DR-33
+     - minor
+     - At a count of 32 the cluster holds no wave, so a pulse in a cycle with a send is a
+       33rd credit that the "no wave is sent" wording left unflagged.
+     - The flag is set on any pulse counted while the count is 32 or more, whatever the
+       send.
+     - the ``over_credit`` run, with a pulse in the cycle of a send at 32
+
+Hunks of the revision's bench patch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``eco/silvereye_hsr_metalfix_tb.patch`` has four hunks in the reference model and nine
+in the testbench. Outside the patch, ``design_metalfix.json`` adds the twelfth run,
+``+test=over_credit``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 40 36
+
+   * - Hunk
+     - File
+     - Change
+     - Reason
+   * - 1 (@@ -13,7)
+     - hsr_ref_model.sv
+     - ``ID_VALUE`` becomes 32'h5E7E_0002
+     - Revision 2 reads 0x5E7E0002 in ID
+   * - 2 (@@ -262,6)
+     - hsr_ref_model.sv
+     - Adds ``credit_error`` to the reference model
+     - The model holds CREDIT_ERROR the way it holds TAG_ERROR
+   * - 3 (@@ -298,6)
+     - hsr_ref_model.sv
+     - ``reset()`` clears ``credit_error``
+     - CREDIT_ERROR is 0 after a core reset
+   * - 4 (@@ -307,6)
+     - hsr_ref_model.sv
+     - New ``credit_pulse(count)``: sets ``credit_error`` and returns 1 for a pulse counted at a count of 32 or more
+     - The rule that sets the bit, with ``count`` taken before that cycle's send
+   * - 5 (@@ -155,11)
+     - silvereye_hsr_tb.sv
+     - New bench state: ``over_credit``, ``credit_pulse_edge``, ``credit_on_send``, ``last_credit_edge``, ``credit_errors``, ``credit_errors_with_send``, and ``shadow_credit_error``
+     - Stimulus controls and the CREDIT_ERROR shadow. All default to off or 0, so the existing tests run as before
+   * - 6 (@@ -354,7)
+     - silvereye_hsr_tb.sv
+     - ``core_drive`` gets two more credit sources ahead of the burst: one pulse at a set core edge, and one pulse in a cycle whose send happens at 32 credits (read from ``wave_valid``, which comes from a register)
+     - Lets over_credit put the 33rd credit on a chosen edge, or in the same cycle as a send at 32. Both are inactive unless over_credit sets them
+   * - 7 (@@ -438,10)
+     - silvereye_hsr_tb.sv
+     - The credit check. A pulse counted at a count of 32 or more (taken before that cycle's send) is still a bench error ("bench returned more than 32 credits"), except in over_credit, where it is the expected event and sets the shadow. There is also a guard at a bench count of 64.
+     - The one change to the credit check. The old check (``credits > 32`` after the update) missed a pulse and a send in one cycle at 32, so the new one is stricter and equal otherwise. The guard stops any test from reaching the wrap of the six-bit count
+   * - 8 (@@ -917,7)
+     - silvereye_hsr_tb.sv
+     - A completed STATUS write with bit 1 set clears ``shadow_credit_error``, and bit 0 still clears ``shadow_tag_error``
+     - CREDIT_ERROR is RW1C
+   * - 9 (@@ -948,10)
+     - silvereye_hsr_tb.sv
+     - A STATUS read must have bits 31:2 at zero and bit 1 equal to ``shadow_credit_error``. The TAG_ERROR check is unchanged
+     - Bit 1 is now defined. Outside over_credit the shadow stays 0, so the existing tests still require bit 1 = 0, as the locked check did
+   * - 10 (@@ -1364,6)
+     - silvereye_hsr_tb.sv
+     - ``core_reset_begin`` clears ``shadow_credit_error``
+     - A core reset clears CREDIT_ERROR. A fabric reset does not, because the interface specification (Resets of one domain) says the core keeps its registers
+   * - 11 (@@ -2721,6)
+     - silvereye_hsr_tb.sv
+     - New tasks ``wait_sent``, ``wait_bus_quiet`` and ``test_over_credit``
+     - The over-crediting test, with and without a send in the pulse's cycle, the clear, the same-cycle write and both resets
+   * - 12 (@@ -2843,6)
+     - silvereye_hsr_tb.sv
+     - A process that runs ``test_over_credit`` for ``+test=over_credit``
+     - One process per test, as the bench already does
+   * - 13 (@@ -2879,7)
+     - silvereye_hsr_tb.sv
+     - Adds "over_credit" to the list of known test names
+     - Without it the new run fails as an unknown test

@@ -1642,7 +1642,8 @@ read logic reads the tie cell's output, not a constant. The first placement stag
 the sixteen cells side by side in two rows of eight, each bit's pair abutting, at the
 mean place of the eight cells that read them, and places them firm, so that no later
 step moves them. A revision then
-changes a bit by moving one reader pin from one tie to its neighbour, in M1 and M2.
+changes a bit by moving one reader pin from one tie to its neighbour. Revision 2's two
+moves were routed in M2 to M4, since the readers stand up to 4.6 um from the group.
 
 The base patch adds only this field, and ``make spare-patch-equivalence`` proves the
 base RTL equal to the low-power RTL register by register, with the macro gates held open
@@ -1677,7 +1678,7 @@ fits the 4.3 um of free row between two depth macros' halos. Modules stand on a 
 grid of 24 um over the core, each at the nearest free place on the rows; a grid point on
 a macro is dropped, and modules are then added where a cell is still more than 17 um
 from every module, 3 um inside the 20 um reach for the moves of later placement steps.
-On the base this gives 40 grid modules and 6 added ones, 736 cells in all.
+On the base this gives 26 grid modules and 20 added ones, 736 cells in all.
 
 - Spares are created in the first placement stage, after the first global placement
   and before the chains are stitched (``flow/spares.tcl``). Gates and ties are placed

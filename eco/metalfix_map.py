@@ -289,6 +289,21 @@ def main():
     gate("AOI21x1", "~reset & (event | (credit_error & ~clear)): CREDIT_ERROR next state",
          "eco_credit_error_next", A1=keep, A2=event_n, B=reset_net)
     connects.append((flop, "D", "eco_credit_error_next"))
+
+    # The next state reads exactly what the revision's synthesized register reads
+    inputs = [credit_pulse, credit_inverter or credit_net, decode_nets[0], decode_nets[1], request_net, write_net,
+              data_inverter or data_net, reset_net]
+    mapped = set()
+    for net in inputs:
+        mapped |= final.leaves(net)
+    mapped.add(new_register)
+    if mapped != new_leaves:
+        print("FAIL  the mapped next state of %s reads %s, the synthesized one %s" % (
+            new_register, ", ".join(sorted(mapped - new_leaves)) or "nothing more",
+            ", ".join(sorted(new_leaves - mapped)) or "nothing more"))
+        return 1
+    print("PASS  the mapped next state of %s reads the %d registers and ports of the synthesized one" % (
+        new_register, len(new_leaves)))
     rows.append((flop, "SDFHx1", "CREDIT_ERROR register (QN = ~credit_error, on its scan chain as before)",
                  "D=eco_credit_error_next;QN=%s" % error_qn))
 

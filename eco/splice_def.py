@@ -99,28 +99,40 @@ def main():
 
     # ROUTER'S CHECK
     # In the scratch session a tapped net's base wiring and its branch are two nets that meet at the
-    # tap pin, so the router reports a short or spacing between them there, and a minimum area on the
-    # base wiring's patch at that pin, which the tap pin no longer joins. In the spliced layout they
-    # are one net. Every other marker is a failure.
+    # tap pin, so the router reports a short or spacing between them on M1 there, and a minimum area
+    # on the base via's landing, which the tap pin no longer joins. In the spliced layout they are one
+    # net. Only such markers on M1 within 3 um of the tap cell are taken as these; any other fails.
     branch_of = {}
+    tap_cell = {}
     for line in open(args.branches).read().splitlines()[1:]:
-        branch, net = line.split("\t")[:2]
+        branch, net, tap = line.split("\t")[:3]
         branch_of[branch] = net
-    tapped = set(branch_of.values())
-    markers = re.findall(r"violation type: (.*?)\n\s*srcs: (.*?)\n\s*bbox = (.*?)\n", open(args.drc).read())
+        tap_cell[net] = tap.rsplit("/", 1)[0].replace("\\", "")
+    text = "".join(routed)
+    scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    origins = {}
+    for name, x, y in re.findall(r"\n\s*- (\S+) \S+ .*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)",
+                                 text[text.index("\nCOMPONENTS "):text.index("END COMPONENTS")]):
+        origins[name.replace("\\", "")] = (int(x) / scale, int(y) / scale)
+    markers = re.findall(r"violation type: (.*?)\n\s*srcs: (.*?)\n\s*bbox = \((\S+), (\S+)\) - \((\S+), (\S+)\) on Layer (\S+)",
+                         open(args.drc).read())
     same_net = 0
     failed = []
-    for rule, sources, box in markers:
+    for rule, sources, x0, y0, x1, y1, layer in markers:
         nets = sorted(set(re.findall(r"net:(\S+)", sources)))
-        real = [branch_of.get(net, net) for net in nets]
-        if len(nets) == 2 and len(set(real)) == 1:
-            same_net += 1
-        elif rule == "Min Area" and len(nets) == 1 and nets[0] in tapped:
+        real = sorted(set(branch_of.get(net, net) for net in nets))
+        centre = ((float(x0) + float(x1)) / 2, (float(y0) + float(y1)) / 2)
+        tapped_net = real[0] if len(real) == 1 and real[0] in tap_cell else None
+        near = False
+        if tapped_net and tap_cell[tapped_net] in origins:
+            origin = origins[tap_cell[tapped_net]]
+            near = abs(centre[0] - origin[0]) <= 3.0 and abs(centre[1] - origin[1]) <= 3.0
+        if rule in ("Short", "Metal Spacing", "Min Area") and layer == "M1" and near:
             same_net += 1
         else:
-            failed.append("%s between %s at %s" % (rule, " and ".join(nets), box))
-    print("INFO  router's check: %d markers, %d of them between a tapped net's base wiring and its branch" %
-          (len(markers), same_net))
+            failed.append("%s on %s between %s at (%s, %s)" % (rule, layer, " and ".join(nets), x0, y0))
+    print("INFO  router's check: %d markers, %d of them on M1 at a tap pin between a tapped net's base wiring "
+          "and its branch" % (len(markers), same_net))
     for marker in failed:
         print("FAIL  router's check: " + marker)
     if failed:

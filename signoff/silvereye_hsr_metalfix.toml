@@ -101,3 +101,11 @@ build = "echo '# changed' >> build/silvereye_hsr_spare/final/final.def"
 command = "make metalfix-eco-stage"
 says = "FAIL  digest: build/silvereye_hsr_spare/final/final.def"
 needs = ["build/silvereye_hsr_spare/final/*", "build/silvereye_hsr_spare/synth/synth.v", "build/silvereye_hsr_metalfix/synth/synth.v", "build/silvereye_hsr_metalfix/rtl/*"]
+
+# A marker of the router's check between a new branch and another net must stop the splice
+[[fault]]
+name = "metalfix_router_marker"
+build = "cat tests/cases/router_marker_eol.rpt >> build/silvereye_hsr_metalfix/eco/route_drc.rpt"
+command = "make metalfix-splice-check"
+says = "FAIL  router's check: Lef58EolKeepOut on M2 between _11935_ and eco_branch_6"
+needs = ["build/silvereye_hsr_metalfix/eco/*"]
