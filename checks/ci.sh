@@ -69,6 +69,14 @@ grade_pid=$!
 } &
 lowpower_pid=$!
 
+# REVISION 2 OF THE SPARE-CELL BASE
+# Its RTL and bench are the base's with the revision's patches; the bench runs on the RTL alone
+{
+  lane_step revision_bench sh -c 'make --no-print-directory LEVEL=metalfix sources && \
+    signoff run signoff/silvereye_hsr_metalfix.toml --only bench --out build/signoff/ci-metalfix-bench'
+} &
+revision_pid=$!
+
 make equivalence > "$LOGS/equivalence.log" 2>&1
 record equivalence $?
 
@@ -88,8 +96,8 @@ signoff run signoff/silvereye_hsr_eco.toml --early build/silvereye_hsr_eco/final
   --out build/signoff/ci-eco-early > "$LOGS/eco_early.log" 2>&1
 record eco_early $?
 
-wait "$grade_pid" "$compact_pid" "$lowpower_pid"
-for name in grade grade_early compact compact_early lowpower lowpower_early; do
+wait "$grade_pid" "$compact_pid" "$lowpower_pid" "$revision_pid"
+for name in grade grade_early compact compact_early lowpower lowpower_early revision_bench; do
   record "$name" "$(cat "$LOGS/$name.status" 2> /dev/null || echo 1)"
 done
 
