@@ -862,6 +862,18 @@ $(FINAL)/final.def: $(BUILD)/eco.sig
 
 eco-stage: $(FINAL)/final.def
 
+# The revision's spares and new wiring over the base, drawn into runs/, and its record's figures
+.PHONY: revision-picture record
+revision-picture: $(FINAL)/final.def
+	QT_QPA_PLATFORM=offscreen $(FLOORPLAN_PYTHON) flow/spare_picture.py --def $< --lef $(KIT_LEFS) --map $(ECO_MAP) \
+		--nets $(ECO_WORK)/nets.tsv --branches $(ECO_WORK)/branches.tsv --wiring-def $(ECO_WORK)/scratch_routed.def \
+		--output runs/layout-metalfix-changes.png
+
+record: $(FINAL)/final.def
+	@mkdir -p $(REPORTS)
+	python3 eco/metalfix_record.py --eco $(ECO_WORK) --base-def $(BASE)/final/final.def --map $(ECO_MAP) \
+		> $(REPORTS)/metalfix_record.txt; status=$$?; cat $(REPORTS)/metalfix_record.txt; exit $$status
+
 # The splice's reading of the router's check, again on the stage's work folder; the sign-off's fault
 # trial adds a marker of the stage's first run (an end-of-line keep-out on M2 between a branch and a
 # neighbour) to the report, which must then fail
@@ -891,6 +903,11 @@ $(REPORTS)/spare_check.rpt: $(FINAL)/final.def checks/spares.py
 	$(SPARE_CHECK) --def $< > $@.run; status=$$?; cat $@.run; [ $$status -eq 0 ] && mv $@.run $@
 
 spare-check: $(REPORTS)/spare_check.rpt
+
+# The spare map in runs/, drawn from the final DEF
+.PHONY: spare-picture
+spare-picture: $(FINAL)/final.def
+	QT_QPA_PLATFORM=offscreen $(FLOORPLAN_PYTHON) flow/spare_picture.py --def $< --lef $(KIT_LEFS) --output runs/spare-map.png
 
 # The sign-off's fault trial writes the case into the final DEF itself
 .PHONY: drop-spare-module
