@@ -283,22 +283,36 @@ early: $(BUILD)/3_3_place.odb
 # Whole runs of the seven levels on their built hand-off views: the frozen level, the kit-update ECO,
 # the 1.1 GHz grade, the compact derivative, the low-power level, the spare-cell base and its metal-only
 # revision. The project's own checks run first, whatever their verdict, so that the runs' fault trials
-# find their reports, and the target fails if any of them fails. Each level's merged-layout DRC follows
-# its pin-access trials, which it reads, so the goals keep that order. The level runs go side by side,
-# SIGNOFF_JOBS at a time, each into its own folder. make release adds the release bars and the slow
+# find their reports, and the target fails if any of them fails. Each level's checks run in order in a
+# make of their own, since its merged-layout DRC reads its pin-access trials, and the levels go side by
+# side, each logging into its own build folder. The level runs go side by side too, SIGNOFF_JOBS at a
+# time, each into its own folder. make release adds the release bars and the slow
 # fault trials.
 SIGNOFF_LEVELS := $(DESIGN) $(DESIGN)_eco $(DESIGN)_1100 $(DESIGN)_compact $(DESIGN)_lowpower $(DESIGN)_spare $(DESIGN)_metalfix
 SIGNOFF_JOBS ?= 3
+
+# With make -j the levels build side by side. A level's views follow its final stage, which they read
+# in the same build folder, and the revision follows the base that it starts from.
+ifeq ($(LEVEL),)
+grade-views: grade-final
+compact-views: compact-final
+lowpower-views: lowpower-final
+spare-views: spare-final
+metalfix-final: spare-views
+metalfix-views: metalfix-final
+endif
 signoff: final eco views eco-views grade-final grade-views compact-final compact-views lowpower-final lowpower-views \
 		spare-final spare-views metalfix-final metalfix-views
-	$(MAKE) -k own-checks eco-check model-check eco-model-check pin-access eco-pin-access pin-access-drc eco-pin-access-drc; \
-		echo $$? > $(BUILD)/own_checks.status
-	$(MAKE) -k grade-level-checks grade-pin-access grade-pin-access-drc; echo $$? > build/$(DESIGN)_1100/own_checks.status
-	$(MAKE) -k compact-level-checks compact-pin-access compact-pin-access-my compact-pin-access-drc; \
-		echo $$? > build/$(DESIGN)_compact/own_checks.status
-	$(MAKE) -k lowpower-level-checks lowpower-pin-access lowpower-pin-access-drc; echo $$? > build/$(DESIGN)_lowpower/own_checks.status
-	$(MAKE) -k spare-level-checks spare-pin-access spare-pin-access-drc; echo $$? > build/$(DESIGN)_spare/own_checks.status
-	$(MAKE) -k metalfix-level-checks metalfix-pin-access metalfix-pin-access-drc; echo $$? > build/$(DESIGN)_metalfix/own_checks.status
+	( $(MAKE) -j1 -k own-checks eco-check model-check eco-model-check pin-access eco-pin-access pin-access-drc \
+		eco-pin-access-drc > $(BUILD)/own_checks.log 2>&1; echo $$? > $(BUILD)/own_checks.status ) & \
+	for level in grade compact lowpower spare metalfix; do \
+		case $$level in grade) folder=$(DESIGN)_1100; extra= ;; compact) folder=$(DESIGN)_compact; extra=compact-pin-access-my ;; \
+			*) folder=$(DESIGN)_$$level; extra= ;; esac; \
+		( $(MAKE) -j1 -k $$level-level-checks $$level-pin-access $$extra $$level-pin-access-drc > build/$$folder/own_checks.log 2>&1; \
+			echo $$? > build/$$folder/own_checks.status ) & \
+	done; wait
+	@for level in $(SIGNOFF_LEVELS); do [ ! -f build/$$level/own_checks.status ] || \
+		echo "$$level own checks: status $$(cat build/$$level/own_checks.status)"; done
 	printf '%s\n' $(SIGNOFF_LEVELS) | xargs -P $(SIGNOFF_JOBS) -I LEVEL sh -c \
 		'signoff run signoff/LEVEL.toml $(SIGNOFF_FLAGS) --out build/signoff/LEVEL > build/LEVEL/signoff.log 2>&1; \
 		echo $$? > build/LEVEL/signoff.status; tail -3 build/LEVEL/signoff.log'
