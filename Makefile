@@ -405,8 +405,16 @@ four-state-synth: $(CHECKS)/four_state/synth.log
 
 # EQUIVALENCE
 # The placed netlist is the last of the flow in CI, with the chains stitched; scan_en is held low. The
-# metal-only revision has no placement of its own, so its final netlist is compared.
-EQUIVALENCE_NETLIST := $(CHECKS)/$(if $(filter metalfix,$(LEVEL)),final,place)/netlist.v
+# metal-only revision has no placement of its own, so its final netlist is compared, in a copy where
+# the spare flop that holds CREDIT_ERROR takes the synthesized register's name: the proof pairs
+# registers by name or behaviour, and found no partner for it under the spare's name.
+EQUIVALENCE_NETLIST := $(CHECKS)/place/netlist.v
+ifeq ($(LEVEL),metalfix)
+EQUIVALENCE_NETLIST := $(CHECKS)/final/netlist_named.v
+$(EQUIVALENCE_NETLIST): $(CHECKS)/final/netlist.v eco/$(LEVEL_NAME).map.tsv checks/netlist_edit.py
+	python3 checks/netlist_edit.py --edit "rename_instance $$(awk -F'\t' '$$1 == "REGISTER" {print $$2, $$3}' \
+		eco/$(LEVEL_NAME).map.tsv)" $< $@
+endif
 $(CHECKS)/equivalence/verdict.txt: $(EQUIVALENCE_NETLIST) $(SYNTH_DIR)/synth.v $(RTL) tools/equivalence.sh checks/netlist_edit.py
 	@mkdir -p $(@D)
 	$(call equivalence,$(CHECKS)/equivalence/run,$<) > $@.run; echo $$? > $@.status; cat $@.run

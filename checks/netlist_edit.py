@@ -10,6 +10,7 @@ EDITS = """edits, one a line:
   remove_port NAME             the port becomes an inner wire
   open_scan_link CHAIN FLOP    the scan input of the FLOP-th flop of CHAIN, counted from scan_in, is left open
   swap_first CELL OTHER        the first instance of CELL, of any Vt, becomes OTHER of the same Vt
+  rename_instance NAME NEW     the instance NAME takes the name NEW, as an escaped identifier
 """
 
 
@@ -55,6 +56,16 @@ def swap_first(text, cell, other):
     return text[:match.start()] + match.group(1) + other + match.group(2) + match.group(3) + text[match.end():]
 
 
+def rename_instance(text, name, new):
+    start, end = instance_span(text, name + " " if name.startswith("\\") else name)
+    instance = text[start:end]
+    cell = re.match(r"\s*\w+\s+", instance)
+    renamed = instance[:cell.end()] + "\\" + new.lstrip("\\") + " " + instance[cell.end():].split(None, 1)[0][len(name):] + \
+        instance[cell.end() + len(instance[cell.end():].split(None, 1)[0]):]
+    print(f"instance {name} renamed {new}")
+    return text[:start] + renamed + text[end:]
+
+
 def main():
     parser = argparse.ArgumentParser(description="Copies a flat netlist with edits", epilog=EDITS,
                                      formatter_class=argparse.RawDescriptionHelpFormatter)
@@ -79,6 +90,8 @@ def main():
             text = remove_port(text, words[1])
         elif words[0] == "open_scan_link" and len(words) == 3:
             text = open_scan_link(text, int(words[1]), int(words[2]), arguments.netlist, models)
+        elif words[0] == "rename_instance" and len(words) == 3:
+            text = rename_instance(text, words[1], words[2])
         elif words[0] == "swap_first" and len(words) == 3:
             text = swap_first(text, words[1], words[2])
         else:

@@ -345,6 +345,8 @@ def main():
         table.write("#\n# CONNECT instance pin net\n")
         for spare, pin, net in connects:
             table.write("CONNECT\t%s\t%s\t%s\n" % (spare, pin, net))
+        table.write("#\n# REGISTER spare register: the spare flop that holds the revision's new register\n")
+        table.write("REGISTER\t%s\t%s\n" % (flop, new_register))
         table.write("#\n# TAP net instance pin\n")
         for net, inst, pin in taps:
             table.write("TAP\t%s\t%s\t%s\n" % (net, inst, pin))
