@@ -205,6 +205,7 @@ ifneq ($(LEVEL),metalfix)
 $(BUILD)/final.sig: $(BUILD)/5_4_fill.odb $(call stage_inputs,final) $(STAGE_RCX) FORCE ; $(call sign,$(call layout,final))
 $(FINAL)/final.def: $(BUILD)/final.sig ; $(call layout,final)
 endif
+$(FINAL)/final.odb $(FINAL)/final.v $(FINAL)/final.spef: $(FINAL)/final.def ;
 
 KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
