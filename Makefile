@@ -152,6 +152,12 @@ $(BUILD)/2_2_scan_swap.odb: $(BUILD)/scan_swap.sig ; $(call layout,scan_swap)
 $(BUILD)/macros.sig: $(BUILD)/2_2_scan_swap.odb $(call stage_inputs,macros) FORCE ; $(call sign,$(call layout,macros))
 $(BUILD)/2_3_macros.odb: $(BUILD)/macros.sig ; $(call layout,macros)
 
+# Each stage writes its DEF with its database; a level's pin source is the frozen level's, which the
+# top-level make builds before it starts the level
+$(BUILD)/%.def: $(BUILD)/%.odb ;
+ifneq ($(LEVEL_PIN_SOURCE),)
+$(LEVEL_PIN_SOURCE): ;
+endif
 $(BUILD)/pins.sig: $(BUILD)/2_3_macros.odb $(call stage_inputs,pins) $(LEVEL_PIN_SOURCE) FORCE ; $(call sign,$(call layout,pins))
 $(BUILD)/2_4_pins.odb: $(BUILD)/pins.sig ; $(call layout,pins)
 
@@ -531,6 +537,7 @@ $(ECO)/settings/%.tcl: $(KIT_UPDATE) FORCE
 ECO_SDC := $(sort sdc/$(DESIGN).common.sdc sdc/$(DESIGN).func.sdc sdc/$(DESIGN).shift.sdc)
 $(ECO)/eco.sig: $(ECO_START) $(KIT_UPDATE) flow/eco.tcl flow/setup.tcl $(ECO)/settings/eco.tcl $(ECO_SDC) FORCE
 	$(call sign,$(call layout,eco))
+$(ECO_FINAL)/final.odb $(ECO_FINAL)/final.v $(ECO_FINAL)/final.spef: $(ECO_FINAL)/final.def ;
 $(ECO_FINAL)/final.def: private LOGS := $(ECO)/logs
 $(ECO_FINAL)/final.def: $(ECO)/eco.sig
 	@mkdir -p $(LOGS)
