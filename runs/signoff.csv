@@ -79,3 +79,19 @@ silvereye_hsr_lowpower,setup_slack_ns,0.04917
 silvereye_hsr_lowpower,synth_cells,41347
 silvereye_hsr_lowpower,timed_endpoints,53032
 silvereye_hsr_lowpower,wire_length_um,334565
+silvereye_hsr_spare,bench_samples_per_cycle,16
+silvereye_hsr_spare,bench_small_tile_resolve_cycles,155
+silvereye_hsr_spare,bench_small_tile_scans,2
+silvereye_hsr_spare,cell_area_um2,7876.26
+silvereye_hsr_spare,core_area_um2,21982.7
+silvereye_hsr_spare,die_area_um2,22641.5
+silvereye_hsr_spare,excepted_endpoints,1292
+silvereye_hsr_spare,exceptions,7
+silvereye_hsr_spare,hold_slack_ns,0.011983
+silvereye_hsr_spare,max_delays_ns,11
+silvereye_hsr_spare,period_ns,1
+silvereye_hsr_spare,power_mw,125.095
+silvereye_hsr_spare,setup_slack_ns,0.039581
+silvereye_hsr_spare,synth_cells,41233
+silvereye_hsr_spare,timed_endpoints,53308
+silvereye_hsr_spare,wire_length_um,336298
