@@ -874,8 +874,12 @@ map: $(SYNTH_DIR)/synth.v
 	python3 eco/metalfix_map.py --base-synth $(BASE)/synth/synth.v --revision-synth $(SYNTH_DIR)/synth.v \
 		--base-netlist $(BASE)/final/final.v --base-def $(BASE)/final/final.def --output $(ECO_MAP)
 
-$(BUILD)/eco.sig: $(BASE_DIGEST) $(ECO_MAP) $(SYNTH_DIR)/synth.v eco/metalfix.tcl eco/metalfix_final.tcl eco/splice_def.py \
-	eco/digest.py eco/metalfix_map.py flow/setup.tcl $(SETTINGS)/eco.tcl $(LEVEL_SDC) $(LEVEL_PLATFORM) FORCE ; $(sign)
+# The base's files are inputs too, so that any change to them runs the stage, which then stops
+BASE_FILES := $(BASE)/final/final.def $(BASE)/final/final.gds $(BASE)/final/final.v $(BASE)/synth/synth.v
+$(BASE_FILES): ;
+$(BUILD)/eco.sig: $(BASE_DIGEST) $(BASE_FILES) $(ECO_MAP) $(SYNTH_DIR)/synth.v eco/metalfix.tcl eco/metalfix_final.tcl \
+	eco/splice_def.py eco/digest.py eco/metalfix_map.py flow/setup.tcl $(SETTINGS)/eco.tcl $(LEVEL_SDC) $(LEVEL_PLATFORM) FORCE
+	$(sign)
 $(SETTINGS)/eco.tcl: $(LEVEL_PLATFORM) FORCE
 	@tclsh flow/stage_settings.tcl $@ flow/setup.tcl eco/metalfix.tcl eco/metalfix_final.tcl
 $(FINAL)/final.def: $(BUILD)/eco.sig

@@ -79,6 +79,22 @@ silvereye_hsr_lowpower,setup_slack_ns,0.04917
 silvereye_hsr_lowpower,synth_cells,41347
 silvereye_hsr_lowpower,timed_endpoints,53032
 silvereye_hsr_lowpower,wire_length_um,334565
+silvereye_hsr_metalfix,bench_samples_per_cycle,16
+silvereye_hsr_metalfix,bench_small_tile_resolve_cycles,155
+silvereye_hsr_metalfix,bench_small_tile_scans,2
+silvereye_hsr_metalfix,cell_area_um2,7876.26
+silvereye_hsr_metalfix,core_area_um2,21982.7
+silvereye_hsr_metalfix,die_area_um2,22641.5
+silvereye_hsr_metalfix,excepted_endpoints,1296
+silvereye_hsr_metalfix,exceptions,7
+silvereye_hsr_metalfix,hold_slack_ns,0.011983
+silvereye_hsr_metalfix,max_delays_ns,11
+silvereye_hsr_metalfix,period_ns,1
+silvereye_hsr_metalfix,power_mw,125.096
+silvereye_hsr_metalfix,setup_slack_ns,0.038357
+silvereye_hsr_metalfix,synth_cells,41224
+silvereye_hsr_metalfix,timed_endpoints,53310
+silvereye_hsr_metalfix,wire_length_um,336779
 silvereye_hsr_spare,bench_samples_per_cycle,16
 silvereye_hsr_spare,bench_small_tile_resolve_cycles,155
 silvereye_hsr_spare,bench_small_tile_scans,2
