@@ -577,6 +577,94 @@ check that covers each on the base (``silvereye_hsr_spare``) and the revision
        send.
      - the ``over_credit`` run, with a pulse in the cycle of a send at 32
 
+Reading of the base and revision section
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Once written, the specification's section on the base and the revision was given, with
+the sources and the built layouts but not this table, to a reader who had not written it.
+The findings and what was done:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 50
+
+   * - Finding
+     - Severity
+     - Finding as raised
+     - What was done
+   * - S-1
+     - serious
+     - The revision changes 17 of the 247 DRC windows and a draw checks 50, so a changed
+       window has about one chance in five; drc, lvs and routing had not yet run on the
+       revision.
+     - Four draws ran to the end (the default and seeds 3 to 5) and passed; 10 of the 17
+       changed windows were drawn, 7 are covered by the router's check alone, and the
+       record lists each. The revision's whole sign-off runs drc, lvs, routing and
+       antenna. The project writes no DRC of its own, as DR-32 asks.
+   * - S-2
+     - minor
+     - The splice excused any marker between a tapped net and its branch, whatever the
+       rule or place.
+     - It now excuses only a short, spacing or minimum area on M1 within 3 um of the tap
+       cell, and a fault trial with a branch's end-of-line marker on M2 must fail it.
+   * - S-3
+     - minor
+     - The section claimed that the mapping checks what ``CREDIT_ERROR`` reads; the
+       script only printed it.
+     - The mapping now fails unless the next state it builds reads exactly the 18
+       registers and ports of the synthesized register. Polarity rests on the sign-off's
+       equiv and rtl checks and on the project's own proof of the final netlist.
+   * - S-4
+     - minor
+     - Gates are taken from the module nearest their inputs' drivers, not their taps:
+       a NOR2 came from a module 42 um away, for 536 um of new wire.
+     - Not changed; the revision meets timing with +97.4 ps of setup and +30.2 ps of hold
+       through it. The north centre keeps four NOR2 and five NAND2 for the next change.
+       Listed as open in the release notes.
+   * - S-5
+     - minor
+     - ``wave_credit`` now reaches a register 81 um from the east edge, which becomes a
+       port register held to the 30 ps band, and nobody had measured it.
+     - The revision's target script counts 1,544 port registers on ``clk``, 15.0 ps from
+       their mean at SS; its timing models are checked against the block.
+   * - S-6
+     - minor
+     - The over-crediting test stays below 64, so the wrap is never tested, and the test
+       had not run on a netlist.
+     - The plan keeps the test below 64 (DR-29); the wrap stays untested and is listed.
+       The sign-off's gatesim runs every test, ``over_credit`` included, on the
+       revision's synthesized and final netlists.
+   * - S-7
+     - minor
+     - The section said 40 grid modules and 6 added; the log says 26 and 20.
+     - Corrected.
+   * - S-8
+     - minor
+     - The spare check's fault fails by 0.92 um only (20.92 um against 20).
+     - Kept at the requirements' 20 um; listed.
+   * - S-9
+     - minor
+     - The section said an ID bit moves in M1 and M2; revision 2 routed the moves in M2
+       to M4.
+     - Corrected.
+   * - S-10
+     - minor
+     - The stage's signature covered neither the revision's netlist nor the mapping
+       script, and the committed table was never compared.
+     - The stage now depends on both, writes the table again from the base and the
+       revision's netlist, and stops when it differs from the committed one.
+   * - S-11
+     - minor
+     - Nothing showed that the stage repeats or that the base rebuilds to its digest.
+     - The stage ran twice with the same final DEF and netlist. The release run rebuilds
+       the base from a clean checkout, and the stage's digest check compares it.
+   * - S-12
+     - minor
+     - The section cited run records that did not exist, and no power or IR figure of
+       the base was recorded.
+     - ``runs/spare.rst`` and ``runs/metalfix.rst`` now hold them, from each level's
+       whole sign-off run.
+
 Hunks of the revision's bench patch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
