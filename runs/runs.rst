@@ -342,3 +342,49 @@ the cause and the fix for each run that decided something.
      - 50,733 / 50,129 ECO / 49,733 grade / 53,024 compact / 51,226 low-power
      - 7,438 / 7,605 ECO / 7,622 grade / 7,906 compact / 7,743 low-power
      - :doc:`release-1.3`
+   * - spare-1 to spare-4
+     - 8 with the low-power and base patches
+     - placement; spare grid, module rows and cover (46 modules, 736 cells at spare-4,
+       every cell within 17.3 um)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`spare`
+   * - spare-5
+     - 8 with the low-power and base patches
+     - GDS; own checks passed; whole sign-off run, ``--record``, passed (125.10 mW)
+     - +39.6 (sign-off)
+     - 0
+     - +12.0 (sign-off)
+     - 0
+     - 0
+     - 51,716
+     - 7,876
+     - :doc:`spare`
+   * - metalfix-1
+     - revision 2 on the base of spare-5
+     - ECO stage; three router markers on M2 at a branch's nearest tap pin, not spliced
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 3
+     - 51,716
+     - 7,876
+     - :doc:`metalfix`
+   * - metalfix-2
+     - revision 2 on the base of spare-5
+     - GDS; whole sign-off run, ``--record``, failed one fault trial (the stage was not
+       run on a changed base); all else passed
+     - +38.4 (sign-off)
+     - 0
+     - +12.0 (sign-off)
+     - 0
+     - 0
+     - 51,716
+     - 7,876
+     - :doc:`metalfix`
