@@ -100,9 +100,11 @@ all: place views
 # rewritten only when that hash changes, so a stage runs again when an input changes and never because
 # of a file date alone. Its inputs are the stage's own scripts, the level's constraints, and the values
 # of the settings that those scripts read, which flow/stage_settings.tcl writes out for each stage.
+# The new signature goes to a file of the shell's own, since the makes of several levels check the
+# frozen level's signatures side by side.
 quote = $(subst ','\'',$(1))
 sign = @mkdir -p $(@D) $(LOGS); { sha256sum $(sort $(filter-out FORCE,$^)); printf '%s\n' '$(call quote,$(1))'; } \
-	| sha256sum > $@.new; if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+	| sha256sum > $@.$$$$.new; if cmp -s $@.$$$$.new $@; then rm -f $@.$$$$.new; else mv -f $@.$$$$.new $@; fi
 
 SETTINGS := $(BUILD)/settings
 STAGE_KIT := $(if $(LEVEL),$(PLATFORM_DIR)/setRC.tcl)
