@@ -295,10 +295,13 @@ early: $(BUILD)/3_3_place.odb
 # find their reports, and the target fails if any of them fails. Each level's checks run in order in a
 # make of their own, since its merged-layout DRC reads its pin-access trials, and the levels go side by
 # side, each logging into its own build folder. The level runs go side by side too, SIGNOFF_JOBS at a
-# time, each into its own folder. make release adds the release bars and the slow
+# time with SIGNOFF_THREADS tools each, each into its own folder. make release adds the release bars and the slow
 # fault trials.
 SIGNOFF_LEVELS := $(DESIGN) $(DESIGN)_eco $(DESIGN)_1100 $(DESIGN)_compact $(DESIGN)_lowpower $(DESIGN)_spare $(DESIGN)_metalfix
-SIGNOFF_JOBS ?= 3
+# Three whole runs side by side, each with as many tools at once as the machine has cores, took the
+# machine's 47 GB and were killed; two runs of seven tools each leave room
+SIGNOFF_JOBS ?= 2
+SIGNOFF_THREADS ?= 7
 
 # With make -j the levels build side by side. A level's views follow its final stage, which they read
 # in the same build folder, and the revision follows the base that it starts from.
@@ -323,7 +326,7 @@ signoff: final eco views eco-views grade-final grade-views compact-final compact
 	@for level in $(SIGNOFF_LEVELS); do [ ! -f build/$$level/own_checks.status ] || \
 		echo "$$level own checks: status $$(cat build/$$level/own_checks.status)"; done
 	printf '%s\n' $(SIGNOFF_LEVELS) | xargs -P $(SIGNOFF_JOBS) -I LEVEL sh -c \
-		'signoff run signoff/LEVEL.toml $(SIGNOFF_FLAGS) --out build/signoff/LEVEL > build/LEVEL/signoff.log 2>&1; \
+		'signoff run signoff/LEVEL.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out build/signoff/LEVEL > build/LEVEL/signoff.log 2>&1; \
 		echo $$? > build/LEVEL/signoff.status; tail -3 build/LEVEL/signoff.log'
 	@status=0; for level in $(SIGNOFF_LEVELS); do for file in own_checks signoff; do \
 		[ -f build/$$level/$$file.status ] || continue; \

@@ -1769,3 +1769,46 @@ Revision 2 changes wiring on M2, M3, M4 and M5 and the vias V1 to V4, and M1 onl
 lower enclosures of its V1 vias: 536.4 um of new wiring with 466 vias, and 55.6 um of M2
 and M3 with 273 vias taken out of the nine nets routed again (metalfix-1). Every base
 layer and every shape from V5 to M9 are the base's.
+
+Results
+~~~~~~~
+
+From the whole sign-off runs of the base (spare-5) and the revision (metalfix-2), whose
+layouts the release run of release 1.4 rebuilt (run records, ``runs/spare.rst``,
+``runs/metalfix.rst`` and ``runs/release-1.4.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Low-power level
+     - Base
+     - Revision 2
+   * - power on the workload at TT
+     - 124.47 mW
+     - 125.10 mW, of which the spares 0.11 mW
+     - 125.10 mW
+   * - setup at SS, hold at FF
+     - +39.7 ps, +9.7 ps
+     - +39.6 ps, +12.0 ps
+     - +38.4 ps, +12.0 ps
+   * - setup and hold through the revision's new nets
+     - 
+     - 
+     - +97.4 ps at SS, +30.2 ps at FF
+   * - port-register skew (sign-off, of 50 ps)
+     - 24.0 ps
+     - 19.0 ps
+     - 19.0 ps
+   * - static IR drop
+     - 0.76%
+     - 0.83%
+     - 0.83%
+   * - spares, reach
+     - 
+     - 46 modules, 736 cells (1.42%), every cell within 17.29 um
+     - 14 used, 722 left
+   * - frozen against the base
+     - 
+     - 
+     - 0 changes on every kept item and on V5 to V9; 33 nets rerouted
