@@ -1715,6 +1715,8 @@ ECO stage
 1. ``eco/digest.py`` compares the base's final DEF, GDS and netlists with the digest that
    the base's release committed, ``eco/silvereye_hsr_spare.digest`` (the GDS with its
    time stamps cleared), and stops on any difference before anything changes (DR-31).
+   The base's files are among the stage's inputs, so a changed base always runs the
+   stage to this stop.
 2. The mapping table ``eco/silvereye_hsr_metalfix.map.tsv``, written by ``make
    metalfix-map`` and committed, gives each spare, its function and its nets.
    ``eco/metalfix_map.py`` takes the changed registers from the revision's synthesized
@@ -1722,7 +1724,10 @@ ECO stage
    base's does not: ``CREDIT_ERROR`` and the read-data bits 0 and 1. It checks that
    ``CREDIT_ERROR`` reads exactly the registers and ports that the mapping uses, builds
    its logic and the read path's from the base's own nets, traced from named registers
-   and ports, and takes each gate from the free module nearest to its inputs.
+   and ports, and takes each gate from the free module nearest to its inputs. The stage
+   writes the table again and stops when it differs from the committed one. A ``TAP``
+   row moves a branch to another base pin, and a ``REGISTER`` row names the spare flop
+   that holds ``CREDIT_ERROR``.
 3. ``eco/metalfix.tcl`` cuts the used spares' inputs from their ties and connects the new
    nets. A net that loses a pin is routed again whole, which the stage allows only when
    its base wiring has nothing above M5. A net that only gains pins (a tapped net) keeps
@@ -1731,8 +1736,10 @@ ECO stage
    special wires, so that the routers hold it, and the new, cut and branch nets are
    routed in M2 to M5 with pin access on M1.
 4. ``eco/splice_def.py`` adds the routed wiring to the patched DEF, a branch after its
-   net's base wiring, and fails on any marker of the router's check that does not lie
-   between a tapped net's base wiring and its own branch, which are one net once spliced.
+   net's base wiring. It fails on any marker of the router's check but a short, spacing
+   or minimum area on M1 within 3 um of a tap cell, between a tapped net's base wiring and
+   its own branch, which are one net once spliced (fault trial
+   ``metalfix_router_marker``).
 5. ``eco/metalfix_final.tcl`` writes the database, DEF, netlist and parasitics, and the
    GDS is merged as for every level. The fill and every cell stay as they are.
 
