@@ -6,7 +6,8 @@ import re
 import sys
 from pathlib import Path
 
-LEVELS = ["silvereye_hsr", "silvereye_hsr_eco", "silvereye_hsr_1100", "silvereye_hsr_compact", "silvereye_hsr_lowpower"]
+LEVELS = ["silvereye_hsr", "silvereye_hsr_eco", "silvereye_hsr_1100", "silvereye_hsr_compact", "silvereye_hsr_lowpower",
+          "silvereye_hsr_spare", "silvereye_hsr_metalfix"]
 CORNERS = ["SS", "TT", "FF"]
 KINDS = {
     "slew": ("max_slew.rpt", "max slew", "Slew", "ns"),
