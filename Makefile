@@ -858,6 +858,8 @@ $(BENCH) &: $(BUILD)/tb.sig
 		&& patch --quiet --no-backup-if-mismatch -p1 -d $(BUILD)/tb < $(BENCH_PATCH)
 
 sources: $(RTL) $(BENCH)
+# The revision's sign-off runs the patched bench copy, so the level's views come with it
+views: $(BENCH)
 
 # THE ECO STAGE
 # The revision starts from the base's final layout as its digest records it, and stops before any
