@@ -1766,7 +1766,7 @@ The logic, in 14 spares:
      - OR2x2
 
 The revision's hold at FF through the new nets is +30.2 ps, so no spare buffer is
-needed for hold, and its setup at SS through them is +97.4 ps (metalfix-1 in the run
+needed for hold, and its setup at SS through them is +97.4 ps (metalfix-2 in the run
 records).
 
 Masks changed
@@ -1774,7 +1774,7 @@ Masks changed
 
 Revision 2 changes wiring on M2, M3, M4 and M5 and the vias V1 to V4, and M1 only by the
 lower enclosures of its V1 vias: 536.4 um of new wiring with 466 vias, and 55.6 um of M2
-and M3 with 273 vias taken out of the nine nets routed again (metalfix-1). Every base
+and M3 with 273 vias taken out of the nine nets routed again (metalfix-2). Every base
 layer and every shape from V5 to M9 are the base's.
 
 Results
@@ -1793,7 +1793,7 @@ layouts the release run of release 1.4 rebuilt (run records, ``runs/spare.rst``,
      - Revision 2
    * - power on the workload at TT
      - 124.47 mW
-     - 125.10 mW, of which the spares 0.11 mW
+     - 125.09 mW, of which the spares 0.11 mW
      - 125.10 mW
    * - setup at SS, hold at FF
      - +39.7 ps, +9.7 ps

@@ -96,7 +96,7 @@ low-power level's release run:
      - Base (spare-5)
    * - power on the workload at TT
      - 124.47 mW
-     - 125.10 mW, of which the 736 spare cells 0.11 mW
+     - 125.09 mW, of which the 736 spare cells 0.11 mW
    * - macros (fixed 60.0, clock pins, leakage, switching)
      - 110.24 mW
      - 110.24 mW
