@@ -127,6 +127,9 @@ ifneq ($(LEVEL),)
 $(BUILD)/kit_update.sig: eco/kit_update.tcl $(KIT_UPDATE_INPUTS) FORCE ; $(sign)
 $(addprefix $(PLATFORM_DIR)/,$(KIT_UPDATE_FILES)) &: $(BUILD)/kit_update.sig
 	tclsh eco/kit_update.tcl $(KIT_PLATFORM) $(PLATFORM_DIR)
+# The run-time platform alone, which a sign-off run of the level's corners reads
+.PHONY: platform
+platform: $(addprefix $(PLATFORM_DIR)/,$(KIT_UPDATE_FILES))
 endif
 
 ifneq ($(LEVEL_PATCH),)

@@ -70,9 +70,11 @@ grade_pid=$!
 lowpower_pid=$!
 
 # REVISION 2 OF THE SPARE-CELL BASE
-# Its RTL and bench are the base's with the revision's patches; the bench runs on the RTL alone
+# Its RTL and bench are the base's with the revision's patches; the bench runs on the RTL alone, and
+# the run reads the base's run-time platform, which the configuration's corners name
 {
-  lane_step revision_bench sh -c 'make --no-print-directory LEVEL=metalfix sources && \
+  lane_step revision_bench sh -c 'make --no-print-directory LEVEL=spare platform && \
+    make --no-print-directory LEVEL=metalfix sources && \
     signoff run signoff/silvereye_hsr_metalfix.toml --only bench --out build/signoff/ci-metalfix-bench'
 } &
 revision_pid=$!
