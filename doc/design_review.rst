@@ -657,7 +657,9 @@ The findings and what was done:
      - minor
      - Nothing showed that the stage repeats or that the base rebuilds to its digest.
      - The stage ran twice with the same final DEF and netlist. The release run rebuilds
-       the base from a clean checkout, and the stage's digest check compares it.
+       the base from a clean checkout, and the stage's digest check compares it: in the
+       release run of release 1.4 the base matched its digest, and the revision's final
+       DEF and netlist equalled those of the start on 3de7042 (``runs/release-1.4.rst``).
    * - S-12
      - minor
      - The section cited run records that did not exist, and no power or IR figure of

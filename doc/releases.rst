@@ -5,6 +5,183 @@ Each release names the commit whose checkout was built and signed off, the run t
 signed it off, the hand-off set of each level and the items that stay open. A later
 release adds a section above the earlier ones.
 
+Release 1.4
+-----------
+
+Release 1.4 is commit 26c48b3. It adds two levels beside the five released ones:
+
+- the spare-cell base, ``silvereye_hsr_spare``: the low-power level's function, with the
+  ID's revision field behind kept tie cells (``spare/silvereye_hsr_spare.patch``) and 46
+  spare modules of 16 cells on a grid over the standard-cell area, implemented anew on
+  the updated kit in the released outline, pins and supply pins; every standard cell
+  lies within 17.29 um of a module, and the spares are 1.42% of the cells
+  (``runs/spare.rst``);
+- revision 2, ``silvereye_hsr_metalfix``: the base's routed layout with ``CREDIT_ERROR``
+  in ``STATUS`` bit 1 and ``ID`` = 0x5E7E0002, made by a scripted ECO stage that rewires
+  14 of the base's spare cells in M1 to M5 alone (``eco/``, ``runs/metalfix.rst``); the
+  sign-off's frozen check against the base found no change to the base layers, the clock
+  tree, the pins, the outline or anything on V5 to M9.
+
+The five released levels keep their RTL, netlists and layouts, which came out byte for
+byte as released.
+
+``make -j3 release`` on a clean checkout of 26c48b3 built the seven levels, the revision
+from the base that it built, wrote their hand-off sets, ran the project's own checks,
+pin-access trials and merged-layout DRC of every level, and signed each level off with
+the release bars, two runs at a time, in one run of 114 minutes
+(``runs/release-1.4.rst``). The base rebuilt to its committed digest. A start on 3de7042
+signed the six other levels off and failed the revision, whose patched bench copy the
+release target did not make; 26c48b3 makes it with the revision's views. A first start on
+26c48b3 was cut off with the machine during its sign-off runs, and its results are not
+used. The commits after 26c48b3 add records and documents, and make CI's revision bench
+step write the base's run-time platform that the step's sign-off run reads; none of them
+changes a built file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Checks
+     - Record
+   * - frozen (``signoff/silvereye_hsr.toml``)
+     - SIGNOFF PASS
+     - 30 passed, 4 not applicable
+     - 18 of 18
+   * - ECO (``signoff/silvereye_hsr_eco.toml``)
+     - SIGNOFF PASS
+     - 31 passed, 3 not applicable
+     - 18 of 18
+   * - 1.1 GHz grade (``signoff/silvereye_hsr_1100.toml``)
+     - SIGNOFF PASS
+     - 31 passed, 3 not applicable
+     - 18 of 18
+   * - compact derivative (``signoff/silvereye_hsr_compact.toml``)
+     - SIGNOFF PASS
+     - 30 passed, 4 not applicable
+     - 18 of 18
+   * - low-power level (``signoff/silvereye_hsr_lowpower.toml``)
+     - SIGNOFF PASS
+     - 31 passed, 3 not applicable
+     - 18 of 18
+   * - spare-cell base (``signoff/silvereye_hsr_spare.toml``)
+     - SIGNOFF PASS
+     - 31 passed, 3 not applicable
+     - 18 of 18
+   * - revision 2 (``signoff/silvereye_hsr_metalfix.toml``)
+     - SIGNOFF PASS
+     - 31 passed, 3 not applicable
+     - 18 of 18
+
+``signoff/pending`` was empty and ``tb/`` equalled the locked copy. Every fault trial of
+the own checks caught its bad input (31 in all), the slow ones included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Low-power level
+     - Base
+     - Revision 2
+   * - setup slack at SS
+     - +39.7 ps
+     - +39.6 ps
+     - +38.4 ps
+   * - hold slack at FF
+     - +9.7 ps
+     - +12.0 ps
+     - +12.0 ps
+   * - port-register skew at SS, of 50 ps
+     - 24.0 ps
+     - 19.0 ps
+     - 19.0 ps
+   * - power on the workload at TT
+     - 124.5 mW
+     - 125.1 mW
+     - 125.1 mW
+   * - worst static IR drop
+     - 0.76%
+     - 0.83%
+     - 0.83%
+   * - worst slew at SS, of 320 ps
+     - 195.8 ps
+     - 225.6 ps
+     - 225.6 ps
+
+The five released levels' figures are those of release 1.3, to the last digit.
+
+Findings of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - Result
+     - Record
+   * - mutants 10 and 15 (a gate's test enable inverted) survive on the low-power RTL,
+       and 97 (a tag read enable held)
+     - the macro models check, under ``+macro_clock_check``, that a gated clock pin rises
+       only in a cycle where its port is enabled or ``scan_en`` is set; an extra bench of
+       the low-power level and the base runs the locked bench so. In a run without the
+       release bars it catches 15 and 97 (29 of 30 and 20 of 20 on the low-power RTL, 29
+       of 30 and 20 of 20 on the base's); 10, on a register gate, still survives. At a
+       release the sign-off counts the main bench alone (93.3% and 95.0%). The low-power
+       level's layout is as released. The fault trials ``lowpower_macro_clock_gate_open``
+       and ``spare_macro_clock_gate_open`` plant mutant 15 by hand, and the extra bench
+       stops on ``wclk rose with wen_in low``
+     - ``runs/release-1.4.rst``, ``runs/spare.rst``
+
+Hand-off sets of the base and revision 2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make spare-views`` and ``make metalfix-views`` write the two levels' sets into
+``build/silvereye_hsr_spare/views/`` and ``build/silvereye_hsr_metalfix/views/``, with the
+same files as the other levels' sets. Both go into the release 1.0 slot, placed R0 only,
+with the released outline, pins, macro places and supply straps; revision 2 shares every
+base-layer mask and M6 to M9 with the base (integration notes, The spare-cell base and
+revision 2). The base's digest of its final DEF, GDS and netlists is
+``eco/silvereye_hsr_spare.digest``.
+
+Open items
+~~~~~~~~~~
+
+None of these fails a check of the sign-off, and none is on the pending list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Why it stays open
+   * - DRC of the revision's changed windows
+     - 10 of 17 changed windows drawn by the default draw or seeds 3 to 5, all passed; 7
+       covered by the router's check alone
+     - The sign-off draws 50 of 247 windows, and the project writes no DRC of its own;
+       the router reported no marker on a changed net but those at the tap pins, which
+       the splice reads as the tapped net's own.
+   * - the spares that the revision took
+     - a NOR2 from a module 42 um away; 536 um of new wire
+     - The mapping takes gates near their inputs' drivers, not their taps. Timing
+       through the new logic has +97.4 ps of setup at SS and +30.2 ps of hold at FF.
+   * - the credit count's wrap
+     - the over-crediting test stays below a count of 64
+     - The plan keeps it below 64 (DR-29), so the wrap is not tested.
+   * - the spare check's fault trial
+     - fails by 0.92 um (20.92 um against the 20 um reach)
+     - The trial drops the module nearest the core's centre; the bar is the
+       requirements' 20 um.
+   * - surviving mutant 10 on the low-power and base RTL
+     - a register gate's test enable inverted
+     - It opens the gate in function mode and changes only the power, which the locked
+       bench does not measure; the extra bench watches the macro clock pins alone.
+   * - the released levels' items
+     - the macro model's power, the flow's hold repair, the derivative's slew and start
+       utilization, the timing model and FAx1, DRC sampling, the bench's late
+       synchronizer stage, model arcs without derate, no top-level flow
+     - As in release 1.3.
+
+
 Release 1.3
 -----------
 

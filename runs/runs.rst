@@ -356,7 +356,7 @@ the cause and the fix for each run that decided something.
      - :doc:`spare`
    * - spare-5
      - 8 with the low-power and base patches
-     - GDS; own checks passed; whole sign-off run, ``--record``, passed (125.10 mW)
+     - GDS; own checks passed; whole sign-off run, ``--record``, passed (125.09 mW)
      - +39.6 (sign-off)
      - 0
      - +12.0 (sign-off)
@@ -388,3 +388,20 @@ the cause and the fix for each run that decided something.
      - 51,716
      - 7,876
      - :doc:`metalfix`
+   * - release-1.4
+     - 8, reset release; the grade's, low-power, base and revision patches
+     - ``make release`` from a clean checkout of 26c48b3, the seven levels with the
+       release bars, SIGNOFF PASS on each; the five released levels byte for byte, the base to its
+       digest
+     - +65.5 / +56.4 ECO / +37.6 grade / +55.6 compact / +39.7 low-power / +39.6 base /
+       +38.4 revision
+     - 0
+     - +7.0 / +8.8 ECO / +8.4 grade / +9.1 compact / +9.7 low-power / +12.0 base /
+       +12.0 revision
+     - 0
+     - 0
+     - 50,733 / 50,129 ECO / 49,733 grade / 53,024 compact / 51,226 low-power / 51,716
+       base / 51,716 revision
+     - 7,438 / 7,605 ECO / 7,622 grade / 7,906 compact / 7,743 low-power / 7,876 base /
+       7,876 revision
+     - :doc:`release-1.4`
