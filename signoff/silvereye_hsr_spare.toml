@@ -60,9 +60,11 @@ model = ["models/fakeram_256x64.v"]
 # The locked bench again with the macro models' gated-clock check on (models/fake*.v, +macro_clock_check,
 # scan_en held low): a gated macro clock pin may rise only while its port's enable is high, and a gated read
 # port never to read the word written on the same edge. The depth read pins stay on the clock and are left out.
+# The same runs bind a checker to every clock-gate cell (tests/clock_gates/): a gated clock may rise only
+# when the cell's enable or the bench's scan_en was high while the clock was low.
 [[extra_bench]]
 top = "silvereye_hsr_tb"
-files = ["tb/hsr_ref_model.sv", "tb/silvereye_hsr_tb.sv"]
+files = ["tb/hsr_ref_model.sv", "tb/silvereye_hsr_tb.sv", "tests/clock_gates/clock_gate_check.sv"]
 timescale = "1ns/1ps"
 plusargs = [
   "+test=workload +macro_clock_check +macro_clock_ungated=u_depth_ram.u_macro.rclk",
@@ -141,4 +143,14 @@ name = "spare_macro_clock_gate_open"
 build = "patch -p1 --batch -d build/silvereye_hsr_spare/rtl < tests/macro_clocks/depth_write_gate_test_enable.patch"
 command = "make spare-macro-clock-check"
 says = "wclk rose with wen_in low"
+needs = ["build/silvereye_hsr_spare/rtl/*"]
+
+# A D3 register gate whose test enable is inverted at the cell (sign-off mutant 10) stays open in functional
+# mode and changes only the power: the locked bench still passes, and the extra bench's clock-gate
+# check must fail
+[[fault]]
+name = "spare_register_clock_gate_open"
+build = "patch -p1 --batch -d build/silvereye_hsr_spare/rtl < tests/clock_gates/d3_gate_test_enable.patch"
+command = "make spare-register-clock-check"
+says = "gated clock rose with enable and scan_en low"
 needs = ["build/silvereye_hsr_spare/rtl/*"]
