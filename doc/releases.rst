@@ -34,8 +34,9 @@ signed the six other levels off and failed the revision, whose patched bench cop
 release target did not make; 26c48b3 makes it with the revision's views. A first start on
 26c48b3 was cut off with the machine during its sign-off runs, and its results are not
 used. The commits after 26c48b3 add records and documents, and make CI's revision bench
-step write the base's run-time platform that the step's sign-off run reads; none of them
-changes a built file.
+step write the base's run-time platform that the step's sign-off run reads; commit
+4c5c895 adds a clock-gate check to the low-power level's and the base's extra bench and a
+fault trial for it (``runs/mutants.rst``). None of them changes a built file.
 
 .. list-table::
    :header-rows: 1
@@ -129,8 +130,11 @@ Findings of release 1.3
        release the sign-off counts the main bench alone (93.3% and 95.0%). The low-power
        level's layout is as released. The fault trials ``lowpower_macro_clock_gate_open``
        and ``spare_macro_clock_gate_open`` plant mutant 15 by hand, and the extra bench
-       stops on ``wclk rose with wen_in low``
-     - ``runs/release-1.4.rst``, ``runs/spare.rst``
+       stops on ``wclk rose with wen_in low``. After the release run, commit 4c5c895
+       binds a clock-gate check to every gate cell in the same extra bench, and the
+       mutant check without the bars then catches 10 as well: 30 of 30 and 20 of 20 on
+       both levels
+     - ``runs/release-1.4.rst``, ``runs/spare.rst``, ``runs/mutants.rst``
 
 Hand-off sets of the base and revision 2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -171,10 +175,14 @@ None of these fails a check of the sign-off, and none is on the pending list.
      - fails by 0.92 um (20.92 um against the 20 um reach)
      - The trial drops the module nearest the core's centre; the bar is the
        requirements' 20 um.
-   * - surviving mutant 10 on the low-power and base RTL
-     - a register gate's test enable inverted
+   * - surviving mutant 10 on the levels without an extra bench
+     - a register gate's test enable inverted; it survives on the frozen, ECO, grade and
+       compact levels and revision 2
      - It opens the gate in function mode and changes only the power, which the locked
-       bench does not measure; the extra bench watches the macro clock pins alone.
+       bench does not measure. The clock-gate check that catches it runs in the
+       low-power level's and the base's extra bench since commit 4c5c895; the other
+       configurations keep their released form, and at a release the sign-off counts the
+       main bench alone.
    * - the released levels' items
      - the macro model's power, the flow's hold repair, the derivative's slew and start
        utilization, the timing model and FAx1, DRC sampling, the bench's late

@@ -49,3 +49,57 @@ A reading of the flush test also found that its 256-primitive case gave a visibl
 quad to only four primitives, because the quad index passed to the mask function was
 not reduced modulo four. The case now gives every primitive its quad, so the pass
 before the 257th primitive has about 250 survivors as its comment says.
+
+Mutant 10 on the low-power level and the base: the clock-gate check
+-------------------------------------------------------------------
+
+Release 1.4's extra bench of the low-power level and the base, the locked bench with the
+macro models' gated-clock check on, caught mutants 15 and 97 and left 10: a D3 register
+gate's test enable inverted at the cell, which the macro models cannot see. Commit
+4c5c895 binds a checker to every clock-gate cell in the same extra bench
+(``tests/clock_gates/clock_gate_check.sv``). A gate cell latches ``ENA | SE`` while its
+clock is low, and every gate's test enable is meant to be the block's ``scan_en``; the
+checker latches ``ENA`` or the bench's ``scan_en`` in its place, and fails when the gated
+clock rises with both low. It reads the cells' pins, so it holds on the RTL and on the
+flattened netlist that the sign-off mutates alike.
+
+What was run, on the build of release 1.4's release run:
+
+- The simulator's runs of the 11 extra-bench tests with the checker, on the low-power
+  RTL copy and on the base's: all passed, with no checker error.
+- The bad input, ``tests/clock_gates/d3_gate_test_enable.patch`` (mutant 10 planted by
+  hand: slice 2's D3 gate with its test enable inverted at the cell), on both RTL copies:
+  the locked bench alone passes ``test=workload``, and with the checker it fails on
+  ``u_depth.g_slice[2].u_slice.u_d3_gate.u_icg``. ``make LEVEL-register-clock-check``
+  runs the same check, and the configurations' fault trials
+  ``lowpower_register_clock_gate_open`` and ``spare_register_clock_gate_open`` plant the
+  patch and expect ``gated clock rose with enable and scan_en low``.
+- The sign-off's mutant check without the release bars at 4c5c895
+  (``--only mutants -j 7``, 141 s each, the two levels side by side):
+
+  .. code-block:: text
+
+     low-power level  all      100 % (at least 85), 30 of 30 caught (0 others proved equivalent)
+                      control  100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+     base             all      100 % (at least 85), 30 of 30 caught (0 others proved equivalent)
+                      control  100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+
+  Mutant 10 fell to ``test=small_tile`` of the extra bench on both levels, 15 to
+  ``test=small_tile``, and 97 to ``test=registers`` on the low-power level and
+  ``test=bypass`` on the base. At a release the sign-off counts the main bench alone,
+  93.3% and 95.0% on both, as before.
+- Whole sign-off runs of the two levels with the release bars at 4c5c895, on the same
+  build, side by side with seven tools each (22 minutes)::
+
+     SIGNOFF PASS silvereye_hsr_lowpower: 31 passed; not applicable: antenna, rebuilt, levels
+     SIGNOFF PASS silvereye_hsr_spare: 31 passed; not applicable: antenna, rebuilt, levels
+
+  with every figure as in release 1.4's release run (record check, 18 of 18 each), and
+  all fault trials caught, 8 on the low-power level and 4 on the base, the new ones
+  included (``the command exited with 2 and printed 'gated clock rose with enable and
+  scan_en low'``).
+
+Not done: the frozen, ECO, grade, compact and revision configurations have no extra
+bench and keep their released form, so mutant 10 still survives their mutant checks
+(96.7% and 95.0% on the first four, 93.3% and 95.0% on the revision, whose survivors are
+10, 15 and 97).

@@ -272,7 +272,8 @@ Mutant 15 (a depth write gate's test enable inverted) fell to ``test=small_tile`
 mutant 97 (a tag read enable held) to ``test=bypass``, both with ``+macro_clock_check``.
 Mutant 10 inverts the test enable of a register gate, which opens the gate in function
 mode and changes only the power; the extra bench watches the macro clock pins alone, and
-it survives. The base's record run (spare-5, without the release bars) gave the same
+it survives. After this run, commit 4c5c895 added a clock-gate check to the same extra
+bench, which catches it (``runs/mutants.rst``). The base's record run (spare-5, without the release bars) gave the same
 96.7% and 100% on the base's RTL.
 
 Pin access and merged-layout DRC
