@@ -597,8 +597,9 @@ The findings and what was done:
      - The revision changes 17 of the 247 DRC windows and a draw checks 50, so a changed
        window has about one chance in five; drc, lvs and routing had not yet run on the
        revision.
-     - Four draws ran to the end (the default and seeds 3 to 5) and passed; 10 of the 17
-       changed windows were drawn, 7 are covered by the router's check alone, and the
+     - Four draws ran to the end (the default and seeds 3 to 5) and passed, and after the
+       release run five more (seeds 8, 18, 23, 24 and 31) on its build; 15 of the 17
+       changed windows were drawn, 2 are covered by the router's check alone, and the
        record lists each. The revision's whole sign-off runs drc, lvs, routing and
        antenna. The project writes no DRC of its own, as DR-32 asks.
    * - S-2

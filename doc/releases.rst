@@ -159,8 +159,9 @@ None of these fails a check of the sign-off, and none is on the pending list.
      - Figure
      - Why it stays open
    * - DRC of the revision's changed windows
-     - 10 of 17 changed windows drawn by the default draw or seeds 3 to 5, all passed; 7
-       covered by the router's check alone
+     - 15 of 17 changed windows drawn by the default draw or the seeds 3 to 5, 8, 18, 23,
+       24 and 31, all passed; 2 covered by the router's check alone, drawn by none of
+       37 draws whose window layouts were read
      - The sign-off draws 50 of 247 windows, and the project writes no DRC of its own;
        the router reported no marker on a changed net but those at the tap pins, which
        the splice reads as the tapped net's own.

@@ -125,9 +125,25 @@ The sign-off's DRC checks 50 of the die's 247 windows (19 columns of 9.70 um by 
 9.45 um). The revision changes 17 of them: new wiring, base wiring taken out of a cut net,
 or a pin that changed net (``eco/changed_windows.py``, which reads each draw's window
 layouts). Besides the default draw, the sign-off's DRC ran alone with the seeds 3, 4 and
-5, each with its own folder, and every draw passed with no marker. Three more draws (seeds
-2, 6 and 7) were stopped before their end to give the machine to the record runs and are
-not counted.
+5 on metalfix-2's layout, each with its own folder, and every draw passed with no judged
+marker. Three more draws (seeds 2, 6 and 7) were stopped before their end to give the
+machine to the record runs and are not counted.
+
+Release 1.4's release run rebuilt the base to its digest and ran the stage, which repeats
+exactly, from it; its revision's figures equal metalfix-2's (record check, 18 of 18). On
+that build the sign-off's DRC ran alone with the seeds 8, 18, 23, 24 and 31, each with
+its own folder: all five passed, ``3 of 3 items passed``, with no judged marker (844 to
+1,424 s each). These seeds were chosen by the windows they draw: draws with the seeds 9
+to 17, 19 to 22, 25 to 30 and 32 to 40 were started too, their window layouts read by
+``eco/changed_windows.py``, and stopped before their deck had run, since they drew no
+changed window that the kept draws left unchecked. They checked nothing and are not
+counted. The five runs printed::
+
+   seed 8:   PASS  drc          3 of 3 items passed, 844 s
+   seed 18:  PASS  drc          3 of 3 items passed, 1424 s
+   seed 23:  PASS  drc          3 of 3 items passed, 903 s
+   seed 24:  PASS  drc          3 of 3 items passed, 885 s
+   seed 31:  PASS  drc          3 of 3 items passed, 873 s
 
 .. list-table::
    :header-rows: 1
@@ -139,35 +155,35 @@ not counted.
    * - 8, 12
      - 77.6, 113.4
      - base wiring taken out, new wiring, pin rewired
-     - router's check only
+     - seed8, seed18, seed31
    * - 9, 12
      - 87.3, 113.4
      - new wiring
-     - default
+     - default, seed8
    * - 10, 7
      - 97.0, 66.1
      - base wiring taken out, new wiring, pin rewired
-     - default, seed3, seed5
+     - default, seed3, seed5, seed8, seed23, seed24, seed31
    * - 10, 8
      - 97.0, 75.6
      - new wiring
-     - seed3
+     - seed3, seed8, seed24, seed31
    * - 10, 9
      - 97.0, 85.0
      - new wiring
-     - default, seed3, seed4
+     - default, seed3, seed4, seed8, seed23, seed31
    * - 10, 10
      - 97.0, 94.5
      - base wiring taken out, new wiring, pin rewired
-     - seed4, seed5
+     - seed4, seed5, seed8, seed31
    * - 10, 11
      - 97.0, 103.9
      - new wiring
-     - seed3, seed4
+     - seed3, seed4, seed8, seed23
    * - 10, 12
      - 97.0, 113.4
      - base wiring taken out, new wiring, pin rewired
-     - default, seed4
+     - default, seed4, seed18, seed23, seed24, seed31
    * - 11, 10
      - 106.7, 94.5
      - new wiring
@@ -175,7 +191,7 @@ not counted.
    * - 11, 12
      - 106.7, 113.4
      - new wiring, pin rewired
-     - router's check only
+     - seed18, seed31
    * - 12, 10
      - 116.4, 94.5
      - base wiring taken out, new wiring, pin rewired
@@ -183,11 +199,11 @@ not counted.
    * - 12, 11
      - 116.4, 103.9
      - new wiring
-     - router's check only
+     - seed23
    * - 12, 12
      - 116.4, 113.4
      - new wiring
-     - router's check only
+     - seed24
    * - 13, 12
      - 126.1, 113.4
      - new wiring
@@ -199,15 +215,16 @@ not counted.
    * - 15, 12
      - 145.5, 113.4
      - base wiring taken out, new wiring, pin rewired
-     - router's check only
+     - seed31
    * - 16, 12
      - 155.2, 113.4
      - new wiring
      - default, seed5
 
-Seven windows, six of them along the north edge where the new wiring runs east to the
-credit counter, were drawn by none of these, and only the router's check covers them:
-it reported no marker on any changed net but the 19 at the tap pins above.
+Two windows, (13, 12) and (14, 12) on the north edge, where the new wiring runs east to
+the credit counter, were drawn by none of the 37 draws whose window layouts were read, and only
+the router's check covers them: it reported no marker on any changed net but the 19 at
+the tap pins above.
 
 Sign-off
 ~~~~~~~~

@@ -371,5 +371,7 @@ Not run
 - The MX trial of any level, and the MY trial of the levels that are placed R0 only.
 - A real GPU top: the pin-access tops route M2 to M7 with a buffer on every pin and a
   supply mesh, and the merged-layout DRC reads strips across the block edge.
-- DRC of the revision's seven changed windows that no draw of the sign-off reached: the
-  router's check alone covers them (``runs/metalfix.rst``).
+- DRC of the revision's seven changed windows that no draw of the sign-off had reached by
+  this run: the router's check alone covered them. Five more draws on this run's build
+  reached five of them afterwards, and two stay with the router's check alone
+  (``runs/metalfix.rst``).
