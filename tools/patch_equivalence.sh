@@ -41,6 +41,10 @@ yosys -q -p "read_verilog -icells $work/in/patched.v; techmap; setundef -zero; \
   write_verilog -noattr -noexpr $work/in/patched_gates.v" > "$work/patched_gates.log" 2>&1 \
   || { tail -20 "$work/patched_gates.log"; exit 4; }
 
+# techmap leaves an unused wire of no bits behind some word-level cells, declared as [-1:0], and eqcheck
+# refuses a negative range; the declarations go, and a wire that was used would then fail the parse
+sed -i '/^  wire \[-1:0\] [^ ]*;$/d' "$work/in/released_gates.v" "$work/in/patched_gates.v"
+
 # JOB
 {
   echo "input_paths:"
