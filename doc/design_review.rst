@@ -215,6 +215,54 @@ are now written down.
      - RTL assertions, and bench run ``test=fabric_reset`` (reset swept over every
        cycle of a write, every RW register read back)
 
+Third review
+------------
+
+A third reading of the RTL and the delivered levels against the requirements found three
+faults in the RTL and one target that no check measured on a delivered level. Each RTL
+fault was shown by a bench test on the RTL as it stood, and every level was built again
+from the mended RTL (``runs/rtl-change-2.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 12 32 28 22
+
+   * - Case
+     - Outcome
+     - Case as raised
+     - What was done
+     - Covered by
+   * - R3-1
+     - fixed
+     - ``rast_ready`` and ``desc_ready`` stayed high in the core reset's first cycle, so
+       a beat or descriptor was taken at the edge where the reset clears the input, and
+       lost.
+     - Both are now their register gated by the synchronized reset, as ``wave_valid``
+       was; the interface gives the reset's entry at the ports.
+     - the bench's transfer check in every run, and the ``reset_entry`` part of run
+       ``test=core_reset`` (``rst_n`` falling at five phases)
+   * - R3-2
+     - fixed
+     - The depth unit's assertion that a beat reaches D3 three cycles after D0 failed
+       after a legal core reset of three or four cycles.
+     - It now also needs the reset low in the three cycles it looks back over; no
+       other assertion looks back further than one cycle.
+     - the ``short_reset`` part of run ``test=core_reset``, with the assertions on
+   * - R3-3
+     - fixed
+     - A pass of more than ``WINDOW`` survivors took about 83 cycles a match scan, not
+       the specification's 64.
+     - The next window is found during the running scan, the scans follow each other
+       without a gap, and each queue sends its closed quads while the next scan fills
+       its other half.
+     - the ``resolve_time`` and ``resolve_stalled`` parts of run ``test=small_tile``
+   * - R3-4
+     - fixed
+     - The ECO level's SLVT share was measured by no check.
+     - The target script's SLVT share runs on the ECO's final layout in ``make eco``
+       and ``make eco-check``.
+     - ``make eco-check``, and the ECO sign-off's fault trial ``eco_slvt_swapped``
+
 Compact derivative
 ------------------
 
@@ -699,39 +747,39 @@ in the testbench. Outside the patch, ``design_metalfix.json`` adds the twelfth r
      - hsr_ref_model.sv
      - New ``credit_pulse(count)``: sets ``credit_error`` and returns 1 for a pulse counted at a count of 32 or more
      - The rule that sets the bit, with ``count`` taken before that cycle's send
-   * - 5 (@@ -155,11)
+   * - 5 (@@ -160,11)
      - silvereye_hsr_tb.sv
      - New bench state: ``over_credit``, ``credit_pulse_edge``, ``credit_on_send``, ``last_credit_edge``, ``credit_errors``, ``credit_errors_with_send``, and ``shadow_credit_error``
      - Stimulus controls and the CREDIT_ERROR shadow. All default to off or 0, so the existing tests run as before
-   * - 6 (@@ -354,7)
+   * - 6 (@@ -361,7)
      - silvereye_hsr_tb.sv
      - ``core_drive`` gets two more credit sources ahead of the burst: one pulse at a set core edge, and one pulse in a cycle whose send happens at 32 credits (read from ``wave_valid``, which comes from a register)
      - Lets over_credit put the 33rd credit on a chosen edge, or in the same cycle as a send at 32. Both are inactive unless over_credit sets them
-   * - 7 (@@ -438,10)
+   * - 7 (@@ -455,10)
      - silvereye_hsr_tb.sv
      - The credit check. A pulse counted at a count of 32 or more (taken before that cycle's send) is still a bench error ("bench returned more than 32 credits"), except in over_credit, where it is the expected event and sets the shadow. There is also a guard at a bench count of 64.
      - The one change to the credit check. The old check (``credits > 32`` after the update) missed a pulse and a send in one cycle at 32, so the new one is stricter and equal otherwise. The guard stops any test from reaching the wrap of the six-bit count
-   * - 8 (@@ -917,7)
+   * - 8 (@@ -938,7)
      - silvereye_hsr_tb.sv
      - A completed STATUS write with bit 1 set clears ``shadow_credit_error``, and bit 0 still clears ``shadow_tag_error``
      - CREDIT_ERROR is RW1C
-   * - 9 (@@ -948,10)
+   * - 9 (@@ -969,10)
      - silvereye_hsr_tb.sv
      - A STATUS read must have bits 31:2 at zero and bit 1 equal to ``shadow_credit_error``. The TAG_ERROR check is unchanged
      - Bit 1 is now defined. Outside over_credit the shadow stays 0, so the existing tests still require bit 1 = 0, as the locked check did
-   * - 10 (@@ -1364,6)
+   * - 10 (@@ -1391,6)
      - silvereye_hsr_tb.sv
      - ``core_reset_begin`` clears ``shadow_credit_error``
      - A core reset clears CREDIT_ERROR. A fabric reset does not, because the interface specification (Resets of one domain) says the core keeps its registers
-   * - 11 (@@ -2721,6)
+   * - 11 (@@ -3017,6)
      - silvereye_hsr_tb.sv
      - New tasks ``wait_sent``, ``wait_bus_quiet`` and ``test_over_credit``
      - The over-crediting test, with and without a send in the pulse's cycle, the clear, the same-cycle write and both resets
-   * - 12 (@@ -2843,6)
+   * - 12 (@@ -3175,6)
      - silvereye_hsr_tb.sv
      - A process that runs ``test_over_credit`` for ``+test=over_credit``
      - One process per test, as the bench already does
-   * - 13 (@@ -2879,7)
+   * - 13 (@@ -3212,7)
      - silvereye_hsr_tb.sv
      - Adds "over_credit" to the list of known test names
      - Without it the new run fails as an unknown test

@@ -35,6 +35,7 @@ uses the synchronized reset synchronously. When ``rst_n`` rises before rising ed
 That cycle is called the first core cycle. ``hresetn`` and the fabric side behave
 alike with ``hclk``, and the first fabric cycle starts at edge *k+1* of ``hclk``.
 Both resets must be held low for at least three cycles of their own clock.
+``hclk`` may stop while ``hresetn`` is low, and the core runs on without it.
 
 Ports
 -----
@@ -56,7 +57,8 @@ All ports other than the AHB-Lite group are sampled and driven on the rising edg
    * - ``rast_ready``
      - out
      - 1
-     - the block takes the beat at this edge; driven by a flop
+     - the block takes the beat at this edge (from registers, with no path from an
+       input)
    * - ``rast_depth``
      - in
      - 512
@@ -84,7 +86,8 @@ All ports other than the AHB-Lite group are sampled and driven on the rising edg
    * - ``desc_ready``
      - out
      - 1
-     - the block takes the descriptor at this edge; driven by a flop
+     - the block takes the descriptor at this edge (from registers, with no path
+       from an input)
    * - ``desc_data``
      - in
      - 64
@@ -92,7 +95,7 @@ All ports other than the AHB-Lite group are sampled and driven on the rising edg
    * - ``wave_valid``
      - out
      - 1
-     - a wave is sent in this cycle
+     - a wave is sent in this cycle (from registers, with no path from an input)
    * - ``wave_data``
      - out
      - 184
@@ -100,7 +103,7 @@ All ports other than the AHB-Lite group are sampled and driven on the rising edg
    * - ``wave_credit``
      - in
      - 1
-     - a one-cycle pulse returns one credit
+     - returns one credit for every cycle in which it is high
    * - ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``,
        ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``, ``ahb_hready``
      - in
@@ -173,7 +176,8 @@ Tags are descriptor sequence numbers modulo 256. The block counts descriptors fr
 reset, so the first descriptor accepted after a core reset has tag 0, the next tag 1,
 and so on. The rules for the source are:
 
-- A descriptor is accepted before any beat that carries its tag.
+- A beat may arrive before its descriptor. It is taken and waits in the block until
+  the descriptor is accepted.
 - Beats arrive in primitive order, and every primitive sends at least one beat that
   carries its tag, with an empty mask where it covers no sample.
 - A beat with an empty mask and ``rast_last`` set carries no primitive, takes no
@@ -186,10 +190,10 @@ and so on. The rules for the source are:
 
 A beat whose tag differs from the tag of the current primitive starts the next
 primitive. It retires the current descriptor and takes the oldest queued one. If
-its tag is not the next sequence number, the block still takes the queued
-descriptor and sets ``STATUS.TAG_ERROR``. Such a beat waits at the input while no
-descriptor is queued. After a core reset, the first beat that carries a primitive
-starts one.
+its tag is not the sequence number of the oldest queued descriptor, the block still
+takes that descriptor and sets ``STATUS.TAG_ERROR``. The waves are then undefined
+from the pass that holds such a primitive until the next core reset. After a core
+reset, the first beat that carries a primitive starts one.
 
 Up to four descriptors can be queued ahead of their primitives, so ``desc_ready`` is
 low only while four are waiting.
@@ -198,15 +202,15 @@ Depth test
 ----------
 
 The depth buffer holds one tile. A sample that has not been written since its tile
-began reads the value of ``DEPTH_CLEAR``. Software changes ``DEPTH_CLEAR`` only
-between tiles, because a block's samples take the clear value at the first write
-to that block in the tile. For each beat, a
-sample passes when its mask bit is set and the compare function of the beat's
-primitive holds between the new depth and the stored one. A passing sample writes
-its depth and its tag. Beats are tested in arrival order, so a beat always sees
-every earlier beat of its tile, including the beat just before it at the same
-address. A beat on the port at rising edge *t* is written by edge *t+4* when the
-input does not stall.
+began reads the value of ``DEPTH_CLEAR``. A block's samples take the clear value at
+the first write to that block in the tile. Software therefore writes ``DEPTH_CLEAR``
+only after ``TILES`` has counted the previous tile, and the write completes before the
+next tile's first beat is offered. For each beat, a sample passes when its mask bit is
+set and the compare function of the beat's primitive holds between the new depth and
+the stored one. A passing sample writes its depth and its tag. Beats are tested in
+arrival order, so a beat always sees every earlier beat of its tile, including the
+beat just before it at the same address. A beat on the port at rising edge *t* is
+written by edge *t+4* when the input does not stall.
 
 Passes and flushes
 ------------------
@@ -221,9 +225,11 @@ sent as waves, in three cases:
 
 In the two flush cases the beat waits at the input, the beats ahead of it finish,
 the pass ends, and the beat and every later one belong to the next pass. The
-primitive that caused a flush is the first primitive of the next pass. A
-translucent primitive whose first non-empty beat finds no passing sample in the
-pass does not flush. A flush keeps the depth buffer; only a tile end starts a
+primitive that caused a flush is the first primitive of the next pass. A primitive
+that goes on across a tile end (the next tile's first beat carries its tag) is
+likewise the first primitive of the next pass. A translucent primitive whose first
+non-empty beat finds no passing sample in the pass does not flush, because the pass
+holds no tag to send. A flush keeps the depth buffer; only a tile end starts a
 new one.
 
 Two passes can be in the block at once: one being filled and one being sent. A
@@ -301,29 +307,32 @@ Passes are sent in order, and the waves of one primitive are sent in order. The
 order between waves of different primitives within a pass is free.
 
 Primitives are resolved in groups of ``WINDOW`` (8 in this build) survivors, in
-submission order from the pass's first primitive. The block first scans the pass's
-64 blocks of tags (survivor scan), then scans them once for each group (match
-scan). Every pass runs its survivor scan, so a pass with no survivors takes one scan
-and a pass with 1 to ``WINDOW`` survivors takes two scans of 64 cycles.
-Its last wave is ready to send at most 152 cycles (two scans and 24 cycles) after
-the pass ends and the previous pass has finished, when the wave output does not
-stall.
+submission order from the pass's first primitive. The block first scans the pass's 64
+blocks of tags (survivor scan), then scans them once for each group (match scan).
+Every pass runs its survivor scan, so a pass of S survivors takes 1 + ceil(S /
+``WINDOW``) scans of 64 cycles, one scan with no survivors and two with 1 to
+``WINDOW``. For a pass that ends a tile, count from the later of the edge that takes
+the tile's last beat and the edge that sends the previous pass's last wave. With
+credits available, the pass's last wave is sent within 64 cycles for each scan and 30
+cycles more (158 cycles for two scans). Where that wave leaves two cycles after the
+wave before it, the bound holds for the first wave of that run of waves two cycles
+apart, since the others wait only for the spacing of the wave output.
 
 Credits
 -------
 
-The block holds a credit count, which is zero after a core reset. Each
-``wave_credit`` pulse adds one, and each wave sent takes one. A wave is sent only
-when the count is above zero, and at most one wave is sent every two cycles. A
-pulse and a send in the same cycle leave the count unchanged. The cluster grants
-its buffer slots as pulses after reset and must never let the count exceed 32.
-Pulses while the core is in reset are ignored. The cluster synchronizes the
-shared core reset on its own, so the two sides may leave reset in different
-cycles, and a credit lost at reset never comes back. The cluster therefore sends
-its first pulse no earlier than the cycle that starts at the third rising edge of
-``clk`` after ``rst_n`` rises at the pin. The block counts every pulse from that
-cycle on, also when the first stage of its reset synchronizer resolves one cycle
-late. A pulse in the two cycles before may be lost.
+The block holds a credit count, which is zero after a core reset. ``wave_credit`` high
+in a cycle (a pulse) returns one credit, in consecutive cycles too, and each wave sent
+takes one. A wave is sent only when the count is above zero, and at most one wave is
+sent every two cycles. A pulse and a send in the same cycle leave the count unchanged.
+The cluster grants its buffer slots as pulses after reset and must never let the count
+exceed 32. Pulses while the core is in reset are ignored. The cluster synchronizes the
+shared core reset on its own, so the two sides may leave reset in different cycles,
+and a credit lost at reset never comes back. The cluster therefore sends its first
+pulse no earlier than the cycle that starts at the third rising edge of ``clk`` after
+``rst_n`` rises at the pin. The block counts every pulse from that cycle on, also when
+the first stage of its reset synchronizer resolves one cycle late. A pulse in the two
+cycles before may be lost.
 
 Registers
 ---------
@@ -357,7 +366,7 @@ states. An access completes within 16 cycles of ``hclk`` while the core runs.
      - RW1C
      - 0
      - bit 0 ``TAG_ERROR``: a beat started a primitive whose tag was not the
-       next sequence number
+       sequence number of the descriptor it took
    * - 0x00C
      - ``CREDITS``
      - RO
@@ -434,24 +443,29 @@ Resets of one domain
 A core reset (``rst_n`` low) puts every core register, the depth and tag buffers'
 valid state, the descriptor queue, the passes in flight, the wave queue and the
 credit count back to their reset state. Waves that were queued are lost, and the
-descriptor numbering restarts at tag 0. While the core is in reset, ``rast_ready``,
-``desc_ready`` and ``wave_valid`` are low, and every AHB access gets an ERROR
-response. The fabric side learns the core's reset state through a two-flop
-synchronizer, so an access that starts within three ``hclk`` cycles of the first core
-cycle may still get an ERROR response, and an access that starts within three
-``hclk`` cycles of ``rst_n`` falling may still complete normally. ``rast_ready`` and ``desc_ready`` first rise at the end of the first core
-cycle. The shader cluster shares the core reset.
+descriptor numbering restarts at tag 0. When ``rst_n`` falls before rising edge *k*
+of ``clk``, the core is in reset from the cycle that starts at edge *k+1*, and
+``rast_ready``, ``desc_ready`` and ``wave_valid`` are low from that cycle.
+``rast_ready`` and ``desc_ready`` first rise at the end of the first core cycle. The
+shader cluster shares the core reset.
+
+While the core is in reset, every AHB access gets an ERROR response. The fabric side
+learns the core's reset state through a two-flop synchronizer, so an access that
+starts within three ``hclk`` cycles of the first core cycle may still get an ERROR
+response. An access that starts within three ``hclk`` cycles of ``rst_n`` falling may
+still complete normally, and such a write may take effect after the core leaves
+reset.
 
 A fabric reset (``hresetn`` low) resets only the AHB-Lite slave and its side of the
-crossing. The core keeps running and keeps its registers. While the fabric side is
-in reset, ``ahb_hreadyout`` is high and ``ahb_hresp`` low, except in the data phase of
-a transfer that meets the end of the reset (below). A write that a fabric reset
-interrupts is either done whole, with the data that the master drove, or not at
-all. The held address, write flag and write data load only when an access starts,
-never while the fabric side is in reset. The master's bus is no longer valid once
-``hresetn`` falls, and the synchronizer shows the fall two cycles later, so a write
-is passed to the core only two cycles after its data phase. A fabric reset that
-falls in a write's address or data phase withdraws the write.
+crossing. The core keeps running and keeps its registers. While the fabric side is in
+reset, ``ahb_hreadyout`` is high and ``ahb_hresp`` low, except in the data phase of a
+transfer that meets the end of the reset (below). The held address, write flag and
+write data load only when an access starts, never while the fabric side is in reset.
+The master's bus is no longer valid once ``hresetn`` falls, and the synchronizer shows
+the fall two cycles later, so a write is passed to the core only two cycles after its
+data phase. A fabric reset that falls in a write's address phase or in the first cycle
+of its data phase withdraws the write. One that falls later in the data phase leaves
+the write either done whole, with the data that the master drove, or not at all.
 
 A master may start a transfer in any cycle after ``hresetn`` rises at the pin. The
 synchronizer keeps the fabric side in reset for one more cycle (two when its

@@ -52,7 +52,7 @@ below 64, where the six-bit count would wrap.
      endfunction
 --- a/silvereye_hsr_tb.sv
 +++ b/silvereye_hsr_tb.sv
-@@ -155,11 +155,18 @@
+@@ -160,11 +160,18 @@
    int           total_tiles = 0;
    int           last_prim_with_beat = -1;
    int           waves_lost_at_reset = 0;
@@ -71,7 +71,7 @@ below 64, where the six-bit count would wrap.
    logic [31:0]  blocks_lo = 32'd0;
    int           blocks_span = 0;
    logic [31:0]  waves_lo = 32'd0;
-@@ -354,7 +361,13 @@
+@@ -361,7 +368,13 @@
        if (credit_pulse_last_reset_cycle && !credit_pulsed)
          wave_credit = 1'b1;
      end else if (cluster_out_edges >= 3) begin
@@ -86,7 +86,7 @@ below 64, where the six-bit count would wrap.
          credit_burst_left--;
          wave_credit = 1'b1;
        end else if (!credit_pulsed && !credit_hold) begin
-@@ -438,10 +451,24 @@
+@@ -455,10 +468,24 @@
          credit_starved_cycles++;
      end
      wave_sent_before = wave_valid;
@@ -114,7 +114,7 @@ below 64, where the six-bit count would wrap.
    endfunction
  
    function automatic void beat_accepted(longint edge_number);
-@@ -917,7 +944,12 @@
+@@ -938,7 +965,12 @@
            shadow_clear = request.wdata;
            shadow_clear_known = 1'b1;
          end
@@ -128,7 +128,7 @@ below 64, where the six-bit count would wrap.
          REG_BLOCKS: begin
            blocks_lo = request.wdata;
            blocks_span = request.at_rest ? 0 : blocks_events + 2;
-@@ -948,10 +980,12 @@
+@@ -969,10 +1001,12 @@
            fail($sformatf("DEPTH_CLEAR reads %h, expected %h", value, shadow_clear));
        end
        REG_STATUS: begin
@@ -142,7 +142,7 @@ below 64, where the six-bit count would wrap.
        end
        REG_CREDITS: begin
          if (int'(value) < request.credits_min - 1 || int'(value) > request.credits_max + 1)
-@@ -1364,6 +1398,7 @@
+@@ -1391,6 +1425,7 @@
      shadow_clear = DEPTH_CLEAR_RESET;
      shadow_clear_known = 1'b1;
      shadow_tag_error = 1'b0;
@@ -150,7 +150,7 @@ below 64, where the six-bit count would wrap.
      blocks_lo = 32'd0;
      blocks_span = 0;
      waves_lo = 32'd0;
-@@ -2721,6 +2756,182 @@
+@@ -3017,6 +3052,182 @@
      check_registers();
    endtask
  
@@ -333,7 +333,7 @@ below 64, where the six-bit count would wrap.
    task automatic test_random();
      int tiles;
      int choice;
-@@ -2843,6 +3054,14 @@
+@@ -3175,6 +3386,14 @@
      end
    end
  
@@ -348,12 +348,12 @@ below 64, where the six-bit count would wrap.
    // RUN
    initial begin
      $timeformat(-9, 1, " ns", 10);
-@@ -2879,7 +3098,7 @@
-     start_up();
+@@ -3212,7 +3431,7 @@
      started = 1'b1;
      if (!(test_name inside {"workload", "small_tile", "bypass", "flush", "edge_cases", "registers",
--                            "core_reset", "fabric_reset", "random"}))
-+                            "core_reset", "fabric_reset", "random", "over_credit"}))
+                             "core_reset", "fabric_reset", "random", "reset_entry", "short_reset",
+-                            "resolve_time", "resolve_stalled"}))
++                            "resolve_time", "resolve_stalled", "over_credit"}))
        fail($sformatf("unknown test %s", test_name));
      wait (test_done);
      finish_run();

@@ -214,9 +214,11 @@ module hsr_depth (
   assign write_pass = d3_pass;
 
   // ASSERTIONS
-  // A beat that leaves D0 reaches the write stage three cycles later
+  // A beat that leaves D0 reaches the write stage three cycles later. The check looks back three
+  // cycles, so it holds only where the reset was low in each of them as well as now.
   assert property (@(posedge clk) disable iff (reset !== 1'b0)
-    $past(beat_advance, 3) |-> d3_valid && (d3_address == $past(beat_address, 3)) && (d3_tag == $past(beat_tag, 3)));
+    $past(beat_advance, 3) && $past(reset, 1) === 1'b0 && $past(reset, 2) === 1'b0 && $past(reset, 3) === 1'b0
+    |-> d3_valid && (d3_address == $past(beat_address, 3)) && (d3_tag == $past(beat_tag, 3)));
 
   // The macro word is never chosen while D3 writes that word
   assert property (@(posedge clk) disable iff (reset !== 1'b0)

@@ -43,6 +43,7 @@ module hsr_input (
   logic skid_valid;
   logic skid_load;
   logic skid_valid_next;
+  logic rast_room;                      // the skid buffer can take a beat
 
   assign rast_accept = rast_valid & rast_ready;
   assign d0_free = ~beat_valid | beat_advance;
@@ -54,15 +55,19 @@ module hsr_input (
     if (reset) begin
       beat_valid <= 1'b0;
       skid_valid <= 1'b0;
-      rast_ready <= 1'b0;
+      rast_room <= 1'b0;
       event_block <= 1'b0;
     end else begin
       beat_valid <= ~d0_free | skid_valid | rast_accept;
       skid_valid <= skid_valid_next;
-      rast_ready <= ~skid_valid_next;
+      rast_room <= ~skid_valid_next;
       event_block <= rast_accept;
     end
   end
+
+  // The synchronous reset clears D0 and the skid register only at its first edge, so the ready
+  // is cut in the reset's first cycle too, where it would take a beat that the reset then drops
+  assign rast_ready = rast_room & ~reset;
 
   // D0 REGISTER
   logic d0_clk;
@@ -119,6 +124,7 @@ module hsr_input (
   logic [1:0] read_pointer;
   logic [2:0] queue_count;
   logic [2:0] queue_count_next;
+  logic desc_room;                      // the queue can take a descriptor
 
   assign desc_accept = desc_valid & desc_ready;
   assign head_valid = queue_count != 3'd0;
@@ -130,7 +136,7 @@ module hsr_input (
       read_pointer <= 2'd0;
       queue_count <= 3'd0;
       head_sequence <= 8'd0;
-      desc_ready <= 1'b0;
+      desc_room <= 1'b0;
     end else begin
       if (desc_accept)
         write_pointer <= write_pointer + 2'd1;
@@ -139,9 +145,12 @@ module hsr_input (
       if (head_pop)
         head_sequence <= head_sequence + 8'd1;
       queue_count <= queue_count_next;
-      desc_ready <= queue_count_next != 3'd4;
+      desc_room <= queue_count_next != 3'd4;
     end
   end
+
+  // Cut in the reset's first cycle, as the rasterizer port's ready is
+  assign desc_ready = desc_room & ~reset;
 
   // DESCRIPTOR QUEUE ENTRIES
   logic [63:0] entries [4];

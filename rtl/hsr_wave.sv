@@ -32,8 +32,6 @@ module hsr_wave #(
   output logic           event_scan
 );
 
-  localparam int COUNT_BITS = $clog2(WINDOW);
-
   typedef enum logic [2:0] {
     IDLE,
     SURVIVOR,
@@ -80,6 +78,8 @@ module hsr_wave #(
   logic       advance;
   logic       p1_valid;
   logic [5:0] p1_block;
+  logic       next_loaded;
+  logic       window_switch;
 
   assign advance = !stall;
 
@@ -90,7 +90,7 @@ module hsr_wave #(
       event_scan <= 1'b0;
     end else begin
       tag_read_enable <= 1'b0;
-      event_scan <= start_scan;
+      event_scan <= start_scan || window_switch;
       if (start_scan) begin
         tag_read_enable <= 1'b1;
         tag_read_address <= 6'd0;
@@ -106,7 +106,11 @@ module hsr_wave #(
         tag_read_enable <= 1'b1;
         tag_read_address <= scan_address[5:0];
         tag_read_match <= state == MATCH;
-        scan_address <= scan_address + 7'd1;
+        if (state == MATCH && scan_address[5:0] == 6'd63 && next_loaded) begin
+          scan_address <= 7'd0;
+        end else begin
+          scan_address <= scan_address + 7'd1;
+        end
       end
     end
   end
@@ -121,6 +125,8 @@ module hsr_wave #(
   logic [127:0] s1_rel;
   logic         s2_valid;
   logic [5:0]   s2_block;
+  logic         s2_final;                // the block ends the pass's last match scan
+  logic         s1_scan_end;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -145,8 +151,14 @@ module hsr_wave #(
       s1_tags <= tag_read_tags;
       s1_sample_valid <= tag_read_valid;
       s2_block <= s1_block;
+      s2_final <= s1_scan_end && !next_loaded;
     end
   end
+
+  // The next window takes over once the scan's last block has been compared, and the next scan's
+  // first block is compared in the following cycle
+  assign s1_scan_end = s1_valid && s1_match && s1_block == 6'd63;
+  assign window_switch = advance && s1_scan_end && next_loaded;
 
   always_comb begin
     for (int i = 0; i < 16; i++) begin
@@ -156,6 +168,12 @@ module hsr_wave #(
 
   // WINDOW
   logic                 window_start;
+  logic                 next_start;
+  logic                 window_close;
+  logic                 find_running;
+  logic                 window_nearly_full;
+  logic                 lookups_done;
+  logic [WINDOW-1:0]    queue_old;
   logic                 survivors_left;
   logic [8*WINDOW-1:0]  entry_rel;
   logic [WINDOW-1:0]    entry_valid;
@@ -177,7 +195,15 @@ module hsr_wave #(
     .window_start           (window_start),
     .preload_start          (preload_start),
     .preload_count          (pass_count),
+    .next_start             (next_start),
+    .window_switch          (window_switch),
+    .window_close           (window_close),
+    .queue_old              (queue_old),
     .survivors_left         (survivors_left),
+    .find_running           (find_running),
+    .window_nearly_full     (window_nearly_full),
+    .next_loaded            (next_loaded),
+    .lookups_done           (lookups_done),
     .table_read_enable      (table_read_enable),
     .table_read_address     (table_read_address),
     .table_read_data        (table_read_data),
@@ -187,6 +213,14 @@ module hsr_wave #(
     .entry_descriptor       (entry_descriptor),
     .entry_descriptor_valid (entry_descriptor_valid)
   );
+
+  // CLOSE
+  // The match scan's last insert closes every queue's quads. A queue may hold one closed part, so
+  // the close waits until the previous one has left and its descriptors are read.
+  logic scan_close;
+  logic final_close;
+  logic close_wait;
+  logic switch_wait;
 
   // QUEUES
   logic [WINDOW-1:0] has_quads;
@@ -212,6 +246,8 @@ module hsr_wave #(
       .insert       (advance && s2_valid),
       .insert_block (s2_block),
       .room         (room[e]),
+      .close        (scan_close),
+      .old          (queue_old[e]),
       .full_ready   (full_ready[e]),
       .short_ready  (short_ready[e]),
       .wave_count   (queue_count[e]),
@@ -221,11 +257,20 @@ module hsr_wave #(
     );
   end
 
-  assign stall = s2_valid && |(has_quads & ~room);
+  assign close_wait = s2_valid && s2_block == 6'd63 && (queue_old != '0 || !lookups_done);
+
+  // A waiting lookup reads its entry's key, so the next window takes over only once the window's
+  // descriptors are all read
+  assign switch_wait = s1_scan_end && next_loaded && !lookups_done;
+  assign scan_close = advance && s2_valid && s2_block == 6'd63;
+  assign final_close = scan_close && s2_final;
+  assign window_close = scan_close && !s2_final;
+
+  assign stall = (s2_valid && |(has_quads & ~room)) || close_wait || switch_wait;
 
   // WAVE ARBITER
-  // Full waves go first, and short waves only once the scan is over, so that the last
-  // short wave of the pass can carry the end flags.
+  // Full waves go first. Short waves exist only as closed quads, so the last short wave of the
+  // pass can carry the end flags.
   logic [WINDOW-1:0] full_request;
   logic [WINDOW-1:0] short_request;
   logic [WINDOW-1:0] request;
@@ -235,14 +280,15 @@ module hsr_wave #(
   logic              grant_short;
   logic              grant_last;
   logic              final_window;
+  logic              closed_final;             // the closed quads are the pass's last
   logic              one_busy;
 
   assign full_request = full_ready & entry_descriptor_valid;
-  assign short_request = state == DRAIN ? short_ready & entry_descriptor_valid : '0;
+  assign short_request = short_ready & entry_descriptor_valid;
   assign request = |full_request ? full_request : short_request;
   assign queue_busy = full_ready | short_ready;
   assign one_busy = queue_busy != '0 && (queue_busy & (queue_busy - 1'b1)) == '0;
-  assign final_window = whole_pass || !survivors_left;
+  assign final_window = closed_final;
 
   always_comb begin
     grant = '0;
@@ -364,12 +410,12 @@ module hsr_wave #(
   end
 
   // PASS SEQUENCE
-  logic [COUNT_BITS-1:0] load_count;
-  logic                  pass_done;
-  logic                  samples_seen;
-  logic                  survivor_last;
-  logic                  whole_pass_match;
-  logic                  whole_pass_empty;
+  logic pass_done;
+  logic samples_seen;
+  logic survivor_last;
+  logic whole_pass_match;
+  logic whole_pass_empty;
+  logic first_window_ready;
 
   // Every valid sample holds a tag of the pass, so any valid bit means a survivor
   always_ff @(posedge clk) begin
@@ -384,25 +430,26 @@ module hsr_wave #(
   assign whole_pass_match = survivor_last && whole_pass && (samples_seen || tag_read_valid != 16'd0);
   assign whole_pass_empty = survivor_last && whole_pass && !(samples_seen || tag_read_valid != 16'd0);
 
-  assign pass_done = grant_last || finish_write;
-  assign start_scan = (state == IDLE && pass_start) ||
-                      whole_pass_match ||
-                      (state == LOAD && load_count == COUNT_BITS'(WINDOW - 2));
+  // The first match scan reads ahead while the finder takes the window's last two entries, which
+  // are in place when the scan's first block reaches the comparators
+  assign first_window_ready = state == LOAD && (window_nearly_full || (!find_running && entry_valid[0]));
 
-  always_comb begin
-    window_start = 1'b0;
-    if (state == SURVIVOR && !whole_pass && s1_valid && !s1_match && s1_block == 6'd63) begin
-      window_start = 1'b1;
-    end
-    if (state == DRAIN && queue_busy == '0 && !final_window) begin
-      window_start = 1'b1;
+  assign pass_done = grant_last || finish_write;
+  assign start_scan = (state == IDLE && pass_start) || whole_pass_match || first_window_ready;
+  assign window_start = state == SURVIVOR && !whole_pass && s1_valid && !s1_match && s1_block == 6'd63;
+  assign next_start = state == MATCH && !whole_pass && !find_running && !next_loaded && survivors_left;
+
+  always_ff @(posedge clk) begin
+    if (reset || pass_start) begin
+      closed_final <= 1'b0;
+    end else if (final_close) begin
+      closed_final <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       state <= IDLE;
-      load_count <= '0;
       pass_release <= 1'b0;
     end else begin
       pass_release <= pass_done;
@@ -419,28 +466,23 @@ module hsr_wave #(
             state <= FINISH;
           end else if (window_start) begin
             state <= LOAD;
-            load_count <= '0;
           end
         end
         LOAD: begin
-          load_count <= load_count + 1'b1;
-          if (load_count == '0 && !survivors_left) begin
-            state <= FINISH;
-          end else if (start_scan) begin
+          if (start_scan) begin
             state <= MATCH;
+          end else if (!find_running) begin
+            state <= FINISH;
           end
         end
         MATCH: begin
-          if (advance && s2_valid && s2_block == 6'd63) begin
+          if (final_close) begin
             state <= DRAIN;
           end
         end
         DRAIN: begin
           if (grant_last) begin
             state <= IDLE;
-          end else if (window_start) begin
-            state <= LOAD;
-            load_count <= '0;
           end else if (queue_busy == '0) begin
             state <= FINISH;
           end
@@ -461,6 +503,9 @@ module hsr_wave #(
   assert property (@(posedge clk) disable iff (reset !== 1'b0) pass_start |-> state == IDLE);
   assert property (@(posedge clk) disable iff (reset !== 1'b0) $onehot0(grant));
   assert property (@(posedge clk) disable iff (reset !== 1'b0) stall |-> state == MATCH);
+  // The next scan follows only if the next window was found before the last block was read
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+                   tag_read_enable && tag_read_match && tag_read_address == 6'd63 |-> !find_running);
   for (genvar i = 0; i < 16; i++) begin : g_range_check
     assert property (@(posedge clk) disable iff (reset !== 1'b0)
                      s1_valid && !s1_match && s1_sample_valid[i] |->
