@@ -75,6 +75,8 @@ BASE := build/$(DESIGN)_spare
 endif
 export PLATFORM_DIR LEVEL_SETTINGS
 export BUILD_DIR := $(BUILD)
+# The layout tool's settings that make its timer read as the sign-off's, for the timing models and their check
+export TIMER_HOOK := tools/worst_paths_timer.tcl
 
 # A level's RTL is rtl/, or a copy of it with the level's patches applied in order, which may add files
 RTL_SOURCES := $(sort $(wildcard rtl/*.sv))
@@ -116,6 +118,7 @@ stage_inputs = flow/$(1).tcl flow/setup.tcl $(STAGE_EXTRA_$(1)) $(SETTINGS)/$(1)
 STAGE_SCRIPTS_synth := tools/synth.tcl
 STAGE_SCRIPTS_image := flow/image.tcl
 STAGE_EXTRA_place_initial := flow/spares.tcl
+STAGE_EXTRA_views := $(TIMER_HOOK)
 STAGE_SCRIPTS_place_initial := flow/setup.tcl flow/place_initial.tcl flow/spares.tcl
 $(SETTINGS)/%.tcl: $(LEVEL_PLATFORM) FORCE
 	@tclsh flow/stage_settings.tcl $@ $(or $(STAGE_SCRIPTS_$*),flow/setup.tcl flow/$*.tcl)
@@ -558,7 +561,7 @@ $(ECO_FINAL)/final.gds: $(ECO)/gds.sig ; $(call merge_gds,$(ECO_FINAL)/final.def
 # The ECO level's hand-off views, written as the frozen level's are
 ECO_VIEW_FILES := $(addprefix $(ECO)/views/$(DESIGN),.lef _ss.lib _tt.lib _ff.lib .func.sdc .shift.sdc)
 
-$(ECO)/views.sig: $(ECO_FINAL)/final.def $(ECO_FINAL)/final.gds flow/views.tcl flow/setup.tcl $(ECO)/settings/views.tcl $(SDC) FORCE
+$(ECO)/views.sig: $(ECO_FINAL)/final.def $(ECO_FINAL)/final.gds flow/views.tcl flow/setup.tcl $(TIMER_HOOK) $(ECO)/settings/views.tcl $(SDC) FORCE
 	$(call sign,$(call layout,views))
 $(ECO_VIEW_FILES): private LOGS := $(ECO)/logs
 $(ECO_VIEW_FILES) &: $(ECO)/views.sig
@@ -578,8 +581,18 @@ $(ECO)/reports/eco_check.rpt: $(ECO_FINAL)/final.def $(ECO_FINAL)/final.v checks
 	$(ECO_CHECK) --def $< --netlist $(ECO_FINAL)/final.v > $@.run; status=$$?; cat $@.run; \
 		[ $$status -eq 0 ] && mv $@.run $@
 
-eco: $(ECO_FINAL)/final.gds $(ECO)/reports/eco_check.rpt
-eco-check: $(ECO)/reports/eco_check.rpt
+# The SLVT share of the targets, measured on the ECO's final layout with the ECO's own platform
+ECO_LEFS := $(patsubst $(PLATFORM_DIR)/%,$(ECO_PLATFORM)/%,$(KIT_LEFS))
+ECO_TARGET_CHECK = python3 checks/targets.py --stage eco --lef $(ECO_LEFS)
+
+$(ECO_LEFS): $(KIT_UPDATE) ;
+$(ECO)/targets.sig: $(ECO_FINAL)/final.def checks/targets.py $(ECO_LEFS) FORCE ; $(call sign,$(ECO_TARGET_CHECK))
+$(ECO)/reports/eco_targets.rpt: $(ECO)/targets.sig
+	$(ECO_TARGET_CHECK) --def $(ECO_FINAL)/final.def > $@.run; status=$$?; cat $@.run; \
+		[ $$status -eq 0 ] && mv $@.run $@
+
+eco: $(ECO_FINAL)/final.gds $(ECO)/reports/eco_check.rpt $(ECO)/reports/eco_targets.rpt
+eco-check: $(ECO)/reports/eco_check.rpt $(ECO)/reports/eco_targets.rpt
 
 eco-timing: eco
 	signoff run signoff/$(DESIGN)_eco.toml --only slack,electrical,frozen,equiv -j 4 --out build/signoff/eco_timing
@@ -596,6 +609,10 @@ case-eco: $(ECO_FINAL)/final.def
 	grep -q '^FAIL  banned_cells' $(CHECKS)/cases/eco_check.txt
 	grep -q '^FAIL  macros' $(CHECKS)/cases/eco_check.txt
 	grep -q '^FAIL  pins' $(CHECKS)/cases/eco_check.txt
+	awk -f tests/cases/eco_slvt_swapped.awk $(ECO_FINAL)/final.def > $(CHECKS)/cases/eco_slvt_swapped.def
+	$(call expect_failure,$(ECO_TARGET_CHECK) --def $(CHECKS)/cases/eco_slvt_swapped.def \
+		> $(CHECKS)/cases/eco_targets.txt; status=$$?; cat $(CHECKS)/cases/eco_targets.txt; exit $$status)
+	grep -q '^FAIL  slvt_share' $(CHECKS)/cases/eco_targets.txt
 
 clean-eco:
 	rm -rf $(ECO)
@@ -608,14 +625,14 @@ model_check = python3 checks/model_timing.py $(foreach corner,$(MODEL_CORNERS),-
 
 .PHONY: model-check eco-model-check case-model
 
-$(CHECKS)/model/block_%.rpt: $(VIEWS)/$(DESIGN)_%.lib checks/model_timing.tcl
+$(CHECKS)/model/block_%.rpt: $(VIEWS)/$(DESIGN)_%.lib checks/model_timing.tcl $(TIMER_HOOK)
 	@mkdir -p $(@D)
 	$(call model_timing,$(FINAL)/final.odb,$(FINAL)/final.spef,$*,$(BUILD)/views_sdc/$*,$@)
 
 model-check: $(foreach corner,$(MODEL_CORNERS),$(CHECKS)/model/block_$(corner).rpt) checks/model_timing.py
 	$(call model_check,$(VIEWS),$(CHECKS)/model)
 
-$(CHECKS)/eco_model/block_%.rpt: $(ECO)/views/$(DESIGN)_%.lib checks/model_timing.tcl
+$(CHECKS)/eco_model/block_%.rpt: $(ECO)/views/$(DESIGN)_%.lib checks/model_timing.tcl $(TIMER_HOOK)
 	@mkdir -p $(@D)
 	BUILD_DIR=$(ECO) PLATFORM_DIR=$(ECO_PLATFORM) $(call model_timing,$(ECO_FINAL)/final.odb,$(ECO_FINAL)/final.spef,$*,$(ECO)/views_sdc/$*,$@)
 
@@ -887,6 +904,8 @@ views: $(BENCH)
 BASE := build/$(DESIGN)_spare
 BASE_DIGEST := eco/$(DESIGN)_spare.digest
 ECO_MAP := eco/$(LEVEL_NAME).map.tsv
+# The mapping reads the cells' logic functions, which are the same at every threshold and corner
+MAP_LIBERTY := $(foreach group,INVBUF SIMPLE AO OA,$(wildcard $(KIT_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_RVT_SS_nldm_*.lib.gz))
 ECO_WORK := $(BUILD)/eco
 .PHONY: base-digest map eco-stage
 
@@ -896,7 +915,7 @@ base-digest:
 map: $(SYNTH_DIR)/synth.v
 	python3 eco/digest.py --check $(BASE_DIGEST)
 	python3 eco/metalfix_map.py --base-synth $(BASE)/synth/synth.v --revision-synth $(SYNTH_DIR)/synth.v \
-		--base-netlist $(BASE)/final/final.v --base-def $(BASE)/final/final.def --output $(ECO_MAP)
+		--base-netlist $(BASE)/final/final.v --base-def $(BASE)/final/final.def --liberty $(MAP_LIBERTY) --output $(ECO_MAP)
 
 # The base's files are inputs too, so that any change to them runs the stage, which then stops
 BASE_FILES := $(BASE)/final/final.def $(BASE)/final/final.gds $(BASE)/final/final.v $(BASE)/synth/synth.v
@@ -910,7 +929,7 @@ $(FINAL)/final.def: $(BUILD)/eco.sig
 	python3 eco/digest.py --check $(BASE_DIGEST)
 	rm -rf $(ECO_WORK) && mkdir -p $(ECO_WORK) $(LOGS)
 	python3 eco/metalfix_map.py --base-synth $(BASE)/synth/synth.v --revision-synth $(SYNTH_DIR)/synth.v \
-		--base-netlist $(BASE)/final/final.v --base-def $(BASE)/final/final.def --output $(ECO_WORK)/map.tsv
+		--base-netlist $(BASE)/final/final.v --base-def $(BASE)/final/final.def --liberty $(MAP_LIBERTY) --output $(ECO_WORK)/map.tsv
 	cmp $(ECO_WORK)/map.tsv $(ECO_MAP) || { echo "FAIL  the committed $(ECO_MAP) is not the table that the base and the revision give"; exit 1; }
 	ECO_BASE_DEF=$(BASE)/final/final.def ECO_MAP=$(ECO_MAP) ECO_OUT=$(ECO_WORK) $(call layout_script,eco/metalfix.tcl)
 	python3 eco/splice_def.py --patched $(ECO_WORK)/patched.def --routed $(ECO_WORK)/scratch_routed.def \
@@ -970,13 +989,13 @@ spare-picture: $(FINAL)/final.def
 # The sign-off's fault trial writes the case into the final DEF itself
 .PHONY: drop-spare-module
 drop-spare-module:
-	python3 checks/spares.py --lef $(KIT_LEFS) --drop-nearest-centre --def $(FINAL)/final.def --write-def $(FINAL)/final.def.case
+	python3 checks/spares.py --lef $(KIT_LEFS) --drop-widest --def $(FINAL)/final.def --write-def $(FINAL)/final.def.case
 	mv $(FINAL)/final.def.case $(FINAL)/final.def
 
-# A layout with the module nearest the core's centre taken out must fail on reach
+# A layout without the module whose loss leaves a standard cell farthest from the rest must fail on reach
 case-spare-check: $(FINAL)/final.def
 	@mkdir -p $(CHECKS)/cases
-	python3 checks/spares.py --lef $(KIT_LEFS) --drop-nearest-centre --def $< --write-def $(CHECKS)/cases/spare_module_dropped.def
+	python3 checks/spares.py --lef $(KIT_LEFS) --drop-widest --def $< --write-def $(CHECKS)/cases/spare_module_dropped.def
 	$(call expect_failure,$(SPARE_CHECK) --def $(CHECKS)/cases/spare_module_dropped.def > $(CHECKS)/cases/spare_check.txt; \
 		status=$$?; cat $(CHECKS)/cases/spare_check.txt; exit $$status)
 	grep -q '^FAIL  reach' $(CHECKS)/cases/spare_check.txt

@@ -10,6 +10,9 @@ read_db $::env(MODEL_DB)
 read_timing_views
 read_spef $::env(MODEL_SPEF)
 
+# The block read as the sign-off's timer reads it, as the model was written
+source $::env(TIMER_HOOK)
+
 # CONSTRAINTS OF THE MODEL
 # The timing model leaves out the port delays and times each port from the clock edge at its pin. A
 # run-time copy of the model's constraints drops them too, and each pass below sets zero delays

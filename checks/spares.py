@@ -108,13 +108,14 @@ def main():
     parser.add_argument("--revision", default="u_regs.u_revision.*")
     parser.add_argument("--share-pct", type=float, nargs=2, default=(0.5, 2.0),
                         help="band for the spares' share of the standard cells")
-    parser.add_argument("--drop-nearest-centre", action="store_true",
-                        help="write a copy of the DEF without the module nearest the core's centre")
+    parser.add_argument("--drop-widest", action="store_true",
+                        help="write a copy of the DEF without the module whose loss leaves a standard "
+                             "cell farthest from the remaining modules")
     parser.add_argument("--write-def")
     args = parser.parse_args()
 
     sizes, blocks = read_sizes(args.lef)
-    units, components, nets = read_def(args.def_file, not args.drop_nearest_centre)
+    units, components, nets = read_def(args.def_file, not args.drop_widest)
 
     modules = defaultdict(list)
     for name, component in components.items():
@@ -130,12 +131,27 @@ def main():
         module_boxes[module] = (min(b[0] for b in boxes), min(b[1] for b in boxes),
                                 max(b[2] for b in boxes), max(b[3] for b in boxes))
 
+    spare_names = {cell[1] for cells in modules.values() for cell in cells}
+    points = []
+    for name, component in components.items():
+        master = component[0]
+        if name in spare_names or master in blocks or any(fnmatch.fnmatch(master, p) for p in PHYSICAL):
+            continue
+        box = box_of(component, sizes, units)
+        points.append((name, ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)))
+
     # CASE
-    if args.drop_nearest_centre:
-        xs = [b[0] for b in module_boxes.values()] + [b[2] for b in module_boxes.values()]
-        ys = [b[1] for b in module_boxes.values()] + [b[3] for b in module_boxes.values()]
-        centre = ((min(xs) + max(xs)) / 2, (min(ys) + max(ys)) / 2)
-        dropped = min(module_boxes, key=lambda m: distance(centre, module_boxes[m]))
+    # Each cell's nearest module and the distance to the next one: the module whose loss leaves the
+    # largest of those distances is the one taken out
+    if args.drop_widest:
+        if len(module_boxes) < 2:
+            print("FAIL  case: fewer than two modules")
+            return 2
+        loss = defaultdict(float)
+        for name, point in points:
+            ranked = sorted((distance(point, box), module) for module, box in module_boxes.items())
+            loss[ranked[0][1]] = max(loss[ranked[0][1]], ranked[1][0])
+        dropped = max(sorted(loss), key=lambda m: loss[m])
         names = {cell[1] for cell in modules[dropped]}
         with open(args.def_file) as source, open(args.write_def, "w") as target:
             section = None
@@ -148,7 +164,8 @@ def main():
                     if line.split()[1].replace("\\", "") in names:
                         continue
                 target.write(line)
-        print("CASE  %s taken out of %s" % (dropped, args.write_def))
+        print("CASE  %s taken out of %s, leaving a cell %.2f um from the next module" %
+              (dropped, args.write_def, loss[dropped]))
         return 0
 
     failed = False
@@ -170,16 +187,9 @@ def main():
         print("PASS  kinds: %d modules of %d cells each" % (len(modules), sum(n for _, n in common)))
 
     # REACH
-    spare_names = {cell[1] for cells in modules.values() for cell in cells}
     worst = (0.0, None)
-    standard = 0
-    for name, component in components.items():
-        master = component[0]
-        if name in spare_names or master in blocks or any(fnmatch.fnmatch(master, p) for p in PHYSICAL):
-            continue
-        standard += 1
-        box = box_of(component, sizes, units)
-        point = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+    standard = len(points)
+    for name, point in points:
         nearest = min(distance(point, b) for b in module_boxes.values())
         if nearest > worst[0]:
             worst = (nearest, name, point)

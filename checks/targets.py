@@ -134,10 +134,10 @@ def read_clock_report(path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Holds a placed or finished layout to the block's own targets")
-    parser.add_argument("--stage", choices=("place", "final"), required=True)
-    parser.add_argument("--def", dest="layout", required=True, help="the placed or finished layout")
-    parser.add_argument("--start-def", required=True, help="the floorplan before placement")
+    parser = argparse.ArgumentParser(description="Holds a placed, finished or ECO layout to the block's own targets")
+    parser.add_argument("--stage", choices=("place", "final", "eco"), required=True)
+    parser.add_argument("--def", dest="layout", required=True, help="the placed, finished or ECO layout")
+    parser.add_argument("--start-def", help="the floorplan before placement, not read at the eco stage")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--clock-reports", nargs="*", default=[], help="port register clock arrivals, one a corner")
     parser.add_argument("--start-utilization-pct", type=float, default=START_UTILIZATION_PCT,
@@ -145,8 +145,15 @@ def main():
     parser.add_argument("--port-skew-ps", type=float, default=PORT_SKEW_PS,
                         help="bound on a port register's clock arrival from the mean, in ps")
     arguments = parser.parse_args()
+    if arguments.stage != "eco" and not arguments.start_def:
+        parser.error(f"--start-def is needed at the {arguments.stage} stage")
 
     results = []
+
+    def report():
+        failed = results.count(False)
+        print(f"{len(results) - failed} passed, {failed} failed")
+        sys.exit(1 if failed else 0)
 
     def verdict(name, passed, figure, limit):
         results.append(passed)
@@ -155,7 +162,6 @@ def main():
     try:
         masters = read_lef(arguments.lef)
         layout = read_def(arguments.layout)
-        start = read_def(arguments.start_def)
 
         # CELLS
         logic = logic_instances(layout, masters)
@@ -164,11 +170,17 @@ def main():
         share = 100.0 * slvt / len(cells)
         verdict("slvt_share", share <= SLVT_LIMIT_PCT, f"{share:.1f}% ({slvt} of {len(cells)} cells)", f"at most {SLVT_LIMIT_PCT:.0f}%")
 
+        # The ECO layout is held to the SLVT share alone. It keeps the frozen floorplan, and the ECO
+        # check holds its outline, macros and pins to the frozen layout's.
+        if arguments.stage == "eco":
+            report()
+
         low, high = INSTANCES * (1 - INSTANCES_TOLERANCE), INSTANCES * (1 + INSTANCES_TOLERANCE)
         verdict("instances", low <= len(logic) <= high, f"{len(logic)} placed, taps and fill aside",
                 f"{INSTANCES:,} within {INSTANCES_TOLERANCE:.0%}")
 
         # FLOORPLAN
+        start = read_def(arguments.start_def)
         area = sum(master_of(masters, master)[0] for _, master in start["components"])
         utilization = 100.0 * area / core_area(start["rows"])
         target = arguments.start_utilization_pct
@@ -225,9 +237,7 @@ def main():
         print(f"FAIL  unreadable          {problem}")
         sys.exit(2)
 
-    failed = results.count(False)
-    print(f"{len(results) - failed} passed, {failed} failed")
-    sys.exit(1 if failed else 0)
+    report()
 
 
 if __name__ == "__main__":

@@ -134,7 +134,8 @@ foreach name $tapped {
     if {$iterm in $new_iterms} continue
     if {[dict exists $taps $name]} {
       lassign [dict get $taps $name] tap_inst tap_pin
-      if {[[$iterm getInst] getName] ne $tap_inst || [[$iterm getMTerm] getName] ne $tap_pin} continue
+      # The table holds names as the netlist writes them, which the database escapes; findInst reads both
+      if {[$iterm getInst] ne [$block findInst $tap_inst] || [[$iterm getMTerm] getName] ne $tap_pin} continue
     }
     lassign [centre $iterm] px py
     set distance [expr {hypot($px - $x, $py - $y)}]

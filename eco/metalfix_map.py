@@ -4,10 +4,13 @@
 The changed registers are taken from the revision RTL's synthesized netlist: those that are new, and
 those whose next-state logic reads a register, port or tie cell that the base's does not. They must be
 exactly CREDIT_ERROR (new) and the two read-data bits that the change reaches. Their logic is then
-built from the base's own nets, found by tracing from named registers and ports, and from spare
-gates of the kinds that each module holds, each taken from the free module nearest to its inputs.
+built from the base's own nets and from spare gates of the kinds that each module holds, each taken
+from the free module nearest to its inputs. A base net is chosen by its logic function over the named
+registers that it reads, evaluated with the cells' Liberty functions, so the search does not depend on
+how synthesis happened to build the logic around it.
 """
 import argparse
+import gzip
 import math
 import re
 import sys
@@ -16,7 +19,11 @@ from collections import defaultdict
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\{[^}]*\}|\\\S+\s|[^()\s]+)\s*\)")
 OUTPUTS = {"Y", "QN", "Q", "H", "L", "CON", "SN", "GCLK"}
+ADDRESS_STATUS = 0x002
 
+
+# A new net is driven through a repeater when a load lies this far from its driver (Manhattan, um)
+REPEATER_UM = 45.0
 
 def clean(name):
     return name.strip().lstrip("\\").strip()
@@ -97,6 +104,96 @@ class Netlist:
         return net, inversions
 
 
+def read_functions(paths):
+    """Output pin functions of the library's cells, by cell name without its threshold suffix."""
+    functions = {}
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as stream:
+            cell = None
+            pin = None
+            for line in stream:
+                match = re.match(r"\s*cell\s*\(\s*\"?(\w+?)\"?\s*\)", line)
+                if match:
+                    cell = re.sub(r"_ASAP7_75t_\w+$", "", match.group(1))
+                    continue
+                match = re.match(r"\s*pin\s*\(\s*\"?(\w+)\"?\s*\)", line)
+                if match:
+                    pin = match.group(1)
+                    continue
+                match = re.match(r'\s*function\s*:\s*"([^"]*)"', line)
+                if match and cell and pin:
+                    functions.setdefault(cell, {})[pin] = match.group(1)
+    return functions
+
+
+def python_form(function):
+    """A Liberty function as a Python expression on integers used as bit vectors."""
+    return function.replace("!", "~").replace("*", "&").replace("+", "|")
+
+
+class Evaluator:
+    """Truth tables of combinational nets over a few registers, as integers of 2^n bits."""
+
+    def __init__(self, netlist, functions, registers):
+        self.netlist = netlist
+        self.functions = functions
+        self.size = 1 << len(registers)
+        self.full = (1 << self.size) - 1
+        self.q = {}
+        for index, name in enumerate(registers):
+            pattern = 0
+            for row in range(self.size):
+                if row >> index & 1:
+                    pattern |= 1 << row
+            self.q[name] = pattern
+        self.memo = {}
+
+    def table(self, net):
+        if net in self.memo:
+            return self.memo[net]
+        source = self.netlist.driver.get(net)
+        if source is None:
+            raise KeyError(net)
+        name, pin = source
+        if name in self.q:
+            if pin != "QN":
+                raise KeyError(net)
+            value = self.full ^ self.q[name]
+        elif self.netlist.is_register(name):
+            raise KeyError(net)
+        else:
+            function = self.functions.get(self.netlist.kind(name), {}).get(pin)
+            if function is None:
+                raise KeyError(net)
+            values = {}
+            for other_pin, other_net in self.netlist.cells[name][1].items():
+                if other_pin not in OUTPUTS:
+                    values[other_pin] = self.table(other_net)
+            value = eval(python_form(function), {"__builtins__": {}}, values) & self.full
+        self.memo[net] = value
+        return value
+
+
+def fanout_nets(netlist, registers, depth):
+    """Nets within so many combinational cells of the registers' outputs."""
+    found = set()
+    frontier = [net for name in registers for pin, net in netlist.cells[name][1].items() if pin in OUTPUTS]
+    found.update(frontier)
+    for _ in range(depth):
+        following = []
+        for net in frontier:
+            for name, _pin in netlist.loads.get(net, []):
+                if netlist.is_register(name):
+                    continue
+                for pin, other in netlist.cells[name][1].items():
+                    if pin in OUTPUTS and other not in found:
+                        found.add(other)
+                        following.append(other)
+        frontier = following
+    return found
+
+
 def changed_registers(base, revision):
     """Registers of the revision that are new, or whose logic reads a register, port or tie that the
     base's does not."""
@@ -137,8 +234,10 @@ def main():
     parser.add_argument("--revision-synth", required=True)
     parser.add_argument("--base-netlist", required=True, help="the base's final netlist")
     parser.add_argument("--base-def", required=True, help="the base's final DEF, for the cells' places")
+    parser.add_argument("--liberty", nargs="+", required=True, help="the kit's Liberty files, for the cells' functions")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
+    functions = read_functions(args.liberty)
 
     # CHANGED REGISTERS
     base_synth = Netlist(args.base_synth)
@@ -160,49 +259,68 @@ def main():
     def qn(pattern):
         return final.cells[final.register(pattern)][1]["QN"]
 
+    # Of the nets that give a function, the one whose driver lies nearest to STATUS's register is taken,
+    # since the new logic goes to spares around it
     tag_error = final.register(r"u_regs\.tag_error\$.*")
-    tag_nor = final.driver[final.cells[tag_error][1]["D"]][0]
-    if final.kind(tag_nor) != "NOR2x1" and not final.kind(tag_nor).startswith("NOR2"):
-        print("FAIL  the driver of tag_error is a %s, not a NOR2" % final.kind(tag_nor))
-        return 1
+
+    def distance(net):
+        source = final.driver[net][0]
+        if source not in places:
+            return float("inf")
+        return math.hypot(places[source][0] - places[tag_error][0], places[source][1] - places[tag_error][1])
+
+    def nearest(nets):
+        return min(nets, key=lambda net: (distance(net), net))
+
     core_reset = final.register(r"u_core_reset\.u_sync\.second_stage\$.*")
-    reset_net = None
-    hold_net = None
-    for pin, net in final.cells[tag_nor][1].items():
-        if pin in OUTPUTS:
+
+    # The expression names the registers' Q values as r0, r1 and so on
+    def search(registers, expression, what):
+        evaluator = Evaluator(final, functions, registers)
+        values = {"r%d" % index: evaluator.q[name] for index, name in enumerate(registers)}
+        target = eval(expression, {"__builtins__": {}}, values) & evaluator.full
+        nets = []
+        for net in sorted(fanout_nets(final, registers, 6)):
+            try:
+                if evaluator.table(net) == target:
+                    nets.append(net)
+            except (KeyError, SyntaxError):
+                continue
+        if not nets:
+            print("FAIL  no base net gives %s" % what)
+            raise SystemExit(1)
+        return nearest(nets)
+
+    reset_net = search([core_reset], "~r0", "the core reset")
+    request_registers = [final.register(r"u_regs\.u_request_sync\.second_stage\$.*"),
+                         final.register(r"u_regs\.access_acknowledge\$.*")]
+    request_net = search(request_registers, "r0 & ~r1", "request_new")
+    write_net = search([final.register(r"u_ahb\.access_write\$.*")], "r0", "access_write")
+
+    # The STATUS decode as one net, or as two nets whose AND it is
+    address = [final.register(r"u_ahb\.access_address\[%d\]\$.*" % bit) for bit in range(10)]
+    evaluator = Evaluator(final, functions, address)
+    status = evaluator.full
+    for bit, name in enumerate(address):
+        status &= evaluator.q[name] if (ADDRESS_STATUS >> bit) & 1 else evaluator.full ^ evaluator.q[name]
+    tables = {}
+    for net in sorted(fanout_nets(final, address, 6)):
+        try:
+            table = evaluator.table(net)
+        except (KeyError, SyntaxError):
             continue
-        if final.leaves(net) == {core_reset}:
-            reset_net = net
-        else:
-            hold_net = net
-    tag_gate = final.driver[hold_net][0]
-    write_reg = final.register(r"u_ahb\.access_write\$.*")
-    request = {final.register(r"u_regs\.u_request_sync\.second_stage\$.*"), final.register(r"u_regs\.access_acknowledge\$.*")}
-    request_net = None
-    clear_gate = None
-    for pin, net in final.cells[tag_gate][1].items():
-        if pin in OUTPUTS:
-            continue
-        leaves = final.leaves(net)
-        if leaves == request:
-            request_net = net
-        elif any("access_address" in leaf for leaf in leaves):
-            clear_gate = final.driver[net][0]
-    if request_net is None or clear_gate is None:
-        print("FAIL  the request or clear term of tag_error not found at %s" % tag_gate)
-        return 1
-    write_net = None
-    decode_nets = []
-    for pin, net in final.cells[clear_gate][1].items():
-        if pin in OUTPUTS:
-            continue
-        leaves = final.leaves(net)
-        if leaves == {write_reg} and final.through_buffers(net)[1] % 2 == 1:
-            write_net = net
-        elif leaves and all("access_address" in leaf for leaf in leaves):
-            decode_nets.append(net)
-    if write_net is None or len(decode_nets) != 2:
-        print("FAIL  the write and address terms of the STATUS clear not found at %s" % clear_gate)
+        if table & status == status:
+            tables[net] = table
+    decode_nets = None
+    whole = [net for net, table in tables.items() if table == status]
+    if whole:
+        decode_nets = [nearest(whole)] * 2
+    else:
+        pairs = [(a, b) for a in tables for b in tables if a < b and tables[a] & tables[b] == status]
+        if pairs:
+            decode_nets = list(min(pairs, key=lambda pair: (distance(pair[0]) + distance(pair[1]), pair)))
+    if decode_nets is None:
+        print("FAIL  no base net or pair of nets gives the STATUS decode")
         return 1
 
     # The positive value of a register: an existing inverter on its QN, else a spare one
@@ -316,6 +434,30 @@ def main():
     gate("OR2x2", "access_read_data[1] next state with STATUS bit 1", "eco_read_data_1_next", A=read_next, B=term)
     connects.append((read_register, "D", "eco_read_data_1_next"))
 
+    # REPEATERS
+    # A new net whose load lies two module pitches (48 um) or more from its driving spare is driven
+    # through the BUFx4f of the driver's module. The credit event's NAND2x1 drove 48 um of wire to the
+    # next-state AOI21 in 121 ps with a 254 ps slew on the rebuilt base, and the register's setup from
+    # wave_credit missed by 11.0 ps at SS (metalfix-4).
+    def manhattan(a, b):
+        return abs(a[0] - b[0]) + abs(a[1] - b[1])
+    for output, driver in sorted(made.items()):
+        if driver == flop or not output.startswith("eco_"):
+            continue
+        far = [spare for spare, pin, net in connects if net == output and spare != driver and spare in places
+               and manhattan(places[spare], places[driver]) >= REPEATER_UM]
+        if not far:
+            continue
+        near_net = output + "_near"
+        buffer = near("BUFx4f", [places[driver]])
+        rows[:] = [(spare, kind, function, nets.replace(";Y=" + output, ";Y=" + near_net) if spare == driver else nets)
+                   for spare, kind, function, nets in rows]
+        connects[:] = [(spare, pin, near_net if (spare, pin) == (driver, "Y") else net) for spare, pin, net in connects]
+        distance = max(manhattan(places[spare], places[driver]) for spare in far)
+        rows.append((buffer, "BUFx4f", "repeater of %s, whose farthest load lies %.1f um away" % (output, distance),
+                     "A=%s;Y=%s" % (near_net, output)))
+        connects.extend([(buffer, "A", near_net), (buffer, "Y", output)])
+
     # REVISION FIELD
     for bit, (old, new) in ((0, ("u_high", "u_low")), (1, ("u_low", "u_high"))):
         old_tie = "u_regs.u_revision.g_bit[%d].%s" % (bit, old)
@@ -331,10 +473,14 @@ def main():
         rows.append((new_tie, final.kind(new_tie), "ID bit %d, now %s" % (bit, "1" if new == "u_high" else "0"),
                      "%s/%s moves from %s to %s" % (reader, pin, old_net, new_net)))
 
-    # The branch of the write data bit from its nearest pin met the held wiring of a neighbour at the
-    # end of line on M2 (_11935_, three markers that the router could not clear), so it starts at the
-    # next pin along the same net
-    taps = [(data_net, "_44540_", "B1")]
+    # A base net of few loads branches from its driver's output pin. The nearest input pin among the
+    # STATUS logic can be shut in by its neighbours' wiring: the write data bit's and the write flag's
+    # gave the router no access point (DRT-0073) on the base of the second RTL change.
+    taps = []
+    for net in [credit_pulse, credit_inverter or credit_net, decode_nets[0], decode_nets[1], request_net,
+                write_net, data_inverter or data_net]:
+        if len(final.loads.get(net, [])) <= 8 and net in final.driver and net not in [tap[0] for tap in taps]:
+            taps.append((net,) + final.driver[net])
 
     with open(args.output, "w") as table:
         table.write("# Generated by eco/metalfix_map.py from the base's final netlist and DEF and the revision's\n")

@@ -1,4 +1,4 @@
-1119df25e68ca4f304e402381cdadf52dff0a5bf44c8d94bf5c9018cadf127ad  build/silvereye_hsr_spare/final/final.def
-0034eaab7c9f9697f8e89dc55788c841e3a4a753afc1d4402dd822581778a913  build/silvereye_hsr_spare/final/final.gds
-79e7e3423924eafb5a685b4329c86ebfbcfe97feccb1fa467049f5f062b7b336  build/silvereye_hsr_spare/final/final.v
-cd5b6da6d0435484738e7b3388b7a9c2461015e5816ba01a6131bb8cb8397e8f  build/silvereye_hsr_spare/synth/synth.v
+b00a13fc98a6edfb38404db5d03640bc53476a5cddd7983f4045105c546b1380  build/silvereye_hsr_spare/final/final.def
+bf0dd2e339b596e192c256a0a14c65be17ca7986c162cd9addf053f67a58bed5  build/silvereye_hsr_spare/final/final.gds
+d8c50f0c78982267656db99f28ae89676c924467c75b9bbe6331c00983e8d963  build/silvereye_hsr_spare/final/final.v
+01073cb335df5cf799bc5f924d2c707e5ae001ab2e58f4edc0b5a90707ec1544  build/silvereye_hsr_spare/synth/synth.v

@@ -350,6 +350,84 @@ dict for {name pin_names} $late_leaves {
     $start_arrival $best_arrival [$best getName]]
 }
 set arrivals [port_arrivals $port_pins]
+
+# A leaf behind a clock gate climbs no higher than the gate. A gate whose port registers still arrive
+# late is hung behind a buffer of its own on a higher level of its branch, since one level up without
+# one moves its registers by some 70 ps. Of the levels and the drives, the pair that brings the gate's
+# latest port register nearest to the mean is kept, unless staying put is nearer.
+set late_gates {}
+foreach pin $port_pins arrival $arrivals {
+  if {$arrival - $port_mean <= $port_late_limit} continue
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  while 1 {
+    set driver [clock_driver $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+    set net [[$driver findITerm A] getNet]
+  }
+  if {$driver eq "" || ![string match ICG* [[$driver getMaster] getName]]} continue
+  dict lappend late_gates [$driver getName] [get_full_name $pin]
+}
+
+proc latest_arrival {pin_names} {
+  tcl::mathfunc::max {*}[lmap name $pin_names { clock_arrival $name }]
+}
+
+set port_gate_masters [lmap name $port_gate_buffers { [ord::get_db] findMaster $name }]
+set port_gate_count 0
+dict for {name pin_names} $late_gates {
+  set gate [$block findInst $name]
+  set clock_pin [$gate findITerm CLK]
+  set leaf_net [$clock_pin getNet]
+  set start_arrival [latest_arrival $pin_names]
+  set best ""
+  set best_error [expr {abs($start_arrival - $port_mean)}]
+  set best_arrival $start_arrival
+
+  lassign [$gate getLocation] gate_x gate_y
+  set front [odb::dbInst_create $block [lindex $port_gate_masters 0] "clkbuf_port_gate_[incr port_gate_count]"]
+  set front_net [odb::dbNet_create $block "clknet_port_gate_$port_gate_count"]
+  $front_net setSigType CLOCK
+  [$front findITerm Y] connect $front_net
+  $clock_pin disconnect
+  $clock_pin connect $front_net
+  $front setLocation [expr {$gate_x + [[$gate getMaster] getWidth]}] $gate_y
+  $front setPlacementStatus PLACED
+
+  set branch $leaf_net
+  while 1 {
+    set driver [clock_driver $branch]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+    set branch [[$driver findITerm A] getNet]
+    [$front findITerm A] connect $branch
+    foreach master $port_gate_masters {
+      $front swapMaster $master
+      estimate_parasitics -placement
+      set arrival [latest_arrival $pin_names]
+      if {abs($arrival - $port_mean) < $best_error} {
+        set best [list $branch $master]
+        set best_error [expr {abs($arrival - $port_mean)}]
+        set best_arrival $arrival
+      }
+    }
+    [$front findITerm A] disconnect
+  }
+  if {$best eq ""} {
+    $clock_pin disconnect
+    $clock_pin connect $leaf_net
+    odb::dbInst_destroy $front
+    odb::dbNet_destroy $front_net
+    set place "left on [$leaf_net getName]"
+  } else {
+    lassign $best branch master
+    $front swapMaster $master
+    [$front findITerm A] connect $branch
+    set place "behind [$front getName] [$master getName] on [$branch getName]"
+  }
+  estimate_parasitics -placement
+  puts [format "CTS clock gate %s (%d late port registers) from %.1f to %.1f ps, %s" $name [llength $pin_names] \
+    $start_arrival $best_arrival $place]
+}
+set arrivals [port_arrivals $port_pins]
 puts [format "CTS clk port registers now from %.1f to %.1f ps" [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 
 # PORT BUFFERS
@@ -375,6 +453,62 @@ if {[info exists keep_port_buffers]} {
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_hold
+
+# LARGE TREE BUFFERS AT THE GRID
+# A level that lists tree buffer masters in strap_buffers moves each such buffer of the clock tree (one
+# that drives a clock net; timing repair's buffers of the same masters stay) next to the nearest M5
+# strap in its own row segment. A row's M2 rail reaches the grid only where an M5 strap crosses it,
+# so a large buffer at the end of a segment beside a macro drew its current over the rail's whole
+# cantilever (1.24% static drop at clkbuf_1_0__f_clk, 5.9 um from the strap, low-power level). A level
+# may also list tree buffers by instance name in strap_buffer_names.
+if {[info exists strap_buffers]} {
+  if {![info exists strap_buffer_names]} { set strap_buffer_names {} }
+  set site_width_dbu [ord::microns_to_dbu $site_width]
+  set strap_origin [ord::microns_to_dbu [expr {$core_margin + [dict get $strap_m5 offset]}]]
+  set strap_pitch [ord::microns_to_dbu [dict get $strap_m5 pitch]]
+  set reach [ord::microns_to_dbu $strap_buffer_reach]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set listed 0
+    foreach pattern $strap_buffers {
+      if {[string match $pattern $master]} { set listed 1 }
+    }
+    foreach pattern $strap_buffer_names {
+      if {[string match $pattern [$inst getName]]} { set listed 1 }
+    }
+    if {!$listed} continue
+    set tree 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ni {"" NULL} && [$net getSigType] eq "CLOCK"} { set tree 1 }
+    }
+    if {!$tree} continue
+    set box [$inst getBBox]
+    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    set row ""
+    foreach candidate [$block getRows] {
+      set row_box [$candidate getBBox]
+      if {[$row_box yMin] == [$box yMin] && [$row_box xMin] <= [$box xMin] && [$row_box xMax] >= [$box xMax]} {
+        set row $row_box
+      }
+    }
+    if {$row eq ""} continue
+    set best ""
+    set first [expr {int(ceil(double([$row xMin] - $strap_origin) / $strap_pitch))}]
+    for {set k $first} {$strap_origin + $k * $strap_pitch <= [$row xMax]} {incr k} {
+      set strap [expr {$strap_origin + $k * $strap_pitch}]
+      if {$best eq "" || abs($strap - $centre) < abs($best - $centre)} { set best $strap }
+    }
+    if {$best eq "" || abs($best - $centre) <= $reach} continue
+    set width [[$inst getMaster] getWidth]
+    set x [expr {$best - $width / 2}]
+    set x [expr {max([$row xMin], min([$row xMax] - $width, $x))}]
+    set x [expr {[$row xMin] + (($x - [$row xMin]) / $site_width_dbu) * $site_width_dbu}]
+    puts [format "CTS %s %s moved from %.3f to %.3f um, next to the M5 strap at %.3f um" [$inst getName] $master \
+      [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns $x] [ord::dbu_to_microns $best]]
+    $inst setLocation $x [$box yMin]
+  }
+}
 
 detailed_placement
 check_placement

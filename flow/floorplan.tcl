@@ -34,7 +34,8 @@ set tap_area [expr {$guess_rows * (2 + $die_aspect * $guess_height / $tap_distan
 set core_target [expr {($cell_area + $macro_area + $tap_area) / $target_utilization}]
 
 # Solve (1.5 h - 2 m)(h - 2 m) = core area for the die height h, then snap the core to whole rows and
-# sites. A level that keeps another level's outline gives its die size as fixed_die instead.
+# sites. A level whose outline is set gives its die size as fixed_die instead, and the utilization
+# printed below is then that of its netlist in that outline.
 set m $core_margin
 if {[info exists fixed_die]} {
   lassign $fixed_die die_width die_height

@@ -20,6 +20,10 @@ set synth_effort medium
 # FLOORPLAN
 set target_utilization 0.52
 set die_aspect 1.5                  ;# width over height
+
+# The outline joined the targets at the RTL freeze, where the first netlist at 52% gave this die, and
+# every level that keeps it reads it here, so later RTL changes leave the die, pins and macros in place
+set fixed_die {184.302 122.85}
 set core_margin 1.08                ;# four rows, twenty sites
 set site asap7sc7p5t
 set row_height 0.27
@@ -97,6 +101,7 @@ set clock_max_skew 30               ;# ps
 set macro_leaf_buffer BUFx12f_ASAP7_75t_L
 set macro_clock_advance 20          ;# ps
 set port_late_limit 15              ;# ps over the port registers' mean, leaving room for routing
+set port_gate_buffers {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}  ;# a late port clock gate's own buffer
 set setup_margin 20                 ;# ps
 # Flat timing at a top has read hold inside a block 4 to 6 ps worse than the block alone, so the
 # block keeps that much over the 8 ps uncertainty

@@ -21,6 +21,11 @@ set dont_use_cells [concat $dont_use_cells $banned_cells]
 # The kit's hold buffers are all banned, so hold repair uses the buffers that it allows
 set hold_buffers {}
 
+# The timing model does not follow the full adder's arc from its CON output to its SN output. With
+# such an adder on the path from desc_valid, the model's setup at that port came out 14.5 ps under the
+# block's own timing, as on the low-power level, so the derivative maps its adders without FAx1 too.
+lappend dont_use_cells FAx1_ASAP7_75t_*
+
 # MACROS
 # The tag buffers continue the depth rows, two at the north edge and two at the south, facing east
 # like the depth macros. The tables stand a fixed gap west of the FIFO column, and the wave builder

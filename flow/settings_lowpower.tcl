@@ -27,6 +27,15 @@ lappend dont_use_cells FAx1_ASAP7_75t_*
 # band; high effort maps 0.8% less area and starts at about 52.8%
 set synth_effort high
 
+# CLOCK TREE BUFFERS AT THE GRID
+set strap_buffers {BUFx16f_ASAP7_75t_* BUFx24_ASAP7_75t_*}
+set strap_buffer_reach 2.7          ;# um from an M5 strap, a quarter of the strap pitch
+# The macro gates' front buffers hang beside a branch driver, which the rule may then move to its strap.
+# Left where they stood, several side by side about 5 um from the nearest strap, they drew 1.09% static
+# drop on VSS at clkbuf_macro_gate_17 (83.8, 109.6) um on this level and 1.0001% at
+# clkbuf_macro_gate_6 (30.1, 58.3) um on the spare-cell base, over the 1% goal, so they follow the rule
+set strap_buffer_names {clkbuf_macro_gate_*}
+
 # PINS
 # Each pin is copied, layer and shape, from the frozen level's pin stage
 set pin_source_def build/silvereye_hsr/2_4_pins.def

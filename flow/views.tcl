@@ -151,4 +151,7 @@ read_timing_views
 read_spef $final_dir/final.spef
 read_sdc $view_sdc_dir/[file tail [dict get $sdc_files func]]
 
+# The model stands for the block in the top's timer, which takes the inputs of a gate one at a time as
+# the sign-off does; the layout tool's own setting that makes its timer read so is in the hook
+source $::env(TIMER_HOOK)
 write_timing_model -corner $view -library_name ${design}_$view $views_dir/${design}_$view.lib

@@ -98,10 +98,10 @@ release = true
 
 [[fault]]
 name = "targets_slvt_heavy"
-build = "cp tests/cases/targets_slvt_heavy.def build/silvereye_hsr/3_3_place.def"
-command = "make targets"
+build = "make targets-final && cp tests/cases/targets_slvt_heavy.def build/silvereye_hsr/final/final.def"
+command = "make targets-final"
 says = "FAIL  slvt_share"
-needs = ["build/silvereye_hsr/*.odb", "build/silvereye_hsr/2_5_pdn.def", "build/silvereye_hsr/3_3_place.def", "build/silvereye_hsr/synth/synth.v"]
+needs = ["build/silvereye_hsr/*.odb", "build/silvereye_hsr/2_5_pdn.def", "build/silvereye_hsr/synth/synth.v", "build/silvereye_hsr/final/*", "build/checks/final/*"]
 
 [[fault]]
 name = "floorplan_turned_macro"

@@ -111,10 +111,10 @@ release = true
 
 [[fault]]
 name = "compact_targets_released_core"
-build = "awk -f tests/cases/targets_released_core.awk build/silvereye_hsr_compact/2_5_pdn.def > build/silvereye_hsr_compact/start.def && mv build/silvereye_hsr_compact/start.def build/silvereye_hsr_compact/2_5_pdn.def"
-command = "make compact-targets"
+build = "make compact-targets-final && awk -f tests/cases/targets_released_core.awk build/silvereye_hsr_compact/2_5_pdn.def > build/silvereye_hsr_compact/start.def && mv build/silvereye_hsr_compact/start.def build/silvereye_hsr_compact/2_5_pdn.def"
+command = "make compact-targets-final"
 says = "FAIL  start_utilization"
-needs = ["build/silvereye_hsr_compact/*.odb", "build/silvereye_hsr_compact/2_5_pdn.def", "build/silvereye_hsr_compact/3_3_place.def", "build/silvereye_hsr_compact/synth/synth.v"]
+needs = ["build/silvereye_hsr_compact/*.odb", "build/silvereye_hsr_compact/2_5_pdn.def", "build/silvereye_hsr_compact/synth/synth.v", "build/silvereye_hsr_compact/final/*", "build/silvereye_hsr_compact/checks/final/*"]
 
 [[fault]]
 name = "compact_floorplan_turned_macro"

@@ -98,12 +98,19 @@ figure = "ir_drop_pct"
 max = 1.0
 
 # OWN CHECKS ON THEIR BAD INPUTS
-# The ECO check must fail on each case from tests/cases/, planted in the ECO level's DEF and netlist
+# The ECO checks must fail on each case from tests/cases/, planted in the ECO level's DEF and netlist
 [[fault]]
 name = "eco_moved_macro"
 build = "awk -f tests/cases/eco_moved_macro.awk build/silvereye_hsr_eco/final/final.def > build/silvereye_hsr_eco/final/moved.def && mv build/silvereye_hsr_eco/final/moved.def build/silvereye_hsr_eco/final/final.def"
 command = "make eco-check"
 says = "FAIL  macros"
+needs = ["build/silvereye_hsr/final/final.odb", "build/silvereye_hsr/final/final.def", "build/silvereye_hsr_eco/final/final.def", "build/silvereye_hsr_eco/final/final.v"]
+
+[[fault]]
+name = "eco_slvt_swapped"
+build = "awk -f tests/cases/eco_slvt_swapped.awk build/silvereye_hsr_eco/final/final.def > build/silvereye_hsr_eco/final/swapped.def && mv build/silvereye_hsr_eco/final/swapped.def build/silvereye_hsr_eco/final/final.def"
+command = "make eco-check"
+says = "FAIL  slvt_share"
 needs = ["build/silvereye_hsr/final/final.odb", "build/silvereye_hsr/final/final.def", "build/silvereye_hsr_eco/final/final.def", "build/silvereye_hsr_eco/final/final.v"]
 
 [[fault]]

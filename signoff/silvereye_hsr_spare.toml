@@ -121,7 +121,7 @@ figure = "ir_drop_pct"
 max = 1.0
 
 # OWN CHECKS ON THEIR BAD INPUTS
-# A layout without the spare module nearest the core's centre leaves cells out of reach
+# A layout without the spare module whose loss leaves a standard cell farthest from the rest fails on reach
 [[fault]]
 name = "spare_module_dropped"
 build = "make spare-drop-spare-module"
