@@ -448,9 +448,16 @@ $(CHECKS)/final/port_clocks_%.rpt: $(FINAL)/final.def tools/port_clocks.tcl $(LE
 	@mkdir -p $(@D)
 	$(CLOCK_ENV) $(call port_clocks,$(FINAL)/final.odb,$*,$@,$(FINAL)/final.spef)
 
+# Unmet at placement and listed in the README: the placed netlist, before the clock tree and timing
+# repair, holds fewer than 45,000 instances since the second RTL change. Its FAIL line is printed with
+# the reason and leaves the exit status to the other targets; the final layout is held to the whole
+# range by targets-final, and the listed miss fails the check if it ever passes.
+PLACE_LISTED_MISSES := --listed-miss 'instances=unmet at placement, listed in the README; the final layout is held to the same range'
+
 targets: $(BUILD)/3_3_place.odb checks/targets.py
 	@mkdir -p $(CHECKS)
-	python3 checks/targets.py --stage place --def $(BUILD)/3_3_place.def $(TARGET_INPUTS) $(TARGET_FLAGS) > $(CHECKS)/targets_place.txt; \
+	python3 checks/targets.py --stage place --def $(BUILD)/3_3_place.def $(TARGET_INPUTS) $(TARGET_FLAGS) $(PLACE_LISTED_MISSES) \
+		> $(CHECKS)/targets_place.txt; \
 		status=$$?; cat $(CHECKS)/targets_place.txt; exit $$status
 
 targets-final: $(FINAL)/final.def $(CHECKS)/final/port_clocks_ss.rpt $(CHECKS)/final/port_clocks_ff.rpt checks/targets.py
@@ -487,6 +494,12 @@ case-targets:
 	$(call expect_failure,python3 checks/targets.py --stage place --def tests/cases/targets_slvt_heavy.def $(TARGET_INPUTS) \
 		> $(CHECKS)/cases/targets_slvt_heavy.txt; status=$$?; cat $(CHECKS)/cases/targets_slvt_heavy.txt; exit $$status)
 	grep -q '^FAIL  slvt_share' $(CHECKS)/cases/targets_slvt_heavy.txt
+	$(call expect_failure,python3 checks/targets.py --stage place --def tests/cases/targets_slvt_heavy.def $(TARGET_INPUTS) \
+		$(PLACE_LISTED_MISSES) > $(CHECKS)/cases/targets_listed_miss.txt; status=$$?; cat $(CHECKS)/cases/targets_listed_miss.txt; exit $$status)
+	grep -q '^FAIL  slvt_share' $(CHECKS)/cases/targets_listed_miss.txt
+	$(call expect_failure,python3 checks/targets.py --stage place --def tests/cases/targets_slvt_heavy.def $(TARGET_INPUTS) \
+		--listed-miss 'outline=a case' > $(CHECKS)/cases/targets_listed_pass.txt; status=$$?; cat $(CHECKS)/cases/targets_listed_pass.txt; exit $$status)
+	grep -q '^FAIL  listed_miss  *outline passes' $(CHECKS)/cases/targets_listed_pass.txt
 
 check-cases: case-scan-shift case-four-state case-equivalence case-targets
 

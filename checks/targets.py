@@ -144,20 +144,50 @@ def main():
                         help="the level's start utilization target")
     parser.add_argument("--port-skew-ps", type=float, default=PORT_SKEW_PS,
                         help="bound on a port register's clock arrival from the mean, in ps")
+    parser.add_argument("--listed-miss", action="append", default=[], metavar="NAME=REASON",
+                        help="a target that is known to fail at this stage and is listed as unmet: its FAIL "
+                             "line is printed as any other, with the reason, and does not set the exit status; "
+                             "if it passes, the run fails, so that the list is kept true")
     arguments = parser.parse_args()
+    listed = {}
+    for entry in arguments.listed_miss:
+        name, _, reason = entry.partition("=")
+        if not name or not reason:
+            parser.error(f"--listed-miss wants NAME=REASON, not {entry!r}")
+        listed[name] = reason
     if arguments.stage != "eco" and not arguments.start_def:
         parser.error(f"--start-def is needed at the {arguments.stage} stage")
 
     results = []
+    misses = []
 
     def report():
         failed = results.count(False)
-        print(f"{len(results) - failed} passed, {failed} failed")
-        sys.exit(1 if failed else 0)
+        unlisted = failed - len(misses)
+        for name in sorted(set(listed) - set(seen)):
+            print(f"FAIL  listed_miss         {name} is listed as a miss but was not checked at the {arguments.stage} stage")
+            unlisted += 1
+        line = f"{len(results) - failed} passed, {failed} failed"
+        if misses:
+            line += f" ({len(misses)} listed as unmet: {', '.join(misses)})"
+        print(line)
+        sys.exit(1 if unlisted else 0)
+
+    seen = []
 
     def verdict(name, passed, figure, limit):
+        seen.append(name)
+        if name in listed and passed:
+            # A listed miss that now passes fails the run until it is taken off the list
+            print(f"PASS  {name:18}  {figure:44}  {limit}")
+            print(f"FAIL  listed_miss         {name} passes but is listed as a miss: take it off the list")
+            results.append(False)
+            return
         results.append(passed)
         print(f"{'PASS' if passed else 'FAIL':4}  {name:18}  {figure:44}  {limit}")
+        if name in listed and not passed:
+            misses.append(name)
+            print(f"      listed as unmet:    {listed[name]}")
 
     try:
         masters = read_lef(arguments.lef)

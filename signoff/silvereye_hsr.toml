@@ -103,6 +103,14 @@ command = "make targets-final"
 says = "FAIL  slvt_share"
 needs = ["build/silvereye_hsr/*.odb", "build/silvereye_hsr/2_5_pdn.def", "build/silvereye_hsr/synth/synth.v", "build/silvereye_hsr/final/*", "build/checks/final/*"]
 
+# The place-stage targets, whose instance count is a listed miss, still fail on any other miss
+[[fault]]
+name = "targets_place_slvt_heavy"
+build = "cp tests/cases/targets_slvt_heavy.def build/silvereye_hsr/3_3_place.def"
+command = "make targets"
+says = "FAIL  slvt_share"
+needs = ["build/silvereye_hsr/*.odb", "build/silvereye_hsr/*.sig", "build/silvereye_hsr/2_5_pdn.def", "build/silvereye_hsr/3_3_place.def", "build/silvereye_hsr/synth/synth.v", "build/silvereye_hsr/synth/stages/*", "build/silvereye_hsr/settings/*"]
+
 [[fault]]
 name = "floorplan_turned_macro"
 build = "make plant-case CHECK_CASE=tests/cases/floorplan_turned_macro.tcl"
