@@ -821,20 +821,6 @@ macro-clock-check:
 		&& ! grep -q '^ERROR' $(CHECKS)/macro_clock_check.log \
 		|| { grep -m3 -A1 '^ERROR' $(CHECKS)/macro_clock_check.log; exit 1; }
 
-# GATED REGISTER CLOCKS IN SIMULATION
-# The locked testbench on the level's RTL copy with a checker bound to every clock-gate cell, as the
-# low-power level's and the base's extra bench runs it in the sign-off: it fails when a gated clock rises
-# while the cell's enable and the bench's scan_en were both low. The sign-off's fault trial plants a D3
-# register gate whose test enable is inverted at the cell in the RTL copy.
-REGISTER_CLOCK_CHECKER := tests/clock_gates/clock_gate_check.sv
-.PHONY: register-clock-check
-register-clock-check:
-	@mkdir -p $(CHECKS)
-	$(call simulate,$(RTL) $(GATE_MODELS) $(MACRO_MODELS) $(REGISTER_CLOCK_CHECKER) tb/hsr_ref_model.sv tb/silvereye_hsr_tb.sv \
-		--top silvereye_hsr_tb +test=workload +period_ns=1,$(CHECKS)/register_clock_check.log) \
-		&& ! grep -q '^ERROR' $(CHECKS)/register_clock_check.log \
-		|| { grep -m3 -A1 '^ERROR' $(CHECKS)/register_clock_check.log; exit 1; }
-
 # The project's own checks on the level: scan shift, four-state, equivalence, targets, the floorplan,
 # the level check, the timing models and, on a patched level, the patch's equivalence
 # The revision has no floorplan or placement of its own, and starts from the base that its digest holds
@@ -847,6 +833,20 @@ level-checks:
 	status=0; for target in $(LEVEL_CHECK_TARGETS); do \
 		$(MAKE) --no-print-directory $$target || status=1; done; exit $$status
 endif
+
+# GATED REGISTER CLOCKS IN SIMULATION
+# The locked testbench on the level's RTL (rtl/ or the level's copy) with a checker bound to every
+# clock-gate cell, as every level's extra bench runs it in the sign-off: it fails when a gated clock rises
+# while the cell's enable and the bench's scan_en were both low. The sign-off's fault trials of the frozen
+# level, the low-power level and the base plant a D3 register gate whose test enable is inverted at the cell.
+REGISTER_CLOCK_CHECKER := tests/clock_gates/clock_gate_check.sv
+.PHONY: register-clock-check
+register-clock-check:
+	@mkdir -p $(CHECKS)
+	$(call simulate,$(RTL) $(GATE_MODELS) $(MACRO_MODELS) $(REGISTER_CLOCK_CHECKER) tb/hsr_ref_model.sv tb/silvereye_hsr_tb.sv \
+		--top silvereye_hsr_tb +test=workload +period_ns=1,$(CHECKS)/register_clock_check.log) \
+		&& ! grep -q '^ERROR' $(CHECKS)/register_clock_check.log \
+		|| { grep -m3 -A1 '^ERROR' $(CHECKS)/register_clock_check.log; exit 1; }
 
 # 1.1 GHZ SPEED GRADE
 # make grade-TARGET runs TARGET of this Makefile for the grade (LEVEL=1100), once the frozen level's

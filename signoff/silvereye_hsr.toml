@@ -28,6 +28,28 @@ model = ["models/fakeregfile_32x46.v"]
 name = "fakeram_256x64"
 model = ["models/fakeram_256x64.v"]
 
+# EXTRA BENCH
+# The locked bench again with a checker bound to every clock-gate cell (tests/clock_gates/): a gated clock
+# may rise only when the cell's enable or the bench's scan_en was high while the clock was low. A gate left
+# open changes only the power, which the locked bench does not see.
+[[extra_bench]]
+top = "silvereye_hsr_tb"
+files = ["tb/hsr_ref_model.sv", "tb/silvereye_hsr_tb.sv", "tests/clock_gates/clock_gate_check.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+  "+test=workload",
+  "+test=small_tile",
+  "+test=bypass",
+  "+test=flush",
+  "+test=edge_cases",
+  "+test=registers",
+  "+test=core_reset",
+  "+test=fabric_reset",
+  "+test=random +seed=1",
+  "+test=random +seed=2",
+  "+test=random +seed=3",
+]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
@@ -102,6 +124,15 @@ build = "make targets-final && cp tests/cases/targets_slvt_heavy.def build/silve
 command = "make targets-final"
 says = "FAIL  slvt_share"
 needs = ["build/silvereye_hsr/*.odb", "build/silvereye_hsr/2_5_pdn.def", "build/silvereye_hsr/synth/synth.v", "build/silvereye_hsr/final/*", "build/checks/final/*"]
+
+# A D3 register gate whose test enable is inverted at the cell (sign-off mutant 10) stays open in functional
+# mode and changes only the power: the locked bench still passes, and the extra bench's clock-gate check
+# must fail
+[[fault]]
+name = "register_clock_gate_open"
+build = "patch -p1 --batch -d rtl < tests/clock_gates/d3_gate_test_enable.patch"
+command = "make register-clock-check"
+says = "gated clock rose with enable and scan_en low"
 
 # The place-stage targets, whose instance count is a listed miss, still fail on any other miss
 [[fault]]

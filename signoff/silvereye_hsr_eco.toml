@@ -54,6 +54,28 @@ model = ["models/fakeregfile_32x46.v"]
 name = "fakeram_256x64"
 model = ["models/fakeram_256x64.v"]
 
+# EXTRA BENCH
+# The locked bench again with a checker bound to every clock-gate cell (tests/clock_gates/): a gated clock
+# may rise only when the cell's enable or the bench's scan_en was high while the clock was low. A gate left
+# open changes only the power, which the locked bench does not see.
+[[extra_bench]]
+top = "silvereye_hsr_tb"
+files = ["tb/hsr_ref_model.sv", "tb/silvereye_hsr_tb.sv", "tests/clock_gates/clock_gate_check.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+  "+test=workload",
+  "+test=small_tile",
+  "+test=bypass",
+  "+test=flush",
+  "+test=edge_cases",
+  "+test=registers",
+  "+test=core_reset",
+  "+test=fabric_reset",
+  "+test=random +seed=1",
+  "+test=random +seed=2",
+  "+test=random +seed=3",
+]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

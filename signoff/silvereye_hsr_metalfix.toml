@@ -53,6 +53,32 @@ model = ["models/fakeregfile_32x46.v"]
 name = "fakeram_256x64"
 model = ["models/fakeram_256x64.v"]
 
+# EXTRA BENCH
+# The revision's bench copy again, as the base's extra bench runs the locked bench: the macro models'
+# gated-clock check on (models/fake*.v, +macro_clock_check, scan_en held low), so that a gated macro clock
+# pin may rise only while its port's enable is high and a gated read port never reads the word written on
+# the same edge, with the depth read pins left out as they stay on the clock; and a checker bound to every
+# clock-gate cell (tests/clock_gates/), so that a gated clock may rise only when the cell's enable or the
+# bench's scan_en was high while the clock was low.
+[[extra_bench]]
+top = "silvereye_hsr_tb"
+files = ["build/silvereye_hsr_metalfix/tb/hsr_ref_model.sv", "build/silvereye_hsr_metalfix/tb/silvereye_hsr_tb.sv", "tests/clock_gates/clock_gate_check.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+  "+test=workload +macro_clock_check +macro_clock_ungated=u_depth_ram.u_macro.rclk",
+  "+test=small_tile +macro_clock_check +macro_clock_ungated=u_depth_ram.u_macro.rclk",
+  "+test=bypass +macro_clock_check +macro_clock_ungated=u_depth_ram.u_macro.rclk",
+  "+test=flush +macro_clock_check +macro_clock_ungated=u_depth_ram.u_macro.rclk",
+  "+test=edge_cases +macro_clock_check +macro_clock_ungated=u_depth_ram.u_macro.rclk",
+  "+test=registers +macro_clock_check +macro_clock_ungated=u_depth_ram.u_macro.rclk",
+  "+test=core_reset +macro_clock_check +macro_clock_ungated=u_depth_ram.u_macro.rclk",
+  "+test=fabric_reset +macro_clock_check +macro_clock_ungated=u_depth_ram.u_macro.rclk",
+  "+test=random +seed=1 +macro_clock_check +macro_clock_ungated=u_depth_ram.u_macro.rclk",
+  "+test=random +seed=2 +macro_clock_check +macro_clock_ungated=u_depth_ram.u_macro.rclk",
+  "+test=random +seed=3 +macro_clock_check +macro_clock_ungated=u_depth_ram.u_macro.rclk",
+  "+test=over_credit +macro_clock_check +macro_clock_ungated=u_depth_ram.u_macro.rclk",
+]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
