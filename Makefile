@@ -848,6 +848,20 @@ register-clock-check:
 		&& ! grep -q '^ERROR' $(CHECKS)/register_clock_check.log \
 		|| { grep -m3 -A1 '^ERROR' $(CHECKS)/register_clock_check.log; exit 1; }
 
+# TAG MACRO READS IN SIMULATION
+# The locked testbench on the level's RTL with a checker bound to every tag macro, as the extra bench of
+# the levels whose macro clocks run free runs it in the sign-off: it fails when a tag macro's read and write
+# ports are enabled at the same edge, that is when a buffer that fills is read. The frozen level's fault
+# trial plants reads of buffer 0 at every tag read.
+TAG_MACRO_CHECKER := tests/macro_reads/tag_macro_check.sv
+.PHONY: tag-macro-check
+tag-macro-check:
+	@mkdir -p $(CHECKS)
+	$(call simulate,$(RTL) $(GATE_MODELS) $(MACRO_MODELS) $(TAG_MACRO_CHECKER) tb/hsr_ref_model.sv tb/silvereye_hsr_tb.sv \
+		--top silvereye_hsr_tb +test=workload +period_ns=1,$(CHECKS)/tag_macro_check.log) \
+		&& ! grep -q '^ERROR' $(CHECKS)/tag_macro_check.log \
+		|| { grep -m3 -A1 '^ERROR' $(CHECKS)/tag_macro_check.log; exit 1; }
+
 # 1.1 GHZ SPEED GRADE
 # make grade-TARGET runs TARGET of this Makefile for the grade (LEVEL=1100), once the frozen level's
 # pin stage, whose pins the grade copies, is built: grade-place, grade-final, grade-views,

@@ -49,11 +49,13 @@ model = ["models/fakeram_256x64.v"]
 
 # EXTRA BENCH
 # The locked bench again with a checker bound to every clock-gate cell (tests/clock_gates/): a gated clock
-# may rise only when the cell's enable or the bench's scan_en was high while the clock was low. A gate left
-# open changes only the power, which the locked bench does not see.
+# may rise only when the cell's enable or the bench's scan_en was high while the clock was low. A checker
+# bound to every tag macro (tests/macro_reads/) fails when its read and write ports are enabled at the same
+# edge, as when a buffer that fills is read. A gate left open or a needless macro read changes only the
+# power, which the locked bench does not see.
 [[extra_bench]]
 top = "silvereye_hsr_tb"
-files = ["tb/hsr_ref_model.sv", "tb/silvereye_hsr_tb.sv", "tests/clock_gates/clock_gate_check.sv"]
+files = ["tb/hsr_ref_model.sv", "tb/silvereye_hsr_tb.sv", "tests/clock_gates/clock_gate_check.sv", "tests/macro_reads/tag_macro_check.sv"]
 timescale = "1ns/1ps"
 plusargs = [
   "+test=workload",
