@@ -771,15 +771,15 @@ in the testbench. Outside the patch, ``design_metalfix.json`` adds the twelfth r
      - silvereye_hsr_tb.sv
      - ``core_reset_begin`` clears ``shadow_credit_error``
      - A core reset clears CREDIT_ERROR. A fabric reset does not, because the interface specification (Resets of one domain) says the core keeps its registers
-   * - 11 (@@ -3017,6)
+   * - 11 (@@ -3029,6)
      - silvereye_hsr_tb.sv
      - New tasks ``wait_sent``, ``wait_bus_quiet`` and ``test_over_credit``
      - The over-crediting test, with and without a send in the pulse's cycle, the clear, the same-cycle write and both resets
-   * - 12 (@@ -3175,6)
+   * - 12 (@@ -3187,6)
      - silvereye_hsr_tb.sv
      - A process that runs ``test_over_credit`` for ``+test=over_credit``
      - One process per test, as the bench already does
-   * - 13 (@@ -3212,7)
+   * - 13 (@@ -3229,7)
      - silvereye_hsr_tb.sv
      - Adds "over_credit" to the list of known test names
      - Without it the new run fails as an unknown test

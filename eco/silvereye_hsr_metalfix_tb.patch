@@ -150,7 +150,7 @@ below 64, where the six-bit count would wrap.
      blocks_lo = 32'd0;
      blocks_span = 0;
      waves_lo = 32'd0;
-@@ -3017,6 +3052,182 @@
+@@ -3029,6 +3064,182 @@
      check_registers();
    endtask
  
@@ -333,7 +333,7 @@ below 64, where the six-bit count would wrap.
    task automatic test_random();
      int tiles;
      int choice;
-@@ -3175,6 +3386,14 @@
+@@ -3187,6 +3398,14 @@
      end
    end
  
@@ -348,7 +348,7 @@ below 64, where the six-bit count would wrap.
    // RUN
    initial begin
      $timeformat(-9, 1, " ns", 10);
-@@ -3212,7 +3431,7 @@
+@@ -3229,7 +3448,7 @@
      started = 1'b1;
      if (!(test_name inside {"workload", "small_tile", "bypass", "flush", "edge_cases", "registers",
                              "core_reset", "fabric_reset", "random", "reset_entry", "short_reset",
