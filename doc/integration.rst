@@ -132,7 +132,9 @@ Resets and first transfers
 Each passes a two-flop synchronizer inside the block, and must be held low for at
 least three cycles of its own clock. When a reset rises before rising edge *k* of its
 clock, the block is out of reset from the cycle that starts at edge *k+1*, the first
-core or fabric cycle.
+core or fabric cycle. When ``rst_n`` falls before rising edge *k* of ``clk``, the core
+is in reset from the cycle that starts at edge *k+1*, and its ports take nothing from
+that cycle on.
 
 .. list-table::
    :header-rows: 1
@@ -457,7 +459,7 @@ The spare-cell base and revision 2
 ----------------------------------
 
 The base ``silvereye_hsr_spare`` is the next tape-out of the release 1.0 slot. It has the
-low-power level's function, the released outline, pins and supply straps, and 46 spare
+low-power level's function, the released outline, pins and supply straps, and 49 spare
 modules with a metal-programmable revision field. Its revision 2,
 ``silvereye_hsr_metalfix``, changes the base in M1 to M5 and the vias below V5 alone, so
 the two share every base-layer mask and M6 to M9. ``make spare-views`` and ``make

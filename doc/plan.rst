@@ -89,9 +89,10 @@ Input
 ~~~~~
 
 The block port enters a two-entry skid buffer whose main register is D0. The pins
-drive the D0 and skid registers directly, and ``rast_ready`` comes from a flop, so
-the port has no combinational path in either direction. The descriptor port has a
-four-entry queue with ``desc_ready`` from a flop. The input also numbers the
+drive the D0 and skid registers directly, and ``rast_ready`` comes from a flop gated
+by the synchronized core reset, so the port has no combinational path in either
+direction and takes nothing in the reset's first cycle. The descriptor port has a
+four-entry queue with ``desc_ready`` made the same way. The input also numbers the
 descriptors from reset, so the first descriptor after a core reset has tag 0.
 
 Depth unit
@@ -240,19 +241,24 @@ block's 16 tags and valid bits a cycle.
   sample.
 - Each match scan takes the next ``WINDOW`` survivors in submission order, starting
   from the pass's first tag (tags are modulo 256). A pipelined find-first on the map
-  finds them while the scan's first reads are under way, and their descriptors are
-  read from the resolving buffer's table during the scan's first ``WINDOW`` cycles.
+  finds the first group while the first match scan's first reads are under way, and
+  each later group during the scan before it, so the match scans follow each other
+  without a gap. The descriptors are read from the resolving buffer's table during the
+  scan's first ``WINDOW`` cycles.
 - Each cycle the 16 tags of a block are compared with every window entry, which takes
   16 x ``WINDOW`` 8-bit comparators, qualified by the valid bits. The read tags are
   registered before the comparators, since each tag drives ``WINDOW`` of them.
 - Matching quads and their masks go to one queue per window entry, at up to four quads
   a cycle. A queue with eight quads writes a full wave into the wave FIFO, one write a
   cycle at most, and its first wave waits for its descriptor. At the end of a match
-  scan the partial queues leave as short waves.
+  scan the quads left in each queue are closed, and they leave as a short wave with
+  their descriptor while the next scan's quads gather in the queue's other eight
+  slots. A queue's next descriptor is read once its closed quads have left.
 - The pass's last wave carries ``end_of_pass``, and ``end_of_tile`` where the pass
   ends a tile. Where no short wave is left, a wave with no quads carries the flags.
 - The scan stalls while the FIFO cannot take the waves that it could produce, so the
-  queues never overflow.
+  queues never overflow, and the end of a scan waits while closed quads of the scan
+  before it are still queued.
 
 When the last wave is in the FIFO, the wave builder releases the buffer. A pass with
 S survivors takes the survivor scan and one match scan for each group of ``WINDOW``,
@@ -548,9 +554,11 @@ core is then 191.8 um by 471 rows of 0.27 um (127.2 um), 24,390 um2 at 51.9%. Th
 floorplan script computes the same from the synthesized netlist, with the scan flops
 counted, and reports the utilization. The first netlist had 6,655 um2 of cells after
 the scan swap, less than this estimate, so the built core is 182.1 x 120.7 um inside a
-184.3 x 122.9 um die, at 52.0% (place-1 in the run records). The 52% start leaves routing room for the wide
-banked datapath (512 depth bits into eight macros, 128 tag bits out of each buffer),
-and room for the ECO's hold buffers (see Budgets).
+184.3 x 122.9 um die, at 52.0% (place-1 in the run records). That outline joined the
+targets at the RTL freeze, so every level that keeps it gives the floorplan script its
+die as fixed, and a later netlist starts at its own utilization in it. The 52% start
+leaves routing room for the wide banked datapath (512 depth bits into eight macros,
+128 tag bits out of each buffer), and room for the ECO's hold buffers (see Budgets).
 
 Layers and regions
 ~~~~~~~~~~~~~~~~~~
@@ -869,7 +877,7 @@ delay outside is zero on every port.
      - ``clk``
      - 450 ps
      - 520 ps
-     - flop, port buffer and wire
+     - flop, an AND with the synchronized reset, port buffer and wire
    * - ``wave_credit``
      - ``clk``
      - 650 ps
@@ -893,8 +901,8 @@ delay outside is zero on every port.
      - scan flops and the ``scan_en`` tree
 
 A path straight from an input to an output of the same group would have 70 ps on the
-block ports, and nothing on the AHB and shader ports, so every output comes from a
-flop. The shader port leaves 350 ps inside the block, 320 ps after the
+block ports, and nothing on the AHB and shader ports, so every output comes from
+flops, at most through a gate with the synchronized reset. The shader port leaves 350 ps inside the block, 320 ps after the
 uncertainty. The output path fits with room, from the kit's SS Liberty at light load:
 
 .. list-table::
@@ -1678,7 +1686,8 @@ fits the 4.3 um of free row between two depth macros' halos. Modules stand on a 
 grid of 24 um over the core, each at the nearest free place on the rows; a grid point on
 a macro is dropped, and modules are then added where a cell is still more than 17 um
 from every module, 3 um inside the 20 um reach for the moves of later placement steps.
-On the base this gives 26 grid modules and 20 added ones, 736 cells in all.
+On the base this gives 26 grid modules and 23 added ones, 784 cells in all (the build
+of the second RTL change, ``runs/rtl-change-2.rst``).
 
 - Spares are created in the first placement stage, after the first global placement
   and before the chains are stitched (``flow/spares.tcl``). Gates and ties are placed
@@ -1727,7 +1736,9 @@ ECO stage
    and ports, and takes each gate from the free module nearest to its inputs. The stage
    writes the table again and stops when it differs from the committed one. A ``TAP``
    row moves a branch to another base pin, and a ``REGISTER`` row names the spare flop
-   that holds ``CREDIT_ERROR``.
+   that holds ``CREDIT_ERROR``. A new net whose farthest load lies 45 um or more, two
+   module pitches, from its driving spare is driven through the BUFx4f of the driver's
+   module.
 3. ``eco/metalfix.tcl`` cuts the used spares' inputs from their ties and connects the new
    nets. A net that loses a pin is routed again whole, which the stage allows only when
    its base wiring has nothing above M5. A net that only gains pins (a tapped net) keeps
@@ -1743,7 +1754,8 @@ ECO stage
 5. ``eco/metalfix_final.tcl`` writes the database, DEF, netlist and parasitics, and the
    GDS is merged as for every level. The fill and every cell stay as they are.
 
-The logic, in 14 spares:
+The logic, in 15 spares on the base of the second RTL change (metalfix-5 in the run
+records; 14 on the released base, without the repeater):
 
 .. list-table::
    :header-rows: 1
@@ -1751,7 +1763,7 @@ The logic, in 14 spares:
    * - Function
      - Spares
    * - ``credit_count[5]``, and the event ``wave_credit & credit_count[5]`` (inverted)
-     - INVx2, NAND2x1
+     - INVx2, NAND2x1, and a BUFx4f that repeats the event to the next state 48 um away
    * - STATUS decode, and a write of STATUS by a new request (inverted and plain)
      - NAND2x1 (twice), NOR2x1
    * - the clear: that write with data bit 1
@@ -1765,9 +1777,9 @@ The logic, in 14 spares:
    * - read-data bit 1: the base's next state or the read term
      - OR2x2
 
-The revision's hold at FF through the new nets is +30.2 ps, so no spare buffer is
-needed for hold, and its setup at SS through them is +97.4 ps (metalfix-2 in the run
-records).
+On the released base the revision's hold at FF through the new nets was +30.2 ps, so no
+spare buffer is needed for hold, and its setup at SS through them +97.4 ps (metalfix-2 in
+the run records).
 
 Masks changed
 ~~~~~~~~~~~~~
