@@ -279,3 +279,84 @@ in red.
 .. image:: layout-metalfix-changes.png
    :width: 720
    :alt: the revision's new wiring near the register block and along the north edge to the credit counter
+
+metalfix-3: on the base of the second RTL change
+------------------------------------------------
+
+The base was built again from the RTL of the second change (``runs/rtl-change-2.rst``),
+and the revision with it. The mapping first stopped on the new base: its synthesis drives
+``tag_error`` from an AOI21 that takes the event term, where the mapping had walked down
+from a NOR2 of the reset and the clear term. The mapping now evaluates the cones near the
+named registers with the cells' Liberty functions and takes, for each function that the new
+gates read (the core reset, ``request_new``, ``access_write`` and the ``STATUS`` decode, as
+one net or the AND of two), the base net whose driver lies nearest to ``tag_error``. On this
+base the decode is one net, which the decode gate takes on both inputs.
+
+Two stage runs stopped in the router on a base pin that it could not reach
+(``DRT-0073``): first the write data bit's nearest load, then the write flag's only load,
+each shut in by its neighbours' wiring. Every base net of eight loads or fewer that the new
+gates read now branches from its driver's output pin (``TAP`` rows); the reset keeps its
+nearest pin. The stage also compared a ``TAP`` row's instance with the database's escaped
+name, which misses a name with brackets, and now finds the instance by name.
+
+The third run went through: the same 14 spares by kind (one INVx2, four NAND2x1, three
+NOR2x1, one AND2x2, three OR2x2, one AOI21x1, one SDFHx1) and the two revision ties,
+602.7 um of new wiring (M2 53.2, M3 97.2, M4 239.2, M5 213.1) with 206 V1, 149 V2, 53 V3 and
+58 V4 vias, 50.9 um taken out, and only M2 to M5 and V1 to V4 changed (``make
+metalfix-record``). The router's check left 16 markers, every one on M1 at a tap pin
+between a tapped net's base wiring and its branch, which the splice takes as before. The
+window count of the DRC draws above is that of metalfix-2 and was not made again for this
+layout.
+
+metalfix-4: on the base with its tree buffers at the straps
+-----------------------------------------------------------
+
+The base was laid out again with the low-power level's rule for large tree buffers and its
+macro gates' front buffers at the M5 straps (``runs/rtl-change-2.rst``), and its digest
+written again. ``make metalfix-map`` then gave the same table but for the credit pulse,
+which the rebuilt base takes through a hold buffer at ``wave_credit`` ahead of its input
+buffer: the NAND2 now reads ``net12488`` at ``hold13298/Y`` in place of ``net3178`` at
+``input3178/Y``. The stage went through at its first run: the same 14 spares by kind and
+the two revision ties, 13 new, 9 cut and 10 tapped nets, 602.2 um of new wiring (M2 58.5,
+M3 100.6, M4 233.0, M5 210.2), 50.9 um taken out, and only M2 to M5 and V1 to V4 changed
+(``make metalfix-record``).
+
+Its whole sign-off run (``--record``) passed 29 checks and failed ``slack``: setup at SS
+-11.0 ps on one endpoint, from ``wave_credit`` to the CREDIT_ERROR register
+``spare_5_4_sdfhx1``. The credit event's NAND2x1 in ``spare_4_6`` drove 48 um of wire to
+the next-state AOI21 in ``spare_4_4`` in 121 ps with a 254 ps slew, and the AOI21 then took
+86 ps. Hold was +9.7 ps at FF, power 125.17 mW and IR drop 0.72% and 0.74%.
+
+metalfix-5: a repeater on the long new net
+------------------------------------------
+
+The mapping now drives each new net whose farthest load lies 45 um or more from its driving
+spare, two module pitches, through the BUFx4f of the driver's module. On this base that is
+the credit event alone (48.4 um). The stage went through at its first run: 15 spares (one
+INVx2, four NAND2x1, three NOR2x1, one AND2x2, three OR2x2, one AOI21x1, one BUFx4f, one
+SDFHx1) and the two revision ties, 14 new, 9 cut and 10 tapped nets, 602.8 um of new wiring
+(M2 57.3, M3 88.4, M4 233.7, M5 223.3) with 207 V1, 154 V2, 60 V3 and 48 V4 vias, 50.9 um
+taken out, and only M2 to M5 and V1 to V4 changed (``make metalfix-record``). The router's
+check left 16 markers, eight shorts and eight minimum areas, all of the kind that the
+splice takes at a tap pin. 769 spare cells are left. In the layout's own timing at SS the
+path's arrival fell from 1,154.9 to 1,092.5 ps (NAND2 23.8 ps, BUFx4f 47.9 ps, AOI21
+73.0 ps) and the worst setup slack reads +16.4 ps. The picture above is this run's.
+
+Its whole sign-off run (``--record``), on a build from an empty build folder of commit
+03baf9a, which is not in the history (its files are in commits 41d00a1 and 871531d),
+passed 30 checks::
+
+   SIGNOFF PASS silvereye_hsr_metalfix: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+Setup at SS was +18.8 ps, hold +22.6 ps at SS and +9.0 ps at FF, the port-register skew
+28.1 ps, power 125.17 mW and the static IR drop 0.72% on VDD and 0.74% on VSS (at
+``clkbuf_leaf_4_clk``). Its default DRC draw, 50 of the 247 windows, passed with no judged
+marker; the seeded draws of the changed windows above were made on earlier layouts and not
+on this one. The mutant check caught 93.3% and 95.0% (survivors 10, 15 and 97, in the
+macro clock gates and the tag buffer's read enable). The same build's stage drew the
+picture above again byte for byte, and ``make metalfix-level-checks`` passed.
+
+``make signoff`` at commit 86973ab repeated this run's recorded figures (record check, 18
+of 18) with SIGNOFF PASS, 31 checks. The revision's configuration now has the base's
+extra bench on its bench copy, and with it the mutant check caught 100% and 100%; the
+revision's bench alone catches 93.3% and 95.0% (``runs/mutants.rst``).

@@ -103,3 +103,96 @@ Not done: the frozen, ECO, grade, compact and revision configurations have no ex
 bench and keep their released form, so mutant 10 still survives their mutant checks
 (96.7% and 95.0% on the first four, 93.3% and 95.0% on the revision, whose survivors are
 10, 15 and 97).
+
+Mutants 10, 97 and 106 on the other levels
+--------------------------------------------
+
+After the second RTL change (``runs/rtl-change-2.rst``) the mutant checks of the frozen,
+ECO, grade and compact levels left mutants 10 and 97 (96.7% and 95.0%), the grade's draw
+also 106 (96.7% and 90.0%), and revision 2's left 10, 15 and 97 (93.3% and 95.0%). Three
+changes answer them; none changes the RTL or a built file.
+
+- **Mutant 10** (a D3 register gate's test enable inverted at the cell). The clock-gate
+  checker of the low-power level's and the base's extra bench
+  (``tests/clock_gates/clock_gate_check.sv``) now runs in an extra bench of every level:
+  the locked bench with the checker bound, on each level's own test list (commit 56f827a).
+  ``make register-clock-check`` runs it on any level; on ``rtl/`` it passes
+  ``test=workload``, and with ``tests/clock_gates/d3_gate_test_enable.patch`` applied it
+  fails on ``u_depth.g_slice[2].u_slice.u_d3_gate.u_icg``, which the frozen level's fault
+  trial ``register_clock_gate_open`` plants.
+- **Mutant 97** (one half of buffer 0 read at every tag read, also while buffer 1
+  resolves). On the levels whose macro clocks run free, the extra read changes only an
+  idle macro's read-data register, so no port shows it. A tag buffer is written only
+  while it fills and read only while it resolves, so no tag macro has its read and write
+  ports enabled at the same edge; ``tests/macro_reads/tag_macro_check.sv`` binds that
+  check to every tag macro in the extra bench of the frozen, ECO, grade and compact
+  levels (commit 6833f3c). On the frozen level's mutant bench of the sign-off run at commit
+  61b0a41, rebuilt with the checker, the eleven tests passed without a mutant and ten of
+  them failed with mutant 97. A check that the two-port macros are never read at the
+  word being written on the same edge was tried first and dropped: the depth macros do
+  so by design (the D4 copy), 225 times a slice in ``test=small_tile``.
+  ``make tag-macro-check`` passes on ``rtl/`` and fails with
+  ``tests/macro_reads/tag_read_idle_buffer.patch``, which the frozen level's fault trial
+  ``tag_read_idle_buffer`` plants.
+- **Mutant 106** of the grade's draw (the wave builder's ``s2_final`` toggling while the
+  scan stalls, in place of holding). It shows only when the scan waits an odd number of
+  cycles at a scan's last block; in the grade's ``test=small_tile`` the only long wait
+  there was 624 cycles. The starved tiles of that run now also run with every credit
+  back after 150 and after 151 cycles (commit 86973ab), and the grade's RTL then waits
+  624, 545 and 549 cycles there (a scratch monitor, not committed). The grade's mutant
+  bench, rebuilt with the new bench, fails mutant 106 on ``test=small_tile`` and passes
+  without it.
+
+Revision 2's extra bench is the base's on the revision's bench copy, with
+``test=over_credit`` added (commit 56f827a).
+
+The mutant checks of ``make signoff`` at commit 86973ab, with the extra benches, and by
+the locked bench alone (what binds at a release):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All, with the extra bench
+     - Control, with the extra bench
+     - All, bench alone
+     - Control, bench alone
+   * - frozen
+     - 100%
+     - 100%
+     - 96.7%
+     - 95.0%
+   * - ECO
+     - 100%
+     - 100%
+     - 96.7%
+     - 95.0%
+   * - 1.1 GHz grade
+     - 100%
+     - 100%
+     - 96.7%
+     - 95.0%
+   * - compact derivative
+     - 100%
+     - 100%
+     - 96.7%
+     - 95.0%
+   * - low-power level
+     - 100%
+     - 100%
+     - 93.3%
+     - 95.0%
+   * - spare-cell base
+     - 100%
+     - 100%
+     - 93.3%
+     - 95.0%
+   * - revision 2
+     - 100%
+     - 100%
+     - 93.3%
+     - 95.0%
+
+With its extra bench no level's mutant check leaves a survivor; mutant 106 fell to
+``test=small_tile`` of the grade's main bench. The figures by the locked bench alone are
+above the bars (85% and 70%) on every level, and are what a release counts.
