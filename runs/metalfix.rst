@@ -360,3 +360,55 @@ picture above again byte for byte, and ``make metalfix-level-checks`` passed.
 of 18) with SIGNOFF PASS, 31 checks. The revision's configuration now has the base's
 extra bench on its bench copy, and with it the mutant check caught 100% and 100%; the
 revision's bench alone catches 93.3% and 95.0% (``runs/mutants.rst``).
+
+Changed windows on the layout of the second RTL change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On this build the revision changes 28 of the 247 windows, of which the default draw of
+``make signoff`` at 86973ab checked 9. The sign-off's DRC then ran alone with the seeds 1,
+8, 9, 14, 20, 24 and 31, each into its own folder; all seven passed, ``3 of 3 items
+passed`` with no judged marker (241 to 748 s each). The seeds were chosen by the windows
+they draw: runs with the seeds 2 to 53 were started, their window layouts read by
+``eco/changed_windows.py``, and stopped before their deck had run; they checked nothing
+and are not counted. Window (17, 12) on the north edge was drawn by none of those 53
+draws and is left to the router's check. ``eco/changed_windows.py`` over the default draw
+and the seven seeded ones printed::
+
+   window (column, row, and its lower left in um)  change  checked by
+   8, 8 (77.6, 75.6)  base wiring taken out, new wiring, pin rewired  seed24
+   8, 9 (77.6, 85.0)  new wiring  seed1, seed9, seed14, seed24, seed31
+   8, 12 (77.6, 113.4)  base wiring taken out, new wiring, pin rewired  seed8, seed31
+   9, 8 (87.3, 75.6)  new wiring  seed1, seed31
+   9, 9 (87.3, 85.0)  new wiring  default
+   9, 10 (87.3, 94.5)  new wiring  seed14
+   9, 11 (87.3, 103.9)  new wiring  seed8, seed9, seed31
+   9, 12 (87.3, 113.4)  base wiring taken out, new wiring, pin rewired  default, seed1, seed8, seed14
+   10, 8 (97.0, 75.6)  new wiring  seed8, seed9, seed20
+   10, 9 (97.0, 85.0)  new wiring  default, seed14, seed31
+   10, 10 (97.0, 94.5)  base wiring taken out, new wiring, pin rewired  seed1, seed8, seed31
+   10, 11 (97.0, 103.9)  new wiring  seed8
+   10, 12 (97.0, 113.4)  base wiring taken out, new wiring, pin rewired  seed14, seed24
+   11, 10 (106.7, 94.5)  new wiring  default, seed9, seed20
+   12, 8 (116.4, 75.6)  new wiring  default, seed14, seed20, seed24, seed31
+   12, 9 (116.4, 85.0)  new wiring  seed9
+   12, 10 (116.4, 94.5)  new wiring  seed9
+   13, 8 (126.1, 75.6)  new wiring  default
+   14, 8 (135.8, 75.6)  new wiring  seed20
+   14, 9 (135.8, 85.0)  new wiring  seed9
+   14, 10 (135.8, 94.5)  new wiring  seed8
+   15, 9 (145.5, 85.0)  new wiring  seed14
+   15, 10 (145.5, 94.5)  base wiring taken out, new wiring, pin rewired  seed20
+   15, 11 (145.5, 103.9)  new wiring  default, seed8
+   15, 12 (145.5, 113.4)  base wiring taken out, new wiring, pin rewired  seed31
+   16, 9 (155.2, 85.0)  new wiring  default
+   16, 12 (155.2, 113.4)  new wiring  default
+   17, 12 (164.9, 113.4)  new wiring  router's check only
+   # draw default: 50 windows, 9 of them changed
+   # draw seed1: 50 windows, 4 of them changed
+   # draw seed8: 50 windows, 8 of them changed
+   # draw seed9: 50 windows, 7 of them changed
+   # draw seed14: 50 windows, 7 of them changed
+   # draw seed20: 50 windows, 5 of them changed
+   # draw seed24: 50 windows, 4 of them changed
+   # draw seed31: 50 windows, 8 of them changed
+   # 28 changed windows, 27 checked by a draw, 1 by the router's check only

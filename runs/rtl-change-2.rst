@@ -378,6 +378,7 @@ Unmet
 - **No release run.** ``make release`` was not run on this state, so the release bars
   were not applied to it, and the released hand-off sets stay those of
   ``doc/releases.rst``.
-- **Revision 2's changed windows.** The seeded DRC draws of the changed windows
-  (``runs/metalfix.rst``) were made on earlier layouts of the revision; on this one only
-  the default draw of 50 windows ran, and passed.
+- **Revision 2's changed windows.** Of the 28 windows that the revision changes on this
+  layout, 27 were checked by the sign-off's DRC in the default draw and seven seeded ones,
+  all passing, and one, (17, 12) on the north edge, which none of 53 draws took, by the
+  router's check alone (``runs/metalfix.rst``).
