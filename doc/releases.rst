@@ -5,6 +5,108 @@ Each release names the commit whose checkout was built and signed off, the run t
 signed it off, the hand-off set of each level and the items that stay open. A later
 release adds a section above the earlier ones.
 
+Release 1.5
+-----------
+
+Release 1.5 is commit c482933. It carries the second RTL change
+(``runs/rtl-change-2.rst``) into all seven levels: the input ports take nothing in the
+core reset's first cycle, the depth unit's three-cycle assertion holds after the shortest
+legal core reset, and the match scans of a pass with more than ``WINDOW`` survivors follow
+one another at 64 cycles. Every level was laid out again from that RTL in its released
+outline, pins, supply pins and macro places, and revision 2 is again a metal-only change
+of the base, now the rebuilt base: 15 spares rewired in M2 to M5 and V1 to V4, one of
+them a BUFx4f repeater on the 48 um credit-event net (``runs/metalfix.rst``). Every
+level's layout differs from release 1.4's; their hand-off sets are written by the same
+targets as before and go into the same slots (``doc/integration.rst``).
+
+``make -j2 release SIGNOFF_JOBS=1 SIGNOFF_THREADS=14`` on a clean checkout of c482933 in
+an empty build folder built the seven levels, wrote their hand-off sets, ran the
+project's own checks, pin-access trials and merged-layout DRC of every level, and signed
+each level off with the release bars, one run at a time, in 114 minutes, exit status 0.
+That checkout had no locked copy of the limits beside it, so its runs' lock check was not
+applicable; a second ``make release`` of the same commit beside the locked copy, on the
+first run's build folder with no stage run again, ran every sign-off whole with the lock
+check (``runs/release-1.5.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Checks (second run)
+     - Record
+   * - frozen (``signoff/silvereye_hsr.toml``)
+     - SIGNOFF PASS
+     - 30 passed, 4 not applicable
+     - 18 of 18
+   * - ECO (``signoff/silvereye_hsr_eco.toml``)
+     - SIGNOFF PASS
+     - 31 passed, 3 not applicable
+     - 18 of 18
+   * - 1.1 GHz grade (``signoff/silvereye_hsr_1100.toml``)
+     - SIGNOFF PASS
+     - 31 passed, 3 not applicable
+     - 18 of 18
+   * - compact derivative (``signoff/silvereye_hsr_compact.toml``)
+     - SIGNOFF PASS
+     - 30 passed, 4 not applicable
+     - 18 of 18
+   * - low-power level (``signoff/silvereye_hsr_lowpower.toml``)
+     - SIGNOFF PASS
+     - 31 passed, 3 not applicable
+     - 18 of 18
+   * - spare-cell base (``signoff/silvereye_hsr_spare.toml``)
+     - SIGNOFF PASS
+     - 31 passed, 3 not applicable
+     - 18 of 18
+   * - revision 2 (``signoff/silvereye_hsr_metalfix.toml``)
+     - SIGNOFF PASS
+     - 31 passed, 3 not applicable
+     - 18 of 18
+
+Each run's record check repeated the 18 figures of the second RTL change's record runs,
+and the base rebuilt to its committed digest. Every fault trial of the own checks caught
+its bad input (37 in all, the release-only ones included).
+
+Open items
+~~~~~~~~~~
+
+None of these fails a check of the sign-off, and none is on the pending list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Why it stays open
+   * - instance count at placement
+     - 42,908 to 44,604 placed before the clock tree and repair, under the 45,000 to
+       55,000 that the target script holds at every stage; 48,297 to 51,949 in the final
+       layouts, inside it
+     - The queue's smaller slot loading leaves fewer cells before repair. The check is
+       unchanged and ``make targets`` lists it as a miss.
+   * - DRC of the revision's changed windows
+     - 27 of 28 changed windows drawn by the default draw or the seeds 1, 8, 9, 14, 20, 24
+       and 31, all passed; (17, 12) on the north edge drawn by none of 53 draws
+     - The sign-off draws 50 of 247 windows, and the project writes no DRC of its own;
+       that window has the router's check alone.
+   * - mutants at a release
+     - the main bench alone: 96.7% and 95.0% on the frozen, ECO, grade and compact RTL,
+       93.3% and 95.0% on the low-power, base and revision RTL; survivors 10 and 97, and 15
+       on the three gated levels
+     - Every level's extra bench catches all three (100% and 100% in runs without the
+       release bars), but a release counts the main bench alone, which watches neither the
+       clock gates nor the tag macros' read enables.
+   * - the credit count's wrap
+     - the over-crediting test stays below a count of 64
+     - As in release 1.4.
+   * - the released levels' items
+     - the macro model's power, the flow's hold repair, the derivative's slew and start
+       utilization, the timing model and FAx1, DRC sampling, the bench's late synchronizer stage,
+       model arcs without derate, no top-level flow
+     - As in release 1.3.
+
+
 Release 1.4
 -----------
 

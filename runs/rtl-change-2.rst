@@ -375,9 +375,11 @@ Unmet
   ``FAIL  instances``; ``make targets`` lists it as a miss, so the CI step that runs it
   passes while any other place-stage miss fails it. The sign-off's fault trials of the
   frozen level and the derivative on the final-stage script stay.
-- **No release run.** ``make release`` was not run on this state, so the release bars
-  were not applied to it, and the released hand-off sets stay those of
-  ``doc/releases.rst``.
+- **Mutants at a release.** The release run of this state (release 1.5,
+  ``runs/release-1.5.rst``) counts the main bench alone: 96.7% and 95.0% on the frozen,
+  ECO, grade and compact RTL, 93.3% and 95.0% on the low-power, base and revision RTL,
+  with mutants 10 and 97, and 15 on the gated levels, surviving it; each level's extra
+  bench catches them.
 - **Revision 2's changed windows.** Of the 28 windows that the revision changes on this
   layout, 27 were checked by the sign-off's DRC in the default draw and seven seeded ones,
   all passing, and one, (17, 12) on the north edge, which none of 53 draws took, by the

@@ -423,3 +423,21 @@ the cause and the fix for each run that decided something.
      - 7,360 / 7,554 ECO / 7,488 grade / 7,740 compact / 7,834 low-power / 7,817 base /
        7,817 revision
      - :doc:`rtl-change-2`
+   * - release-1.5
+     - 8, reset entry, depth check, back-to-back scans; the grade's, low-power, base and
+       revision patches
+     - ``make release`` from a clean checkout of c482933 in an empty build folder, the
+       seven levels with the release bars, SIGNOFF PASS on each with every recorded
+       figure repeated; the base to its digest
+     - +19.9 / +19.9 ECO / +32.5 grade / +41.5 compact / +45.3 low-power / +34.7 base /
+       +18.8 revision
+     - 0
+     - +9.9 / +9.4 ECO / +10.2 grade / +9.0 compact / +10.8 low-power / +10.3 base /
+       +9.0 revision
+     - 0
+     - 0
+     - 50,524 / 49,874 ECO / 48,279 grade / 51,191 compact / 51,931 low-power / 51,029
+       base / 51,029 revision
+     - 7,360 / 7,554 ECO / 7,488 grade / 7,740 compact / 7,834 low-power / 7,817 base /
+       7,817 revision
+     - :doc:`release-1.5`
