@@ -311,12 +311,23 @@ submission order from the pass's first primitive. The block first scans the pass
 blocks of tags (survivor scan), then scans them once for each group (match scan).
 Every pass runs its survivor scan, so a pass of S survivors takes 1 + ceil(S /
 ``WINDOW``) scans of 64 cycles, one scan with no survivors and two with 1 to
-``WINDOW``. For a pass that ends a tile, count from the later of the edge that takes
-the tile's last beat and the edge that sends the previous pass's last wave. With
-credits available, the pass's last wave is sent within 64 cycles for each scan and 30
-cycles more (158 cycles for two scans). Where that wave leaves two cycles after the
-wave before it, the bound holds for the first wave of that run of waves two cycles
-apart, since the others wait only for the spacing of the wave output.
+``WINDOW``, and a match scan that stalls takes longer. For a pass that ends a tile,
+count from the latest of the edge that takes the tile's last beat, the edge after the
+one that takes a descriptor for which a beat of the tile waits, and the edge that
+sends the previous pass's last wave. While the credit count is two or more in each
+cycle that sends a wave and above zero in the others, and no match scan stalls, the
+pass's last wave is sent within 64 cycles for each scan and 30 cycles more (158 cycles
+for two scans). Where that wave leaves two cycles after the wave before it, the bound
+holds for the first wave of that run of waves two cycles apart, since the others wait
+only for the spacing of the wave output.
+
+A match scan stalls in each cycle in which the block being compared brings quads to a
+window entry's queue that has no room for four more, and at its end until the quads
+of the scan before have left and the descriptors that wait for them are read. A queue
+holds 16 quads in two halves of eight, and a half that holds quads of the scan before
+takes none of the running scan. The queues send at most one wave a cycle into the wave
+FIFO, and none while it is full, so a scan can stall where three or four of its
+primitives share the quads of a run of blocks, or while the FIFO is full.
 
 Credits
 -------

@@ -256,21 +256,22 @@ block's 16 tags and valid bits a cycle.
   slots. A queue's next descriptor is read once its closed quads have left.
 - The pass's last wave carries ``end_of_pass``, and ``end_of_tile`` where the pass
   ends a tile. Where no short wave is left, a wave with no quads carries the flags.
-- The scan stalls while the FIFO cannot take the waves that it could produce, so the
-  queues never overflow, and the end of a scan waits while closed quads of the scan
-  before it are still queued.
+- The scan stalls while the block being compared brings quads to a queue that has no
+  room for four more, so the queues never overflow, and the end of a scan waits until
+  the closed quads of the scan before it have left and the descriptors that wait for
+  them are read.
 
 When the last wave is in the FIFO, the wave builder releases the buffer. A pass with
 S survivors takes the survivor scan and one match scan for each group of ``WINDOW``,
-as below. The fixed latency on top of the scans is bounded by the interface
-specification at 24 cycles.
+as below. The fixed latency on top of the scans is at most 24 cycles; the interface
+specification gives the same bound from the port edges.
 
 .. list-table::
    :header-rows: 1
 
    * - Survivors S
      - Scans
-     - Cycles from the hand-over to the last wave
+     - Cycles from the hand-over to the last wave, when no match scan stalls
    * - 0
      - 1
      - 64 and the latency
@@ -281,20 +282,24 @@ specification at 24 cycles.
      - 1 + ceil(S / ``WINDOW``)
      - 64 for each scan and the latency
 
-The depth unit takes a beat every cycle as long as each pass lasts at least as long
-as the previous pass takes to resolve. A tile of three full layers (192 beats) with no
+The depth unit takes a beat every cycle as long as each pass lasts at least as long as
+the previous pass takes to resolve. A tile of three full layers (192 beats) with no
 more than ``WINDOW`` survivors gives 192 cycles of beats against at most 152 cycles of
-resolve, so its input never waits. Shorter tiles, and passes with more survivors, make
-the input wait for the free buffer. At one wave every two cycles, the wave output
-carries up to 32 samples per two cycles, which equals the depth rate.
+resolve where no match scan stalls, and its input then never waits. Shorter tiles, and
+passes with more survivors, make the input wait for the free buffer. At one wave every
+two cycles, the wave output carries up to 32 samples per two cycles, which equals the
+depth rate.
 
 Wave output
 ~~~~~~~~~~~
 
 The wave FIFO holds 32 waves in four 32x46 macros (46 bits of each 184-bit wave per
 macro), which matches the 32 credits that can be outstanding. The credit counter
-resets to zero and counts 0 to 32. A wave is sent from an output register next to the
-east pins when the count is above zero and no wave was sent in the previous cycle.
+resets to zero and counts 0 to 32. A wave is read from the FIFO two cycles before it is
+sent from an output register next to the east pins, and the read waits until no read
+was issued in the previous cycle and the count is above the number of waves on the
+port. Waves therefore leave two cycles apart while the count is two or more at each
+send, and at least three cycles apart at one credit.
 The wave builder sees the FIFO's free space with the writes in flight counted, so it
 never overfills it.
 

@@ -11,13 +11,14 @@ Release 1.5
 Release 1.5 is commit c482933. It carries the second RTL change
 (``runs/rtl-change-2.rst``) into all seven levels: the input ports take nothing in the
 core reset's first cycle, the depth unit's three-cycle assertion holds after the shortest
-legal core reset, and the match scans of a pass with more than ``WINDOW`` survivors follow
-one another at 64 cycles. Every level was laid out again from that RTL in its released
-outline, pins, supply pins and macro places, and revision 2 is again a metal-only change
-of the base, now the rebuilt base: 15 spares rewired in M2 to M5 and V1 to V4, one of
-them a BUFx4f repeater on the 48 um credit-event net (``runs/metalfix.rst``). Every
-level's layout differs from release 1.4's; their hand-off sets are written by the same
-targets as before and go into the same slots (``doc/integration.rst``).
+legal core reset, and the match scans of a pass with more than ``WINDOW`` survivors
+follow one another at 64 cycles where no match scan stalls. Every level was laid out
+again from that RTL in its released outline, pins, supply pins and macro places, and
+revision 2 is again a metal-only change of the base, now the rebuilt base: 15 spares
+rewired in M2 to M5 and V1 to V4, one of them a BUFx4f repeater on the 48 um credit-event
+net (``runs/metalfix.rst``). Every level's layout differs from release 1.4's; their
+hand-off sets are written by the same targets as before and go into the same slots
+(``doc/integration.rst``).
 
 ``make -j2 release SIGNOFF_JOBS=1 SIGNOFF_THREADS=14`` on a clean checkout of c482933 in
 an empty build folder built the seven levels, wrote their hand-off sets, ran the
