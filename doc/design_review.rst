@@ -71,7 +71,9 @@ and each finding below was shown on a concrete failing case and is fixed in the 
        below 16 samples a cycle on a tile of 192 beats.
      - A tile-parity bit in every stage picks the tag buffer and the word-valid set,
        so the next tile follows with no drain.
-     - bench run ``test=workload`` (figure ``samples_per_cycle`` across tile ends)
+     - bench run ``test=workload`` (figure ``samples_per_cycle`` across tile ends) and
+       ``test=edge_cases`` (a tile of one to eight beats and the next tile, from rest,
+       taken without a gap)
    * - DR-8
      - serious
      - The credit counter loaded its reset value from a register of the same reset

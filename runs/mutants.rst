@@ -196,3 +196,60 @@ the locked bench alone (what binds at a release):
 With its extra bench no level's mutant check leaves a survivor; mutant 106 fell to
 ``test=small_tile`` of the grade's main bench. The figures by the locked bench alone are
 above the bars (85% and 70%) on every level, and are what a release counts.
+
+The D4 parity register's load enable inverted
+---------------------------------------------
+
+A fault in the depth unit passed every test of the continuous integration at commit
+9685a11: the D4 parity register loads while D3 is empty in place of while it holds a beat
+(``runs/d4-parity-load.patch``). During a run of beats the register then keeps the parity
+of the beat before the run. The descriptor control unit makes a tile's first beat wait in
+D0 while D1 to D4 hold a beat of the tile's parity, which is a beat of the tile before the
+previous one. The fault changes that wait in two ways.
+
+- **A wait that should not happen.** From rest, the kept parity is that of the tile
+  before the previous one, so the first beat of the tile after a tile of four or more
+  beats waits until D4 is empty, four cycles. The interface specification (Passes and
+  flushes) says that the beat after ``rast_last`` follows without a gap when the previous
+  pass has finished. No test checked the gap: ``test=workload`` prints the figure
+  ``samples_per_cycle``, which fell to 15.754 with the fault, but the run passes at any
+  figure, and the sign-off's mutant check counts failing runs only. ``test=edge_cases`` now
+  ends with the tile-end cases (``test_tile_follow``): from rest, a tile of one to eight
+  beats and a next tile of four, with a new primitive and then with the same primitive
+  going on across the tile end, are offered back to back, and every beat must be taken at
+  the edge after the one before it.
+- **A wait that should happen and does not.** No output can show this. A tile's first
+  beat also needs a free tag buffer, the one that the previous tile's last pass does not
+  hold. That buffer was last used by the last pass of the tile before the previous one or
+  by an earlier pass of the previous tile, and is free only after that pass is released. A
+  pass is released no earlier than the end of its survivor scan, which reads the 64 blocks
+  one a cycle at most and starts once the pass's beats have left D1 and D2. By then those
+  beats and every older one have also left D3 and D4, so the parity wait never holds a
+  beat that the buffer wait does not. This is reasoning on the RTL, not a proof.
+  A probe (``runs/parity-wait-probe.sv``, bound into the descriptor control unit) counted
+  the cycles of the eleven bench runs in which the parity wait alone held a first beat:
+  none. In 9 cycles (``test=bypass`` 1, ``test=random +seed=2`` 4, ``+seed=3`` 4) a
+  first beat was offered while a beat of its parity was in D1 to D4, and another wait held
+  it each time.
+
+What was run, on ``rtl/`` as of this commit (unchanged since 41d00a1):
+
+- The simulator's run of ``test=edge_cases`` (``+period_ns=1``, the gate and macro
+  models): it passes without the fault, and with the patch applied to a copy of ``rtl/``
+  it fails with 10 errors, one for each case with a first tile of four to eight beats in
+  both rounds (``tile of 4 beats then one of 4 with a new primitive, offered back to back
+  from rest: 8 beats taken from edge 9153 to 9164``). Tiles of one to three beats pass
+  with the fault, since D4 is then empty when the next tile's first beat is in D0.
+- The sign-off's bench (``--only design,bench``, Verilator) on a clone with the fault:
+  14 of 15 runs passed and ``test=edge_cases`` failed; ``test=workload`` passed at 15.754
+  samples a cycle.
+- Without the fault: ``--only lock,design,bench,coverage`` of the frozen level passed
+  (lines and branches 98.8% by the bench alone, as before), and ``--only design,bench`` of
+  the 1.1 GHz grade, the compact derivative, the low-power level, the base and revision 2
+  passed, each on its own RTL copy and, for the revision, its patched bench.
+- The probe: the eleven bench runs in the simulator with ``runs/parity-wait-probe.sv``
+  compiled in.
+
+Not run: the sign-off's mutant check of a new draw, and whole sign-offs. The RTL and its
+draw are unchanged; the continuous integration's mutant step on the new bench is the only
+mutant run at this commit.
