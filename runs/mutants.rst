@@ -250,6 +250,28 @@ What was run, on ``rtl/`` as of this commit (unchanged since 41d00a1):
 - The probe: the eleven bench runs in the simulator with ``runs/parity-wait-probe.sv``
   compiled in.
 
-Not run: the sign-off's mutant check of a new draw, and whole sign-offs. The RTL and its
-draw are unchanged; the continuous integration's mutant step on the new bench is the only
-mutant run at this commit.
+- The continuous integration on a clean clone of commit 5d50edf, the commit that added
+  the cases, with an empty home folder: 14 of 14 steps passed in 473 s, the mutant step
+  at 96.7% and 95.0% by the bench alone.
+- ``make -j2 release SIGNOFF_JOBS=1 SIGNOFF_THREADS=14`` at commit 5d50edf, beside the
+  locked limits, in a build folder that held no stage of any level (only the run-time
+  platform copies and the bench runs above): it built the seven levels, their own checks
+  ended with status 0, and every whole sign-off with the release bars ended on SIGNOFF
+  PASS, with its lock check passed and its 18 recorded figures repeated (105 minutes,
+  exit status 0)::
+
+     SIGNOFF PASS silvereye_hsr: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+     SIGNOFF PASS silvereye_hsr_eco: 31 passed; not applicable: antenna, rebuilt, levels
+     SIGNOFF PASS silvereye_hsr_1100: 31 passed; not applicable: antenna, rebuilt, levels
+     SIGNOFF PASS silvereye_hsr_compact: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+     SIGNOFF PASS silvereye_hsr_lowpower: 31 passed; not applicable: antenna, rebuilt, levels
+     SIGNOFF PASS silvereye_hsr_spare: 31 passed; not applicable: antenna, rebuilt, levels
+     SIGNOFF PASS silvereye_hsr_metalfix: 31 passed; not applicable: antenna, rebuilt, levels
+
+  The bench and the gate-level runs passed on every level (15 and 22 runs, revision 2 16
+  and 24), and the mutant checks by the bench alone are those of release 1.5: 96.7% and
+  95.0% on the frozen, ECO, grade and compact levels, 93.3% and 95.0% on the low-power
+  level, the base and revision 2. The draw is unchanged, since the RTL is, and none of its
+  mutants is this fault.
+
+Not run: a mutant check with another draw (``--seed``).
